@@ -1,0 +1,524 @@
+.. ===========================================================================
+.. specification.rst : Dobelet-A2A block specification
+.. ===========================================================================
+
+=================================
+Dobelet-A2A Block Specification
+=================================
+
+1 Design
+========
+
+Dobelet-A2A is the all-to-all token shuffler of one cluster of four compute
+tiles in an expert-parallel training accelerator. The chip has sixteen such
+clusters. In each mixture-of-experts layer the block takes the routed tokens of
+the four local tiles, sorts them into one bucket per destination cluster, and
+streams every destination's buckets to four credit-based egress links of the
+on-chip network. It is built in ASAP7 at 1.06 GHz (943 ps) as a hierarchy of
+two hardened partition types under one top level.
+
+The levels are given in the table below.
+
+============  ================  ======  ==================================================
+Level         Module            Copies  Content
+============  ================  ======  ==================================================
+Top           ``dobelet_a2a``   1       count unit, count ring, AXI4-Lite registers, BIST
+                                        controller, clock divider, reset synchronizers
+Bucket        ``a2a_bucket``    4       ingress, bucket bases, writer, ``BANKS`` banks
+                                        with two collars and two macros each
+Switch        ``a2a_switch``    1       scheduler, allocator, read-data selection, four
+                                        egress links, relay between top and buckets
+============  ================  ======  ==================================================
+
+The bucket partitions are ``u_bucket0`` to ``u_bucket3``, and bucket
+partition ``s`` serves tile (source) ``s``. The switch partition is
+``u_switch``.
+
+1.1 Sizing parameter
+--------------------
+
+``BANKS`` is the number of banks per source tile. It is set once, in
+``rtl/a2a_pkg.sv``, from the define ``A2A_BANKS`` (default 4), and every
+module takes it from the package, so no level overrides a parameter. The RTL
+elaborates and passes the testbench for every value from 3 to 6.
+
+The derived sizes are listed below.
+
+=================  ==========================  ==============  =============
+Name               Definition                  ``BANKS`` = 4   ``BANKS`` = 6
+=================  ==========================  ==============  =============
+``CAPACITY``       ``BANKS`` x 256 flits       1,024           1,536
+``SLOT_W``         bits of a slot index        10              11
+``CNT_W``          bits of a count             11              11
+``NUM_BANKS``      4 x ``BANKS``               16              24
+``NUM_MACROS``     8 x ``BANKS``               32              48
+=================  ==========================  ==============  =============
+
+``SLOT_W`` is ``$clog2(CAPACITY)`` and ``CNT_W`` is ``$clog2(CAPACITY+1)``.
+Each bank is two ``fakeram_256x64`` macros side by side in data width (bits 63
+to 0 in the low macro, 127 to 64 in the high macro), so a bank holds 256 flits
+of 128 bits.
+
+Macro ``m`` of the block is macro ``h`` (0 low, 1 high) of bank ``b`` of source
+``s``, with ``m = 2 x (BANKS x s + b) + h``. The BIST fail vector and every
+macro list use this order.
+
+2 Operation
+===========
+
+A layer is processed in three phases: fill, count exchange and drain. The fill
+of a layer begins only after the drain of the previous layer has ended, because
+a tile has one buffer.
+
+2.1 Fill
+--------
+
+Each tile sends a count header of two flits, both with ``ingN_head`` asserted,
+followed by its token flits, each with ``ingN_head`` low and tagged with
+``ingN_dest``. The header carries sixteen 16-bit counts, count ``i`` of flit
+``k`` in ``data[16i+15:16i]`` for destination ``8k+i``. ``ingN_dest`` is not
+read on header flits.
+
+The bucket partition checks the header (section 2.5), then forms the bucket
+bases by an exclusive prefix sum over the sixteen counts, ``base[0] = 0`` and
+``base[d] = base[d-1] + count[d-1]``. Each token flit is written to the next
+free slot of its bucket, ``base[d] + written[d]``. Slot ``k`` of a tile's
+buffer lies in bank ``k mod BANKS``, row ``k div BANKS``, so consecutive flits
+of a bucket fall in consecutive banks.
+
+A fill closes in one of two ways:
+
+* when as many token flits as the header's total have been accepted, whether
+  written or dropped;
+* early, when a header flit arrives before that (a short fill, section 2.5).
+  That header flit is not accepted: it stays in the ingress buffer, and
+  ``ingN_ready`` stays low, until the drain of the closed layer has ended. It
+  is then taken as the first flit of the next layer's header.
+
+A header whose total is 0 closes the fill at once.
+
+After a fill closes, and once its last write has reached the macro, the bucket
+partition reports its sixteen written counts and bases to the switch (section
+4.4). A bank therefore never sees a read and a write in one cycle, and a drain
+never reads a slot before its write. The report is the fill's completion.
+
+While a fill is closed and its layer has not drained, ``ingN_ready`` is low.
+
+2.2 Count exchange
+------------------
+
+The switch relays each bucket partition's report to the count unit at the top.
+Once all four reports of a layer have arrived, the count unit forms, for every
+destination ``d``, the total ``T[d] = C[0][d] + C[1][d] + C[2][d] + C[3][d]``
+of the written counts and the offset of each tile within it,
+``O[s][d] = C[0][d] + ... + C[s-1][d]``. It sends one 64-bit message to each
+remote cluster on the count ring (section 6), in the order own cluster + 1,
+own cluster + 2 and so on modulo 16, forwards the messages that are addressed
+to other clusters, and stores the totals that other clusters send to this one.
+The totals and offsets of the own cluster are kept locally and are readable in
+the register file.
+
+The count unit numbers its layers from 0 after reset and tags every message
+with the layer's parity. It keeps two sets of received totals, one for each
+parity. It sends the messages of layer ``n`` only after the set of layer
+``n-1`` is complete (all fifteen remote totals have arrived); layer 0 waits for
+nothing. A cluster can therefore be at most one layer ahead of another in the
+exchange, so a message is either for this cluster's current exchange layer or
+for the one after it, and the parity tells the two apart.
+
+When the count unit starts to send layer ``n``, it clears the receive flags of
+the set of parity ``n+1`` (which held layer ``n-1``, already complete); the
+totals of that set stay readable until messages of layer ``n+1`` overwrite
+them.
+
+The exchange is independent of the drain. The drain of a layer starts when all
+four local fills have completed, and never waits for remote totals.
+
+2.3 Drain
+---------
+
+When all four fills of a layer have completed, the scheduler assigns
+destinations to the four egress ports. The order of destinations starts at the
+cluster's own number (register ``CONTROL.CLUSTER``) and counts up modulo 16.
+Ports 0 to 3 take the first four destinations in that order in the first cycle
+of the drain. A port whose destination has no flit left takes the next
+unassigned destination in the following cycle, and the lowest-numbered port
+takes it where several are free in one cycle. A destination whose four
+buckets are empty is taken and released in one cycle and sends nothing.
+
+Each port streams the four buckets of its destination. Flits of one bucket
+leave in bucket order, and sources may be interleaved flit by flit. Every
+egress flit carries ``egrP_dest`` and ``egrP_src``.
+
+Every cycle the allocator matches the ``NUM_BANKS`` banks to the four ports
+(section 4.2). A port requests a bank only while it holds an egress credit.
+
+The drain ends when all sixteen destinations have been assigned and released
+and the last granted flit has left the egress register. The switch then tells
+the bucket partitions, which return to their idle state and accept the next
+header, and the count of drained layers (``STATUS.LAYERS``) increments.
+
+2.4 Throughput
+--------------
+
+The throughput figure is the number of egress flits of a layer divided by the
+cycles from its first to its last egress flit, inclusive. On the uniform
+all-to-all pattern (every tile sends ``CAPACITY`` / 16 flits to every
+destination) with the network model of section 7.3 it must be at least 3.2
+flits per cycle. The testbench's workload run prints it as ``FIGURE
+egress_flits_per_cycle``.
+
+2.5 Error outcomes
+------------------
+
+Every error sets a sticky bit in ``ERROR`` (section 8) and never corrupts
+another bucket. The counts that are reported, exchanged and drained are those
+of flits actually written, never the header's counts, so a dropped flit
+shortens only its own bucket. The outcomes are listed below.
+
+================================  ==========  ===========================================================
+Error                             Bit         Outcome
+================================  ==========  ===========================================================
+Header total above ``CAPACITY``   ``CAP[s]``  The fill opens with every count treated as 0. Every token
+                                              flit of it is dropped as a bucket-full flit (``FULL[s]``
+                                              is not set for these), and the fill closes at the header's
+                                              total as usual. The tile reports sixteen counts of 0.
+Flit for a full bucket            ``FULL[s]`` The flit is dropped. A bucket is full when its written
+                                              count equals its header count.
+Short fill                        ``SHORT[s]``A header flit arrived before the header's total. The fill
+                                              closes with the counts written so far.
+Flit before a header              ``NOHDR[s]``A token flit with no open fill, or a token flit between the
+                                              two header flits (the partial header is discarded), is
+                                              dropped.
+Unexpected ring message           ``RING``    A message whose source is the own cluster, whose parity is
+                                              neither the current exchange layer's nor the next one's, or
+                                              whose source has already been received in its set, is
+                                              consumed and dropped.
+BIST start while busy             ``BIST``    A BIST start while any tile has a fill open or closed, or a
+                                              drain runs, is ignored (section 9.2).
+================================  ==========  ===========================================================
+
+3 Units
+=======
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers are
+instantiated only through their wrappers ``a2a_sram``, ``a2a_clock_gate``,
+``a2a_sync`` and ``a2a_reset_sync``.
+
+======  ===================  ==================================================================
+Level   Module               Function
+======  ===================  ==================================================================
+Top     ``a2a_axi_slave``    AXI4-Lite slave on ``axi_clk``, request handshake to the registers
+Top     ``a2a_csr``          register file in the core domain
+Top     ``a2a_count``        count collection, totals, offsets, received totals
+Top     ``a2a_ring``         count ring transmit, forward and receive
+Top     ``a2a_bist_ctrl``    March C- sequencer for all macros in parallel, fail collection
+Top     ``a2a_clock_div``    ``axi_clk``: a clock gate enabled by the registered ``aclken``
+Top     ``a2a_reset_sync``   reset synchronizer with asynchronous assertion
+Top     ``a2a_sync``         two-stage synchronizer (wrapper)
+Bucket  ``a2a_ingress``      skid buffer, header capture, error checks, fill state
+Bucket  ``a2a_base``         prefix sum, bases and the sixteen write pointers
+Bucket  ``a2a_writer``       slot to bank and row mapping, write port
+Bucket  ``a2a_bank``         one bank: address select, two collars, read-data capture
+Bucket  ``a2a_collar``       functional or BIST select at the macro inputs, compare, sticky fail
+Bucket  ``a2a_sram``         wrapper of ``fakeram_256x64``
+Switch  ``a2a_sched``        read pointers and remaining counts of the 64 buckets, destination
+                             assignment, credits
+Switch  ``a2a_alloc``        bank to port match, one per cycle
+Switch  ``a2a_select``       read-data selection from the banks to the four ports
+Switch  ``a2a_egress``       egress link register and credit input, one per port
+Switch  ``a2a_relay``        registered relay of reports, control, reset and BIST
+Any     ``a2a_clock_gate``   wrapper of the kit's integrated clock gate
+Any     ``a2a_pkg``          sizes and message formats
+======  ===================  ==================================================================
+
+4 Pipelines
+===========
+
+4.1 Read path and latency
+-------------------------
+
+The read path from a grant to the egress port has a fixed latency with no stall
+after the grant, because the scheduler takes a credit at the grant. The
+register stages are listed below by the clock edge that loads them, counted
+from the end of the match cycle.
+
+====  ======  ==========================================================================
+Edge  Level   Register loaded
+====  ======  ==========================================================================
+1     switch  read enable and row at the switch's output pins, from the match
+2     bucket  read enable and row at the bucket's input pins
+3     bucket  macro input (the macro's own register), after the bank select and the
+              collar multiplexer; the 218 ps read access follows
+4     bucket  read data, captured at the switch end of the collar channel; this is the
+              bucket's output register
+5     switch  read data at the switch's input pins
+6     switch  first selection level (one of two halves of the banks for each port)
+7     switch  egress register, which drives ``egrP_*``
+====  ======  ==========================================================================
+
+The grant-to-egress latency is exactly 7 cycles: a flit granted in cycle ``g``
+is valid at ``egrP_*`` in cycle ``g + 7``. The top level adds no register on a
+path between a partition and a port or between partitions.
+
+4.2 Allocation
+--------------
+
+Port ``p`` holds destination ``d[p]``. For source ``s`` its request is valid
+when bucket ``(s, d[p])`` has flits left and the port holds a credit; the bank
+it requests is the bank of that bucket's next flit. The match grants each port
+at most one bank and each bank at most one port, every cycle, in two steps:
+
+1. Rotation. A two-bit counter ``r`` counts up every cycle. Port ``p`` first
+   asks source ``(p + r) mod 4``. These four requests are to four different
+   sources, so they never conflict, and every such valid request is granted.
+2. Fill-in. A port whose rotation request is not valid takes, among its other
+   valid requests, the first source in the order ``(p+r+1)``, ``(p+r+2)``,
+   ``(p+r+3)`` (modulo 4) whose bank is not granted to a port of step 1 or to a
+   port ahead of it in step 2. Ports take their turn in step 2 in the order
+   ``r``, ``r+1``, ``r+2``, ``r+3`` (modulo 4).
+
+The request, the match and the update of the pointers and remaining counts
+close in one cycle.
+
+4.3 Credit loop
+---------------
+
+Each port holds a credit counter whose reset value is 16. A grant takes one
+credit. ``egrP_credit`` returns one credit in each cycle in which it is high. It
+is registered at the switch's pin, and the counter adds it in the following
+cycle, so a credit returned in cycle ``t`` can be granted in cycle ``t + 2`` and
+its flit leaves in cycle ``t + 9``. A credit returned in the cycle of a grant
+and a grant in one cycle both take effect.
+
+A credit is usable again ``9 + D`` cycles after its grant, where ``D`` is the
+network's return delay (section 7.3). Sixteen credits sustain one flit per
+cycle on a port for ``D`` up to 7 cycles.
+
+4.4 Fill report
+---------------
+
+The bucket partition reports a completed fill to the switch in sixteen
+consecutive cycles, one destination a cycle from 0 to 15, with ``rpt_valid``,
+``rpt_dest``, the written count ``rpt_count``, and the bucket's base as
+``rpt_row`` (base div ``BANKS``) and ``rpt_bank`` (base mod ``BANKS``). The
+cycle after the sixteenth beat carries ``rpt_done``. The scheduler loads each
+bucket's read pointer from its base and its remaining count from its written
+count, so a short fill in any bucket reads exactly the slots that were written.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The block has one clock input, ``clk``, on the west edge.
+
+=============  ========================================  ============================  =========
+Clock          Source                                    Period                        Insertion
+=============  ========================================  ============================  =========
+``clk``        port ``clk``                              943 ps (``func``, ``bist``),  590 ps
+                                                         10 ns (``shift``)
+``axi_clk``    clock gate in ``a2a_clock_div``           1,887 ps                      710 ps
+=============  ========================================  ============================  =========
+
+``axi_clk`` is synchronous to ``clk``. Paths between the two are ordinary
+single-cycle paths, with no synchronizer and no exception. Skew within each
+clock is at most 100 ps in every mode.
+
+5.2 The aclken relation
+-----------------------
+
+``aclken`` comes from the chip's clock controller and marks the core edges that
+are also rising edges of the chip's 530 MHz AXI4-Lite clock. It is registered
+once at the pin, and the register drives the enable of the clock gate that
+makes ``axi_clk``. If ``aclken`` is high at core edge ``k``, then ``axi_clk``
+rises at core edge ``k + 1``. The chip's clock controller therefore holds
+``aclken`` high in the core cycle before each rising edge of its AXI4-Lite
+clock, and low in the other. ``aclken`` has no reset, so ``axi_clk`` runs
+through every reset.
+
+5.3 Resets
+----------
+
+There are two resets, ``rst_n`` for the core domain and ``axi_rst_n`` for the
+AXI4-Lite domain, both active low. Each is asserted asynchronously and released
+through a two-stage synchronizer on its own clock (``a2a_reset_sync``). All
+other flops have synchronous resets or none. The partitions receive a
+registered synchronous reset through a pipeline of four registers (top, switch
+input, switch output to the buckets, bucket input), and a signal ``run``
+taken straight from the synchronizer, which falls at the assertion of
+``rst_n``.
+
+No port accepts a transfer while the logic behind it is in reset. The ready and
+valid outputs of each interface are gated with its domain's synchronizer output
+from the assertion of the reset, ahead of the synchronous reset:
+``ingN_ready``, ``egrP_valid``, ``ring_in_ready`` and ``ring_out_valid`` with
+``rst_n``; ``axi_bvalid`` and ``axi_rvalid`` with ``axi_rst_n``; and
+``axi_awready``, ``axi_wready`` and ``axi_arready`` with both.
+
+What each reset alone does is given below.
+
+=============  =====================================================================================
+Reset          Outcome
+=============  =====================================================================================
+``rst_n``      Every core register returns to its reset value: fills, banks' pointers, the
+               scheduler, credit counters (reload to 16), the count unit (layer 0, both received
+               sets empty), the ring buffers (messages in them are lost), the BIST controller and
+               every register of section 8. ``egrP_credit`` is ignored. The macros' contents are
+               kept but no longer addressed. The AXI4-Lite slave keeps running: its ready outputs
+               are held low, and an access that it has already accepted completes with SLVERR.
+``axi_rst_n``  The AXI4-Lite slave returns to idle and abandons any access in progress. A write that
+               had reached the register file takes effect, and no response is given for it. The
+               core domain is unaffected.
+=============  =====================================================================================
+
+A core reset of one cluster must be applied together with a reset of the
+network's link receivers for that cluster's four egress links, which discard
+their flits and pending credits; neither end sends until both are out of reset.
+The count ring needs all sixteen clusters to start from layer 0, so a core
+reset of one cluster alone is allowed only while no layer is in exchange on
+the chip.
+
+5.4 Minimum reset lengths
+-------------------------
+
+=============  =================  ============================================================
+Reset          Minimum length     Derivation
+=============  =================  ============================================================
+``rst_n``      32 ``clk`` cycles  synchronizer (2) + reset pipeline to the buckets (4) + the
+                                  credit loop, 9 + ``D`` with ``D`` up to 7 (16), rounded up
+                                  to a power of two
+``axi_rst_n``  8 ``clk`` cycles   synchronizer on ``axi_clk`` (2 ``axi_clk`` cycles) + the
+                                  slave's synchronous reset (1 ``axi_clk`` cycle) + one cycle
+                                  of ``aclken`` phase
+=============  =================  ============================================================
+
+5.5 Modes
+---------
+
+The modes and their case analysis are listed below.
+
+=========  ========  =============  ===========  ==============
+Mode       ``clk``   ``test_mode``  ``scan_en``  Collar select
+=========  ========  =============  ===========  ==============
+``func``   943 ps    0              0            functional
+``bist``   943 ps    0              0            BIST
+``shift``  10 ns     1              1            not timed
+=========  ========  =============  ===========  ==============
+
+In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``axi_rst_n``
+straight through, and every clock gate passes the clock when ``scan_en`` or
+``test_mode`` is high.
+
+6 Count ring
+============
+
+6.1 Message format
+------------------
+
+A ring message is 64 bits.
+
+=======  ==========  =====================================================
+Bits     Field       Content
+=======  ==========  =====================================================
+63:60    ``dest``    destination cluster
+59:56    ``src``     source cluster
+55       ``layer``   parity of the source's layer
+54:52    (reserved)  0
+51:39    ``total``   ``T[dest]`` of the source cluster
+38:26    ``off1``    ``O[1][dest]``
+25:13    ``off2``    ``O[2][dest]``
+12:0     ``off3``    ``O[3][dest]``
+=======  ==========  =====================================================
+
+6.2 Transport
+-------------
+
+The ring is a unidirectional chain through all sixteen clusters, with
+valid/ready handshakes on ``ring_in_*`` and ``ring_out_*``. Both ready
+signals are registered: ``ring_in_ready`` is a register output, and
+``ring_out_ready`` is registered at its pin before use, so no ready passes
+through a cluster in one cycle.
+
+``a2a_ring`` holds a four-entry output buffer. A message that arrives with
+``dest`` equal to the own cluster is consumed by the count unit in the cycle it
+arrives. Any other message is forwarded into the output buffer. The count unit
+may add its own message only if one buffer entry is still free afterwards,
+counting an arrival in the same cycle. A forwarded message may use the last
+entry. So the ring always holds at least one free entry, and messages keep
+moving while every cluster injects at once. Where a forward and an injection
+meet in one cycle, the forward is taken first.
+
+7 Interfaces in brief
+=====================
+
+7.1 Ingress
+-----------
+
+Valid/ready, one flit per cycle in which ``ingN_valid`` and ``ingN_ready`` are
+both high.
+
+7.2 Egress
+----------
+
+A flit is sent in each cycle in which ``egrP_valid`` is high. The network
+returns one credit for each flit (``egrP_credit``).
+
+7.3 Network model
+-----------------
+
+The testbench's network receiver has a 16-entry buffer per link. It removes
+one flit a cycle, and raises ``egrP_credit`` ``D`` = 4 cycles after the cycle
+in which it removes it. The integration notes use the same ``D``.
+
+8 Registers
+===========
+
+The register map is in the interface document.
+
+9 Test
+======
+
+9.1 Scan
+--------
+
+Full scan uses the kit's scan flops (``SDFHx1``), inserted after synthesis by
+the flow, in chains of at most 500 flops. Each chain stays within one partition
+or within the top, and ``axi_clk`` flops have chains of their own. The scan
+ports are declared in the RTL of every level, with ``scan_out`` tied low until
+insertion.
+
+======================  ==========  =========================================
+Level                   Chains      ``scan_in`` bits at the top
+======================  ==========  =========================================
+``dobelet_a2a``         8           7:0 (chain 7 is the ``axi_clk`` chain)
+``u_bucket0`` to ``3``  8 each      15:8, 23:16, 31:24, 39:32
+``u_switch``            16          55:40
+======================  ==========  =========================================
+
+9.2 Memory BIST
+---------------
+
+The BIST controller at the top is started through ``CONTROL.BIST_START``. It
+first asks all four bucket partitions, through the relay, to close ingress
+(``bist_hold``). Each bucket partition stops accepting flits, and answers with
+``hold_ack`` and, if it has a fill open or closed, ``hold_busy``. If any answer
+is busy, or a drain runs, the controller releases the hold, sets ``ERROR.BIST``
+and ends. Otherwise it switches the collars to BIST while every macro's chip
+enable is low, runs March C- (up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
+up r0) over all macros in parallel with two data backgrounds (solid and
+alternating bit pairs), switches the collars back with the chip enables low,
+and releases the hold. A header that arrives during the test waits at the
+ingress, unaccepted.
+
+Every collar compares its macro's read data with the expected background and
+keeps a sticky fail bit. The fail bits return through the relay and are read
+in ``BIST_FAIL0`` and ``BIST_FAIL1``. A test of all macros takes about 5,200
+cycles, within the limit of 20,000.
+
+10 First synthesis and placement
+================================
+
+The cell counts of the first synthesis and of placement, and the chosen value
+of ``BANKS``, are entered here from the runs in ``runs/``.
