@@ -20,7 +20,7 @@ output launched on the rising edge of the clock given.
 Port            Dir  Width  Clock    Description
 ==============  ===  =====  =======  ==========================================================
 ``clk``         in   1      --       core clock
-``aclken``      in   1      clk      AXI4-Lite clock enable (interface 5.2 of the specification)
+``aclken``      in   1      clk      AXI4-Lite clock enable (specification 5.2)
 ``rst_n``       in   1      async    core reset, active low
 ``axi_rst_n``   in   1      async    AXI4-Lite reset, active low
 ``test_mode``   in   1      --       test mode (static)
@@ -99,7 +99,7 @@ Port                Dir  Width
 ``axi_rready``      in   1
 ``axi_rdata``       out  32
 ``axi_rresp``       out  2
-``axi_irq``         out  1   level, on ``axi_clk``
+``axi_irq``         out  1      level, on ``axi_clk``
 ==================  ===  =====  ===========================
 
 The slave serves one access at a time. It accepts a write when both
@@ -158,10 +158,10 @@ Address    Name                Type  Reset        Fields
                                                   8 ``SET0_DONE``; 9 ``SET1_DONE``;
                                                   10 ``EXCH_PARITY`` (parity of the next layer to
                                                   send); 31:16 ``LAYERS`` (drained layers)
-0x010      ``ERROR``           W1C  0            3:0 ``CAP[s]``; 7:4 ``FULL[s]``;
+0x010      ``ERROR``           W1C   0            3:0 ``CAP[s]``; 7:4 ``FULL[s]``;
                                                   11:8 ``SHORT[s]``; 15:12 ``NOHDR[s]``;
                                                   16 ``RING``; 17 ``BIST``
-0x014      ``EVENT``           W1C  0            0 ``LAYER_DONE``; 1 ``BIST_END``;
+0x014      ``EVENT``           W1C   0            0 ``LAYER_DONE``; 1 ``BIST_END``;
                                                   2 ``SET_DONE``
 0x018      ``IRQ_ENABLE``      RW    0            17:0 enables of ``ERROR``; 26:24 enables of
                                                   ``EVENT`` bits 2:0

@@ -176,27 +176,27 @@ another bucket. The counts that are reported, exchanged and drained are those
 of flits actually written, never the header's counts, so a dropped flit
 shortens only its own bucket. The outcomes are listed below.
 
-================================  ==========  ===========================================================
-Error                             Bit         Outcome
-================================  ==========  ===========================================================
-Header total above ``CAPACITY``   ``CAP[s]``  The fill opens with every count treated as 0. Every token
-                                              flit of it is dropped as a bucket-full flit (``FULL[s]``
-                                              is not set for these), and the fill closes at the header's
-                                              total as usual. The tile reports sixteen counts of 0.
-Flit for a full bucket            ``FULL[s]`` The flit is dropped. A bucket is full when its written
-                                              count equals its header count.
-Short fill                        ``SHORT[s]``A header flit arrived before the header's total. The fill
-                                              closes with the counts written so far.
-Flit before a header              ``NOHDR[s]``A token flit with no open fill, or a token flit between the
-                                              two header flits (the partial header is discarded), is
-                                              dropped.
-Unexpected ring message           ``RING``    A message whose source is the own cluster, whose parity is
-                                              neither the current exchange layer's nor the next one's, or
-                                              whose source has already been received in its set, is
-                                              consumed and dropped.
-BIST start while busy             ``BIST``    A BIST start while any tile has a fill open or closed, or a
-                                              drain runs, is ignored (section 9.2).
-================================  ==========  ===========================================================
+================================  ============  ===========================================================
+Error                             Bit           Outcome
+================================  ============  ===========================================================
+Header total above ``CAPACITY``   ``CAP[s]``    The fill opens with every count treated as 0. Every token
+                                                flit of it is dropped as a bucket-full flit (``FULL[s]``
+                                                is not set for these), and the fill closes at the header's
+                                                total as usual. The tile reports sixteen counts of 0.
+Flit for a full bucket            ``FULL[s]``   The flit is dropped. A bucket is full when its written
+                                                count equals its header count.
+Short fill                        ``SHORT[s]``  A header flit arrived before the header's total. The fill
+                                                closes with the counts written so far.
+Flit before a header              ``NOHDR[s]``  A token flit with no open fill, or a token flit between the
+                                                two header flits (the partial header is discarded), is
+                                                dropped.
+Unexpected ring message           ``RING``      A message whose source is the own cluster, whose parity is
+                                                neither the current exchange layer's nor the next one's, or
+                                                whose source has already been received in its set, is
+                                                consumed and dropped.
+BIST start while busy             ``BIST``      A BIST start while any tile has a fill open or closed, or a
+                                                drain runs, is ignored (section 9.2).
+================================  ============  ===========================================================
 
 3 Units
 =======

@@ -1,0 +1,105 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and their tests
+.. ===========================================================================
+
+=========================
+Dobelet-A2A Design Review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements and the ASAP7 platform views, and a second time, by reading
+alone, for the hazards of the count exchange, the resets and the BIST start.
+Every fault below was shown with a failing case. The table gives the case, its
+severity, the fix in the specification, and the testbench run (``test=NAME``)
+or flow run that covers it. Runs of the testbench are listed in ``tb/runs.txt``
+and flow runs in ``runs/``.
+
+1 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+===  ========  ===========================================  ======================================  ===========================
+No.  Severity  Failing case                                 Fix                                     Covered by
+===  ========  ===========================================  ======================================  ===========================
+1    high      The divider's phase was set inside the       Input ``aclken`` from the chip's clock  ``test=regs`` and every run
+               block at reset, so in about half of the      controller, registered once, enables    (the bench derives its
+               power-ups the AXI4-Lite master ran on the    the clock gate that makes ``axi_clk``;  AXI4-Lite clock from
+               other phase and an 850 ps input budget left  the AXI4-Lite ports are timed against   ``aclken``); top-level
+               63 ps inside the block.                      ``axi_clk`` (specification 5.2).        timing run
+2    high      A combined reset stopped ``axi_clk``, so     ``axi_clk`` follows ``aclken``, which   ``test=reset_min``,
+               AXI4-Lite flops kept random ready and valid  no reset stops; ready and valid         ``test=reset_core``,
+               values through the reset.                    outputs are gated from the assertion    ``test=reset_axi``
+                                                            of their reset (specification 5.3).
+3    high      Credits returned after a short core reset    The core reset's minimum length covers  ``test=reset_core`` (the
+               overfilled the network receiver (26 credits  the credit loop, and the credit input   receiver model asserts it
+               for a 20-flit receiver).                     is ignored in reset (specification      never overflows)
+                                                            5.3, 5.4).
+4    medium    A short or mis-tagged fill hung the layer    A fill closes on its header's total or  ``test=errors``
+               or sent a stale slot.                        on a new header; the counts reported,
+                                                            exchanged and drained are those
+                                                            written (specification 2.1, 2.5).
+5    medium    A BIST start during a drain wrote the        BIST starts only with every tile idle   ``test=bist_race``,
+               background into all macros while the         (hold handshake), and the collar        ``test=bist``
+               scheduler kept sending.                      select changes only with every chip
+                                                            enable low (specification 9.2).
+6    high      The read pipeline had 8 or 9 register        The capture register is the bucket's    latency check in every run
+               stages against the 7 stated.                 output register; the top adds no        and the exact check in
+                                                            register; exactly 7 cycles              ``test=credits``; flat
+                                                            (specification 4.1).                    timing run
+7    high      The credit sizing rule left the uniform      The loop is 9 + ``D`` cycles; 16        ``test=workload`` (``FIGURE
+               pattern at 2.77 flits per cycle.             credits cover ``D`` up to 7             egress_flits_per_cycle``)
+                                                            (specification 4.3).
+8    medium    Every cluster drained its destinations in    The order starts at the own cluster     ``test=workload`` (cluster
+               the same order, so 16 streams met at one     number (specification 2.3). The         5) and ``test=skew``
+               receiver.                                    chip-wide effect is outside the         (cluster 11) check the first
+                                                            block's bench.                          destinations taken
+9    medium    The drain could read a slot before its       The report, which starts the drain, is  ``test=skew`` (the last
+               write reached the macro.                     sent after the last write reached the   flit of a tile belongs to
+                                                            macro; a bank asserts that it never     the first destination
+                                                            sees a read and a write in one cycle.   drained); the bank's
+                                                                                                    assertion in every run
+10   medium    The macro count was given as 8 x ``BANKS``   2 x ``BANKS`` per bucket partition, 8   ``tests/banks/run.sh``
+               per bucket partition.                        x ``BANKS`` in all; the fail vector is  (``BANKS`` = 3 to 6)
+                                                            sized from the total.
+11   high      The switch outline was too small for its     The switch is sized from its flop       switch placement run
+               flops.                                       count at 50% utilization.               (``runs/``)
+12   medium    The strip had fewer usable horizontal        The strip height is the larger of the   switch global-route
+               tracks than long east-west nets.             area height and the 80% track height.   congestion (``runs/``)
+===  ========  ===========================================  ======================================  ===========================
+
+2 Findings of the second review
+===============================
+
+The findings of the second review are listed below. Each was settled in the
+specification before the RTL was written.
+
+===  ========  ===========================================  ======================================  ===========================
+No.  Severity  Failing case                                 Fix                                     Covered by
+===  ========  ===========================================  ======================================  ===========================
+13   high      All sixteen count rings inject together;     A node injects only if one buffer       ``tests/ring_loop`` (sixteen
+               every buffer fills with messages for far     entry stays free afterwards, counting   ring units in a loop, all
+               clusters and the ring deadlocks, since       a same-cycle arrival; forwards may use  injecting at once);
+               ready is registered.                         the last entry (specification 6.2).     ``test=ring``
+14   high      A cluster one layer ahead sends its next     A layer parity bit in each message,     ``test=errors`` (wrong
+               totals while another still drains; with one  two sets of received totals, and the    parity), ``test=workload``
+               stored total per cluster, one layer's total  next layer sent only after the          (two layers)
+               is lost.                                     previous set is complete
+                                                            (specification 2.2).
+15   high      After a core reset the credit counts reload  A core reset goes with a reset of the   ``test=reset_core`` (one
+               while the network receiver is still full,    link receivers, which discard flits     reset with the link
+               and late credits push the count too high.    and pending credits (specification      blocked)
+                                                            5.3).
+16   high      A core reset alone leaves an accepted        The slave holds its ready outputs low   ``test=reset_core``,
+               AXI4-Lite access without a response.         in core reset and completes accepted    ``test=reset_min``
+                                                            accesses with SLVERR (specification
+                                                            5.3).
+17   medium    The scheduler took bases from a prefix sum   The fill report carries each bucket's   ``test=errors`` (a short
+               of the written counts, so a short fill in a  base with its written count             fill in a bucket other
+               bucket other than the last read stale        (specification 4.4).                    than the last)
+               slots.
+18   medium    A BIST start in the cycle of a header lost   The controller closes ingress in all    ``test=bist_race``
+               the layer's writes.                          four buckets and waits for each to
+                                                            answer idle, or cancels
+                                                            (specification 9.2).
+===  ========  ===========================================  ======================================  ===========================
