@@ -68,7 +68,7 @@ Port                Dir  Width  Description
 ``ring_in_ready``   out  1      registered
 ``ring_in_data``    in   64     message
 ``ring_out_valid``  out  1      message to the next cluster
-``ring_out_ready``  in   1      registered at the pin before use
+``ring_out_ready``  in   1      advances the output buffer only
 ``ring_out_data``   out  64     message
 ==================  ===  =====  ==============================================================
 

@@ -336,7 +336,8 @@ makes ``axi_clk``. If ``aclken`` is high at core edge ``k``, then ``axi_clk``
 rises at core edge ``k + 1``. The chip's clock controller therefore holds
 ``aclken`` high in the core cycle before each rising edge of its AXI4-Lite
 clock, and low in the other. ``aclken`` has no reset, so ``axi_clk`` runs
-through every reset.
+through every reset. Its input budget is 600 ps of the ``clk`` period, with its
+register placed at the pin.
 
 5.3 Resets
 ----------
@@ -436,10 +437,11 @@ Bits     Field       Content
 -------------
 
 The ring is a unidirectional chain through all sixteen clusters, with
-valid/ready handshakes on ``ring_in_*`` and ``ring_out_*``. Both ready
-signals are registered: ``ring_in_ready`` is a register output, and
-``ring_out_ready`` is registered at its pin before use, so no ready passes
-through a cluster in one cycle.
+valid/ready handshakes on ``ring_in_*`` and ``ring_out_*``: a message moves
+in each cycle in which valid and ready are both high. ``ring_in_ready`` is a
+register output, and ``ring_out_ready`` drives only the read pointer and the
+occupancy of the output buffer, so no ready passes through a cluster in one
+cycle.
 
 ``a2a_ring`` holds a four-entry output buffer. A message that arrives with
 ``dest`` equal to the own cluster is consumed by the count unit in the cycle it

@@ -1,0 +1,25 @@
+// ============================================================================
+// a2a_sram.sv : wrapper of one 256x64 single-port SRAM macro
+// ============================================================================
+
+module a2a_sram
+  import a2a_pkg::*;
+(
+  input  logic             clk,
+  input  logic             chip_enable,
+  input  logic             write_enable,
+  input  logic [ROW_W-1:0] address,
+  input  logic [63:0]      write_data,
+  output logic [63:0]      read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
