@@ -47,7 +47,7 @@ module a2a_egress
   );
 
   always_ff @(posedge link_clk) begin
-    egr_data <= half_data[flit_source[1]];
+    egr_data <= half_data[flit_source[0]];
     egr_dest <= flit_dest;
     egr_src  <= flit_source;
   end

@@ -116,7 +116,8 @@ module a2a_select
   // First selection level, edge 6
   // ==========================================================================
 
-  // Half 0 holds sources 0 and 1, half 1 sources 2 and 3
+  // Half 0 holds the western sources 0 and 2, half 1 the eastern sources 1
+  // and 3, so that no half gathers read data from both ends of the strip
   for (genvar p = 0; p < PORTS; p++) begin : port_select
     logic [1:0]         source;
     logic [BANK_W-1:0]  bank;
@@ -127,7 +128,7 @@ module a2a_select
 
     always_comb begin
       for (int j = 0; j < 2*BANKS; j++) begin
-        pick[j] = (source[0] == (j >= BANKS)) & (bank == BANK_W'(j % BANKS));
+        pick[j] = (source[1] == (j >= BANKS)) & (bank == BANK_W'(j % BANKS));
       end
     end
 
@@ -137,13 +138,13 @@ module a2a_select
       logic              half_clk;
       logic [FLIT_W-1:0] data_q;
 
-      assign load = edge_valid[5][p] & (source[1] == 1'(h));
+      assign load = edge_valid[5][p] & (source[0] == 1'(h));
 
       always_comb begin
         data_next = '0;
         for (int j = 0; j < 2*BANKS; j++) begin
           if (pick[j]) begin
-            data_next = data_next | bank_data[2*h*BANKS + j];
+            data_next = data_next | bank_data[(h + 2*(j / BANKS))*BANKS + j % BANKS];
           end
         end
       end

@@ -1,0 +1,98 @@
+# ============================================================================
+# config.mk : ORFS settings of the a2a_bucket partition
+# ============================================================================
+
+export PLATFORM              = asap7
+export DESIGN_NAME           = a2a_bucket
+export DESIGN_NICKNAME       = a2a_bucket
+
+PROJECT_DIR                 := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TEAM_SCRIPTS                := $(PROJECT_DIR)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES         = $(PROJECT_DIR)/rtl/a2a_pkg.sv \
+                               $(PROJECT_DIR)/rtl/a2a_clock_gate.sv \
+                               $(PROJECT_DIR)/rtl/a2a_sram.sv \
+                               $(PROJECT_DIR)/rtl/a2a_collar.sv \
+                               $(PROJECT_DIR)/rtl/a2a_bank.sv \
+                               $(PROJECT_DIR)/rtl/a2a_writer.sv \
+                               $(PROJECT_DIR)/rtl/a2a_base.sv \
+                               $(PROJECT_DIR)/rtl/a2a_ingress.sv \
+                               $(PROJECT_DIR)/rtl/a2a_bucket.sv
+export SYNTH_HDL_FRONTEND    = slang
+
+# The flow times the merged mode. place_report.tcl reads the same file again
+# for each sign-off mode.
+export CONSTRAINTS           = $(PROJECT_DIR)/flow/constraints/a2a_bucket.sdc
+export SDC_FILE              = $(CONSTRAINTS)
+export SIGNOFF_MODE          = merged
+
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Yosys maps at the slow corner. The first threshold voltage named gives the
+# flops and the clock buffers.
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export SYNTH_HIERARCHICAL    = 0
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core is as wide as the row of banks, and outline.tcl takes its height
+# from the synthesized area at the target utilization:
+#   banks    2 pairs x (16.720 + 12.0 + 16.720) on the 0.054 um site grid = 91.044 um
+#   die      91.044 + 2 x 2.16 = 95.364, up to 95.472 (221 x 0.432, on the site and M5 grids)
+#   width    95.472 - 2 x 2.16 = 91.152 um
+#   area     (synthesized cells + scan growth) x PLACE_GROWTH + 8 x 702.24 um2 of macros
+#   height   area / 0.54 / 91.152, rounded up to whole rows
+export CORE_WIDTH            = 91.152
+export CORE_INSET            = 2.16
+export UTILIZATION           = 54
+export PLACE_GROWTH          = 1.08
+export COLLAR_CHANNEL        = 12.0
+export PRE_FLOORPLAN_TCL     = $(TEAM_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(TEAM_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(TEAM_SCRIPTS)/bucket_pins.tcl
+
+export MACRO_PLACEMENT_TCL   = $(TEAM_SCRIPTS)/bucket_macros.tcl
+export MACRO_ROWS_HALO_X     = 2.0
+export MACRO_ROWS_HALO_Y     = 2.0
+
+export PDN_TCL               = $(TEAM_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS           = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6

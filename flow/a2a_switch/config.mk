@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk : ORFS settings of the a2a_switch partition
+# ============================================================================
+
+export PLATFORM              = asap7
+export DESIGN_NAME           = a2a_switch
+export DESIGN_NICKNAME       = a2a_switch
+
+PROJECT_DIR                 := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TEAM_SCRIPTS                := $(PROJECT_DIR)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES         = $(PROJECT_DIR)/rtl/a2a_pkg.sv \
+                               $(PROJECT_DIR)/rtl/a2a_clock_gate.sv \
+                               $(PROJECT_DIR)/rtl/a2a_sched.sv \
+                               $(PROJECT_DIR)/rtl/a2a_alloc.sv \
+                               $(PROJECT_DIR)/rtl/a2a_select.sv \
+                               $(PROJECT_DIR)/rtl/a2a_egress.sv \
+                               $(PROJECT_DIR)/rtl/a2a_relay.sv \
+                               $(PROJECT_DIR)/rtl/a2a_switch.sv
+export SYNTH_HDL_FRONTEND    = slang
+
+# The flow times the merged mode. place_report.tcl reads the same file again
+# for each sign-off mode.
+export CONSTRAINTS           = $(PROJECT_DIR)/flow/constraints/a2a_switch.sdc
+export SDC_FILE              = $(CONSTRAINTS)
+export SIGNOFF_MODE          = merged
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Yosys maps at the slow corner. The first threshold voltage named gives the
+# flops and the clock buffers.
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export SYNTH_HIERARCHICAL    = 0
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The strip runs under both bucket rows and on past them by the egress zone,
+# and outline.tcl takes its height from the synthesized area at the target
+# utilization, or from the long nets if they need more:
+#   length   2 x 95.472 (bucket dies) + 8.208 (channel) + 30.0 (egress) = 229.152 um
+#   die      up to 229.392 (531 x 0.432, on the site and M5 grids)
+#   width    229.392 - 2 x 2.16 = 225.072 um
+#   height   max(area / 0.50 / 225.072, 680 long nets / 0.8 of the M4 and M6 tracks)
+export CORE_WIDTH            = 225.072
+export CORE_INSET            = 2.16
+export UTILIZATION           = 50
+export PLACE_GROWTH          = 1.08
+export LONG_NETS             = 680
+export LONG_NET_SHARE        = 0.8
+export PRE_FLOORPLAN_TCL     = $(TEAM_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(TEAM_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS        = $(TEAM_SCRIPTS)/switch_pins.tcl
+
+# Bucket faces: u_bucket1 and u_bucket3 stand 95.472 + 8.208 um east of
+# u_bucket0 and u_bucket2.
+export BUCKET_WIDTH          = 95.472
+export BUCKET_PITCH          = 103.680
+export EGRESS_ZONE           = 30.0
+
+export PDN_TCL               = $(TEAM_SCRIPTS)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.58
+export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS           = 16
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6

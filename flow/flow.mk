@@ -1,0 +1,82 @@
+# ============================================================================
+# flow.mk : ORFS targets of the a2a_bucket and a2a_switch partitions
+# ============================================================================
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+BUILD_DIR   := $(PROJECT_DIR)/build
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 4
+
+# The platform sets DONT_USE_CELLS itself, so only the command line replaces
+# it. DFFHQx4 has no scan twin; the scan flops and clock gates stay usable.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+               WORK_HOME=$(BUILD_DIR)/$(1) \
+               NUM_CORES=$(NUM_CORES) \
+               DONT_USE_CELLS='$(DONT_USE)'
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+SCRIPTS_a2a_bucket = outline.tcl pin_order.tcl bucket_pins.tcl bucket_macros.tcl pdn.tcl scan_swap.tcl
+SCRIPTS_a2a_switch = outline.tcl pin_order.tcl switch_pins.tcl pdn.tcl scan_swap.tcl
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Each stamp holds the sha256 of its inputs and is rewritten only when that
+# sum changes.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Partition stages
+# ----------------------------------------------------------------------------
+
+define partition
+$(2)_RESULTS := $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
+$(2)_STAMPS  := $(BUILD_DIR)/$(1)/stamps
+
+$$($(2)_STAMPS)/synth.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/config.mk \
+	  $$$$($$(call ORFS,$(1)) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //') \
+	  $$$$($$(call ORFS,$(1)) -s print-SDC_FILE | sed 's/^SDC_FILE: //'))
+
+$$($(2)_STAMPS)/floorplan.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_$(1))))
+
+$$($(2)_STAMPS)/place.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl))
+
+$$($(2)_RESULTS)/1_synth.odb: $$($(2)_STAMPS)/synth.sha256
+	$$(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+
+$$($(2)_RESULTS)/2_floorplan.odb: $$($(2)_RESULTS)/1_synth.odb $$($(2)_STAMPS)/floorplan.sha256
+	$$(call ORFS,$(1)) do-floorplan
+
+$$($(2)_RESULTS)/3_place.odb: $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_STAMPS)/place.sha256
+	$$(call ORFS,$(1)) do-place
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-check $(2)-report
+$(2)-synth:     $$($(2)_RESULTS)/1_synth.odb
+$(2)-floorplan: $$($(2)_RESULTS)/2_floorplan.odb
+$(2)-place:     $$($(2)_RESULTS)/3_place.odb
+
+$(2)-check: $$($(2)_RESULTS)/3_place.odb
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+$(2)-report: $$($(2)_RESULTS)/3_place.odb
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report_func REPORT_MODE=func
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report_bist REPORT_MODE=bist
+endef
+
+$(eval $(call partition,a2a_bucket,bucket))
+$(eval $(call partition,a2a_switch,switch))

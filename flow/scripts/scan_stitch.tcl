@@ -1,0 +1,127 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains by location after global placement
+# ============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set chains $::env(SCAN_CHAINS)
+set limit  500
+
+# Scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set count  [llength $flops]
+set length [expr {($count + $chains - 1) / $chains}]
+if {$length > $limit} {
+  utl::error FLW 940 "$count scan flops need chains of $length, above $limit."
+}
+
+# Serpentine order
+# The bands cross the longer side of the core, so each chain takes a compact
+# stretch of it. A band sqrt(3 A / F) wide balances the zigzag inside a band
+# against the step along it.
+set width  [expr {double([$core dx]) / $dbu}]
+set height [expr {double([$core dy]) / $dbu}]
+set band   [expr {sqrt(3.0 * $width * $height / max($count, 1))}]
+set keyed  {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set x [expr {double($x - [$core xMin]) / $dbu}]
+  set y [expr {double($y - [$core yMin]) / $dbu}]
+  if {$width >= $height} {
+    set index [expr {int($x / $band)}]
+    set key   [expr {$index % 2 ? $height - $y : $y}]
+  } else {
+    set index [expr {int($y / $band)}]
+    set key   [expr {$index % 2 ? $width - $x : $x}]
+  }
+  lappend keyed [list $index $key $inst]
+}
+set order {}
+foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+  lappend order [lindex $item 2]
+}
+
+# Port net
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 941 "No port $name."
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Dead driver sweep
+# Removes a net that nothing reads, with its driver, and walks back through
+# the driver's inputs. This takes out the buffer and the tie cell that held
+# scan_out low.
+proc sweep {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    sweep $input
+  }
+}
+
+# Stitch
+# A chain inverts at each stage, because SDFHx* has only QN.
+set map [open $::env(REPORTS_DIR)/scan_map.rpt w]
+puts $map [format "%-5s  %-12s  %-12s  %6s  %-44s  %s" chain input output length first last]
+for {set c 0} {$c < $chains} {incr c} {
+  set members [lrange $order [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
+  if {[llength $members] == 0} {
+    utl::error FLW 942 "Chain $c has no flops."
+  }
+
+  set source [port_net $block "scan_in\[$c\]"]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+
+  set output [$block findBTerm "scan_out\[$c\]"]
+  set tied   [$output getNet]
+  $output disconnect
+  if {$tied ne "NULL"} {
+    sweep $tied
+  }
+  $output connect $source
+
+  set first [string map {\\ ""} [[lindex $members 0] getName]]
+  set last  [string map {\\ ""} [[lindex $members end] getName]]
+  puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $first $last]
+}
+close $map
+puts "scan_stitch: $count flops in $chains chains of at most $length"

@@ -1,0 +1,46 @@
+# ============================================================================
+# top_abstract.tcl : partition LEF and one-corner Liberty view
+# ============================================================================
+
+# One corner per session
+set design $::env(DESIGN_NAME)
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 950 "Views are written one corner a session, not for $corner."
+}
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(ABSTRACT_DATABASE)
+
+# Constraints without port drivers
+# write_timing_model counts the clock port's driving cell into every arc
+# (25 ps on this kit), so the SDC is read with set_driving_cell set aside.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(CONSTRAINTS)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+
+# Parasitics and clocks of the database's stage
+# A routed database brings its SPEF; a placed one gets estimated wires.
+set stage [string index [file tail $::env(ABSTRACT_DATABASE)] 0]
+set spef  [file rootname $::env(ABSTRACT_DATABASE)].spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+
+# write_timing_model adds the source latency to every arc.
+set_clock_latency -source 0 [all_clocks]
+
+# Views
+# The LEF is the same in every session. It is written last, so that its date
+# marks the end of the typical session for make.
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef

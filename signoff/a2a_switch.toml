@@ -1,0 +1,82 @@
+# ============================================================================
+# a2a_switch.toml : sign-off configuration of the switch partition
+# ============================================================================
+
+include = "signoff/a2a_switch.limits.toml"
+design  = "designs/a2a_switch.json"
+
+[vars]
+switch = "build/a2a_switch/results/asap7/a2a_switch/base"
+
+[files]
+synth = "$switch/1_2_yosys.v"
+odb   = "$switch/6_final.odb"
+gds   = "$switch/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/a2a_switch.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/a2a_switch.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/a2a_switch.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Registered ports get 300 ps inside: 943 - 30 - 300 = 613 ps outside
+[[timing.port]]
+name      = ["rst", "cluster", "bkt_*", "top_*", "drain_active", "layer_done"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.613]
+output_ns = [0.0, 0.613]
+
+# Egress links: the top's 470 ps plus 50 ps for the port buffer and band
+[[timing.port]]
+name      = ["egr*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+# Unregistered run from the top's reset synchronizer
+[[timing.port]]
+name      = ["run"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.200]
+
+[[timing.port]]
+name       = ["scan_*"]
+modes      = ["func", "bist"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"

@@ -1,0 +1,94 @@
+# ============================================================================
+# dobelet_a2a.toml : sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/dobelet_a2a.limits.toml"
+design  = "designs/dobelet_a2a.json"
+
+[vars]
+top    = "build/dobelet_a2a/results/asap7/dobelet_a2a/base"
+bucket = "build/a2a_bucket/results/asap7/a2a_bucket/base"
+switch = "build/a2a_switch/results/asap7/a2a_switch/base"
+
+[files]
+synth = "$top/1_2_yosys.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/dobelet_a2a.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/constraints/dobelet_a2a.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/dobelet_a2a.sdc"]
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# aclken has the specification's own budget, with its register at the pin
+[[timing.port]]
+name     = ["aclken"]
+modes    = ["func", "bist"]
+input_ns = [0.0, 0.600]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "a2a_bucket"
+lef  = "$bucket/a2a_bucket.lef"
+gds  = "$bucket/6_final.gds"
+lib  = { slow = "$bucket/a2a_bucket_slow.lib", typical = "$bucket/a2a_bucket_typ.lib", fast = "$bucket/a2a_bucket_fast.lib" }
+
+[[macro]]
+name = "a2a_switch"
+lef  = "$switch/a2a_switch.lef"
+gds  = "$switch/6_final.gds"
+lib  = { slow = "$switch/a2a_switch_slow.lib", typical = "$switch/a2a_switch_typ.lib", fast = "$switch/a2a_switch_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis"
+
+# ============================================================================
+# Reset crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func", "bist"]
+reason = "asserted asynchronously and released through a2a_reset_sync on the reset's own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "test_mode passes both resets around their synchronizers, and the tester holds them inactive while the chains shift"
