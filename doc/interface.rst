@@ -209,7 +209,7 @@ Port                Dir  Width            Description
 ``rpt_dest``        out  4
 ``rpt_count``       out  CNT_W
 ``rpt_row``         out  8
-``rpt_bank``        out  3
+``rpt_bank``        out  BANK_W
 ``rpt_done``        out  1
 ``drain_done``      in   1                pulse: the layer has drained
 ``err``             out  4                pulses: 0 CAP, 1 FULL, 2 SHORT, 3 NOHDR

@@ -52,9 +52,11 @@ Name               Definition                  ``BANKS`` = 4   ``BANKS`` = 6
 ``CNT_W``          bits of a count             11              11
 ``NUM_BANKS``      4 x ``BANKS``               16              24
 ``NUM_MACROS``     8 x ``BANKS``               32              48
+``BANK_W``         bits of a bank index        2               3
 =================  ==========================  ==============  =============
 
-``SLOT_W`` is ``$clog2(CAPACITY)`` and ``CNT_W`` is ``$clog2(CAPACITY+1)``.
+``SLOT_W`` is ``$clog2(CAPACITY)``, ``CNT_W`` is ``$clog2(CAPACITY+1)`` and
+``BANK_W`` is ``$clog2(BANKS)``.
 Each bank is two ``fakeram_256x64`` macros side by side in data width (bits 63
 to 0 in the low macro, 127 to 64 in the high macro), so a bank holds 256 flits
 of 128 bits.

@@ -21,7 +21,7 @@ package a2a_pkg;
   localparam int NUM_BANKS  = SOURCES * BANKS;
   localparam int NUM_MACROS = 2 * NUM_BANKS;
   localparam int ROW_W      = 8;
-  localparam int BANK_W     = 3;
+  localparam int BANK_W     = $clog2(BANKS);
   localparam int TOTAL_W    = 13;
 
   // Egress credits

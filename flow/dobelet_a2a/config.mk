@@ -1,0 +1,133 @@
+# ============================================================================
+# config.mk : ORFS settings of the dobelet_a2a top level
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = dobelet_a2a
+export DESIGN_NICKNAME = dobelet_a2a
+
+PROJECT_DIR           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TEAM_SCRIPTS          := $(PROJECT_DIR)/flow/scripts
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The partitions' RTL is read whole, because the front end elaborates a
+# black box's body too, but none of it is synthesized into the top. For the
+# same reason Yosys reads the SRAM's Liberty file.
+export VERILOG_FILES      = $(PROJECT_DIR)/rtl/a2a_pkg.sv \
+                            $(PROJECT_DIR)/rtl/a2a_clock_gate.sv \
+                            $(PROJECT_DIR)/rtl/a2a_sram.sv \
+                            $(PROJECT_DIR)/rtl/a2a_collar.sv \
+                            $(PROJECT_DIR)/rtl/a2a_bank.sv \
+                            $(PROJECT_DIR)/rtl/a2a_writer.sv \
+                            $(PROJECT_DIR)/rtl/a2a_base.sv \
+                            $(PROJECT_DIR)/rtl/a2a_ingress.sv \
+                            $(PROJECT_DIR)/rtl/a2a_bucket.sv \
+                            $(PROJECT_DIR)/rtl/a2a_sched.sv \
+                            $(PROJECT_DIR)/rtl/a2a_alloc.sv \
+                            $(PROJECT_DIR)/rtl/a2a_select.sv \
+                            $(PROJECT_DIR)/rtl/a2a_egress.sv \
+                            $(PROJECT_DIR)/rtl/a2a_relay.sv \
+                            $(PROJECT_DIR)/rtl/a2a_switch.sv \
+                            $(PROJECT_DIR)/rtl/a2a_clock_div.sv \
+                            $(PROJECT_DIR)/rtl/a2a_reset_sync.sv \
+                            $(PROJECT_DIR)/rtl/a2a_axi_slave.sv \
+                            $(PROJECT_DIR)/rtl/a2a_csr.sv \
+                            $(PROJECT_DIR)/rtl/a2a_count.sv \
+                            $(PROJECT_DIR)/rtl/a2a_ring.sv \
+                            $(PROJECT_DIR)/rtl/a2a_bist_ctrl.sv \
+                            $(PROJECT_DIR)/rtl/dobelet_a2a.sv
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES   = a2a_bucket a2a_switch
+export SYNTH_CANONICALIZE_TCL = $(TEAM_SCRIPTS)/top_synth.tcl
+export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The flow times the merged mode; place_report.tcl reads the same file again
+# for each sign-off mode.
+export CONSTRAINTS        = $(PROJECT_DIR)/flow/constraints/dobelet_a2a.sdc
+export SDC_FILE           = $(CONSTRAINTS)
+export SIGNOFF_MODE       = merged
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# top.mk writes one Liberty view per corner and session. The views stay out
+# of ADDITIONAL_LIBS, which Yosys reads, so synthesis needs no placed
+# partition.
+PARTITION_VIEWS           = $(WORK_HOME)/views
+PARTITIONS                = a2a_bucket a2a_switch
+export ADDITIONAL_LEFS    = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p).lef)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Yosys maps at the slow corner. The first threshold voltage named gives the
+# flops and the clock buffers.
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS            = slow fast
+export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)_slow.lib)
+export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)_fast.lib)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# top_outline.tcl builds the die around the partitions, from south to north:
+#   port band, u_bucket2 (MX), channel, u_switch, channel, u_bucket0 (R0), port band
+# and from west to east:
+#   top column, u_bucket0 and u_bucket2, 8.208 um channel, u_bucket1 and u_bucket3,
+#   the switch's egress zone, port band
+# The switch fixes the east buckets' offset (its BUCKET_PITCH). The column
+# is as wide as the synthesized top logic needs at the target utilization.
+export CORE_INSET         = 2.16
+export PORT_BAND          = 6.48
+export CHANNEL            = 8.0
+export BUCKET_PITCH       = 103.680
+export UTILIZATION        = 50
+export PLACE_GROWTH       = 1.10
+export PRE_FLOORPLAN_TCL  = $(TEAM_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(TEAM_SCRIPTS)/top_partitions.tcl
+export IO_CONSTRAINTS     = $(TEAM_SCRIPTS)/top_pins.tcl
+
+# The macro placer finds every partition fixed and only checks that each
+# fits the core with its halo, which the 10 um default fails for the switch.
+export POST_MACRO_PLACE_TCL = $(TEAM_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACE_HALO     = 2.0 2.0
+export MACRO_ROWS_HALO_X    = 2.0
+export MACRO_ROWS_HALO_Y    = 2.0
+
+# Power bumps stand on a square grid, VDD and VSS alternating in both
+# directions, and the M8 and M9 mesh runs under them.
+export BUMP_PITCH         = 40.0
+export BUMP_PAD           = 16.0
+export PDN_TCL            = $(TEAM_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL       = $(TEAM_SCRIPTS)/top_bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY      = 0.60
+export POST_RESIZE_TCL    = $(TEAM_SCRIPTS)/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7

@@ -1,0 +1,94 @@
+# ============================================================================
+# top.mk : ORFS targets of the dobelet_a2a top level
+# ============================================================================
+
+# Included after flow.mk, whose ORFS call, stamps and partition targets it
+# uses.
+
+TOP_RESULTS     := $(BUILD_DIR)/dobelet_a2a/results/asap7/dobelet_a2a/base
+TOP_STAMPS      := $(BUILD_DIR)/dobelet_a2a/stamps
+TOP_VIEWS       := $(BUILD_DIR)/dobelet_a2a/views
+
+# Partition database that the views are taken from. 3_place gives estimates
+# until the partitions are routed.
+ABSTRACT_SOURCE ?= 3_place
+
+SCRIPTS_dobelet_a2a = top_outline.tcl top_partitions.tcl top_pins.tcl pin_order.tcl scan_swap.tcl \
+                      top_pdn.tcl top_bumps.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Synthesis runs without the views, so CI can run it before any partition is
+# placed. The database step, which links the views, belongs to the floorplan.
+$(TOP_STAMPS)/synth.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/flow.mk $(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/top_synth.tcl \
+	  $$($(call ORFS,dobelet_a2a) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //') \
+	  $$($(call ORFS,dobelet_a2a) -s print-SDC_FILE | sed 's/^SDC_FILE: //'))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
+	$(call ORFS,dobelet_a2a) do-yosys-canonicalize do-yosys
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+
+# Each Liberty view is written in a session with one corner loaded, slow,
+# then fast, then typical. With several loaded, every view gets the slow
+# clock-to-output, which hides hold misses at the top. The partition configs
+# name no typical libraries, so the session names them.
+TYP_VIEW_LIBS  = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+view_session   = $(call ORFS,$(1)) run WORK_HOME=$(BUILD_DIR)/dobelet_a2a \
+                 RUN_SCRIPT=$(FLOW_DIR)/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=views_$(3) \
+                 ABSTRACT_DATABASE=$(2) VIEWS_DIR=$(TOP_VIEWS) CORNERS=$(3)
+
+define views
+$$(TOP_STAMPS)/views_$(1).sha256: $$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb FORCE
+	$$(call stamp,$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/$(1)/config.mk \
+	  $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/scripts/top_abstract.tcl)
+
+$$(TOP_VIEWS)/$(1).lef: $$(TOP_STAMPS)/views_$(1).sha256
+	@mkdir -p $$(TOP_VIEWS)
+	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,slow)
+	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,fast)
+	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,typ) TYP_LIB_FILES='$$(TYP_VIEW_LIBS)'
+endef
+
+$(eval $(call views,a2a_bucket,bucket))
+$(eval $(call views,a2a_switch,switch))
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/a2a_bucket.lef $(TOP_VIEWS)/a2a_switch.lef
+
+# ----------------------------------------------------------------------------
+# Floorplan and placement
+# ----------------------------------------------------------------------------
+
+$(TOP_STAMPS)/floorplan.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_dobelet_a2a)))
+
+$(TOP_STAMPS)/place.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/place_repair.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES) $(TOP_STAMPS)/floorplan.sha256
+	$(call ORFS,dobelet_a2a) do-1_synth do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha256
+	$(call ORFS,dobelet_a2a) do-place
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: top-synth top-abstracts top-floorplan top-place top-report
+
+top-synth:     $(TOP_RESULTS)/1_2_yosys.v
+top-abstracts: $(TOP_VIEW_FILES)
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+
+# Placed timing at SS in each sign-off mode, sizes and the picture
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report_func REPORT_MODE=func
+	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report_bist REPORT_MODE=bist
+	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/top_image.tcl RUN_LOG_NAME_STEM=top_image
