@@ -204,8 +204,9 @@ BIST start while busy             ``BIST``      A BIST start while any tile has 
 =======
 
 Each unit is one module in one file. SRAMs, clock gates and synchronizers are
-instantiated only through their wrappers ``a2a_sram``, ``a2a_clock_gate``,
-``a2a_sync`` and ``a2a_reset_sync``.
+instantiated only through their wrappers ``a2a_sram``, ``a2a_clock_gate`` and
+``a2a_reset_sync``. The block has no asynchronous input other than its resets,
+so it needs no plain data synchronizer.
 
 ======  ===================  ==================================================================
 Level   Module               Function
@@ -217,7 +218,6 @@ Top     ``a2a_ring``         count ring transmit, forward and receive
 Top     ``a2a_bist_ctrl``    March C- sequencer for all macros in parallel, fail collection
 Top     ``a2a_clock_div``    ``axi_clk``: a clock gate enabled by the registered ``aclken``
 Top     ``a2a_reset_sync``   reset synchronizer with asynchronous assertion
-Top     ``a2a_sync``         two-stage synchronizer (wrapper)
 Bucket  ``a2a_ingress``      skid buffer, header capture, error checks, fill state
 Bucket  ``a2a_base``         prefix sum, bases and the sixteen write pointers
 Bucket  ``a2a_writer``       slot to bank and row mapping, write port
@@ -358,7 +358,10 @@ valid outputs of each interface are gated with its domain's synchronizer output
 from the assertion of the reset, ahead of the synchronous reset:
 ``ingN_ready``, ``egrP_valid``, ``ring_in_ready`` and ``ring_out_valid`` with
 ``rst_n``; ``axi_bvalid`` and ``axi_rvalid`` with ``axi_rst_n``; and
-``axi_awready``, ``axi_wready`` and ``axi_arready`` with both.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` with both. For the last,
+``rst_n`` has a third synchronizer on ``axi_clk``, so that no ``clk`` register
+drives an AXI4-Lite output; the AXI4-Lite side therefore sees the end of a core
+reset up to two ``axi_clk`` cycles after the core.
 
 What each reset alone does is given below.
 
@@ -524,5 +527,44 @@ cycles, within the limit of 20,000.
 10 First synthesis and placement
 ================================
 
-The cell counts of the first synthesis and of placement, and the chosen value
-of ``BANKS``, are entered here from the runs in ``runs/``.
+10.1 Cell counts against the estimates
+--------------------------------------
+
+The flow's synthesis (Yosys through ORFS, slow corner, ``LVT RVT SLVT``) was run
+at every accepted value of ``BANKS`` for both partitions; the top's own logic
+does not depend on ``BANKS``. The counts are listed below, with the
+specification's estimates. The run is ``runs/banks_synthesis.rst``.
+
+==============  ========  ========  ========  ========  ==========
+Level           3         4         5         6         Estimate
+==============  ========  ========  ========  ========  ==========
+``a2a_bucket``  6,961     8,324     8,827     9,416     19,000
+``a2a_switch``  20,170    22,450    25,732    27,570    22,000
+==============  ========  ========  ========  ========  ==========
+
+The sum of the distances from the estimates, over four bucket partitions and
+the switch, is 49,986 cells at ``BANKS`` = 3, 43,154 at 4, 44,424 at 5 and
+43,906 at 6. ``BANKS`` is therefore 4, which is also the plan's value and gives
+the 32 macros of the requirements.
+
+The bucket partition is well below its estimate at every value of ``BANKS``.
+Its macros hold the data, and its logic is a skid buffer, a serial prefix sum,
+sixteen write pointers and the banks' pipeline registers, about 2,200 flops in
+all. The estimate is not met by adding logic.
+
+10.2 First placement at ``BANKS`` = 4
+-------------------------------------
+
+The table below gives the counts and timing of the placed partitions and top at
+the slow corner, with scan flops, clock gates, 5% OCV and 30 ps setup
+uncertainty, and ideal clocks. The top was placed with the partitions as views
+written from their placed databases, so its figures are estimates. The runs are
+listed in ``runs/``.
+
+=============  ==========  ==========  ===========  ==========  ==========
+Level          Synthesis   Placed      Utilization  WNS func    WNS bist
+=============  ==========  ==========  ===========  ==========  ==========
+PLACED_ROWS
+=============  ==========  ==========  ===========  ==========  ==========
+
+Placed cells exclude taps and end caps.

@@ -12,7 +12,7 @@ proc bucket_face {banks count_width} {
   lappend control {*}[bits rpt_dest 4]
   lappend control {*}[bits rpt_count $count_width]
   lappend control {*}[bits rpt_row 8]
-  lappend control {*}[bits rpt_bank 3]
+  lappend control {*}[bits rpt_bank [expr {max(1, int(ceil(log($banks) / log(2))))}]]
   lappend control {*}[bits err 4]
   lappend control bist_mode bist_ce bist_we bist_cmp bist_clear
   lappend control {*}[bits bist_addr 8]
