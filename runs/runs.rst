@@ -1,0 +1,31 @@
+.. ===========================================================================
+.. runs.rst : table of the deciding runs
+.. ===========================================================================
+
+====
+Runs
+====
+
+Each row below is one run of the flow at ``BANKS`` = 4, at the slow corner with
+ideal clocks, from the commit given. WNS and TNS are setup slack in ``func``
+(``bist`` gave the same figures in every run). Hold, routing and DRC are not
+reached yet, so those columns are empty. A record of each run that decided
+something is in the file named.
+
+=====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
+Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
+=====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
+bucket-place-1         bucket     3_place   -56.8    --     0         --     1,460 um2    ``bucket_placement.rst``
+bucket-place-2         bucket     3_place   +46.8    0      0         --     1,450 um2    ``bucket_placement.rst``
+bucket-place-3         bucket     3_place   +19.7    0      0         --     1,450 um2    ``bucket_placement.rst``
+switch-place-1         switch     3_place   -20.4    -70.8  --        --     4,279 um2    ``switch_placement.rst``
+switch-place-2         switch     3_place   +59.1    0      1,672     --     4,279 um2    ``switch_placement.rst``
+switch-place-3         switch     3_place   +33.1    0      0         --     4,213 um2    ``switch_placement.rst``
+switch-place-4         switch     3_place   +51.5    0      0         --     4,161 um2    ``switch_placement.rst``
+top-place-1            top        3_place   -94.1    -1107  --        --     --           ``top_placement.rst``
+top-place-2            top        3_place   +1.2     0      0         --     2,595 um2    ``top_placement.rst``
+top-place-3            top        3_place   -8.3     -16.8  0         --     2,589 um2    ``top_placement.rst``
+=====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
+
+The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
+``banks_synthesis.rst``.
