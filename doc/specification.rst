@@ -532,7 +532,7 @@ cycles, within the limit of 20,000.
 
 The flow's synthesis (Yosys through ORFS, slow corner, ``LVT RVT SLVT``) was run
 at every accepted value of ``BANKS`` for both partitions; the top's own logic
-does not depend on ``BANKS``. The counts are listed below, with the
+depends on ``BANKS`` only through the BIST fail vector. The counts are listed below, with the
 specification's estimates. The run is ``runs/banks_synthesis.rst``.
 
 ==============  ========  ========  ========  ========  ==========
@@ -561,10 +561,19 @@ uncertainty, and ideal clocks. The top was placed with the partitions as views
 written from their placed databases, so its figures are estimates. The runs are
 listed in ``runs/``.
 
-=============  ==========  ==========  ===========  ==========  ==========
-Level          Synthesis   Placed      Utilization  WNS func    WNS bist
-=============  ==========  ==========  ===========  ==========  ==========
-PLACED_ROWS
-=============  ==========  ==========  ===========  ==========  ==========
+===============  ==========  ==========  ===========  ==========  ==========
+Level            Synthesis   Placed      Utilization  WNS func    WNS bist
+===============  ==========  ==========  ===========  ==========  ==========
+``a2a_bucket``   8,314       8,920       54.0%        +19.7 ps    +19.7 ps
+``a2a_switch``   22,093      24,891      49.3%        +51.5 ps    +51.5 ps
+``dobelet_a2a``  19,107      17,844      76.2%        -8.3 ps     -8.3 ps
+===============  ==========  ==========  ===========  ==========  ==========
 
-Placed cells exclude taps and end caps.
+Placed cells exclude taps and end caps. The top's utilization counts the
+partitions as macros. The placed block holds 78,415 cells (four bucket
+partitions, the switch and the top) against the estimate of 110,000, because
+of the bucket partition (section 10.1). The top's own logic is above its
+estimate of 12,000 cells: it holds the written counts, totals and offsets and
+the two received sets of the count unit, the ring buffers and the register
+file, about 2,575 flops. The runs are ``bucket-place-3``,
+``switch-place-4`` and ``top-place-3``.
