@@ -58,6 +58,7 @@ module a2a_tb;
   localparam int STATUS_EXCH_PARITY = 10;
 
   // ERROR and EVENT fields
+  localparam int ERROR_CAP        = 0;
   localparam int ERROR_NOHDR      = 12;
   localparam int ERROR_RING       = 16;
   localparam int ERROR_BIST       = 17;
@@ -329,6 +330,11 @@ module a2a_tb;
   logic [133:0] port_last_flit [PORTS];
   int     port_last_dest  [PORTS];
   int     port_last_layer [PORTS];
+
+  // Rotation step of the allocator
+  int     rotation_phase  = -1;
+  longint rotation_flits  = 0;
+  longint rotation_checks = 0;
 
   // Credit-starved latency check
   bit     starved_check = 1'b0;
@@ -800,6 +806,7 @@ module a2a_tb;
       return;
     end
 
+    rotation_check(p, layer, dest, src);
     key = stream_key(layer, dest, src);
     if (stream[key].size() == 0) begin
       fail($sformatf("egress %0d: layer %0d has no flit left from src %0d for dest %0d (data %h)",
@@ -824,6 +831,45 @@ module a2a_tb;
     if (first_flit[layer] < 0)
       first_flit[layer] = cycle;
     last_flit[layer] = cycle;
+  endtask
+
+  // Rotation step of the allocator
+  // A flit of cycle t was granted in g = t - 7, when port p first asked
+  // source (p + r) mod 4 with r = (g + phase) mod 4. A port whose
+  // destination still has flits from every source is granted by that step
+  // whatever r is, so the first such flit gives the phase. It is held until
+  // the next core reset, since the counter's reset value is not specified.
+  task automatic rotation_check(input int p, input int layer, input int dest, input int src);
+    longint grant;
+    int     rotation;
+    int     asked;
+    int     left;
+    bit     all_left;
+
+    grant = cycle - GRANT_TO_EGRESS;
+    rotation_flits++;
+    if (rotation_phase < 0) begin
+      all_left = 1'b1;
+      for (int s = 0; s < SOURCES; s++)
+        if (stream[stream_key(layer, dest, s)].size() == 0)
+          all_left = 1'b0;
+      if (!all_left)
+        return;
+      rotation_phase = int'(((longint'(src - p) - grant) % 4 + 4) % 4);
+      $display("rotation phase %0d from port %0d, src %0d, dest %0d, granted in cycle %0d", rotation_phase, p,
+               src, dest, grant);
+    end
+
+    // Valid rotation request, which nothing can refuse
+    rotation = int'((grant + longint'(rotation_phase)) % 4);
+    asked    = (p + rotation) % SOURCES;
+    left     = stream[stream_key(layer, dest, asked)].size();
+    if (left == 0)
+      return;
+    rotation_checks++;
+    if (src != asked)
+      fail($sformatf("egress %0d: src %0d for dest %0d granted in cycle %0d, where r = %0d asks src %0d with %0d left",
+                     p, src, dest, grant, rotation, asked, left));
   endtask
 
   // Exact latency under starved credits
@@ -864,6 +910,7 @@ module a2a_tb;
   task automatic egress_monitor();
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
+        rotation_phase     = -1;
         port_has_flit[p]   = 1'b0;
         port_last_layer[p] = -1;
         credit_total[p]    = 0;
@@ -1969,9 +2016,11 @@ module a2a_tb;
     endcase
 
     wait_cycles(32);
-    $display("SUMMARY test=%s seed=%0d banks=%0d layers=%0d flits=%0d ring_messages=%0d forwards=%0d reads=%0d cycles=%0d",
-             test_name, seed, BANKS, layers_checked_total, flits_seen, ring_messages, ring_forwards,
-             registers_read, cycle);
+    if (rotation_flits > 0 && rotation_checks == 0)
+      fail($sformatf("%0d egress flits seen, none of them checked against the rotation step", rotation_flits));
+    $display("SUMMARY test=%s seed=%0d banks=%0d layers=%0d flits=%0d rotation_checks=%0d ring_messages=%0d forwards=%0d reads=%0d cycles=%0d",
+             test_name, seed, BANKS, layers_checked_total, flits_seen, rotation_checks, ring_messages,
+             ring_forwards, registers_read, cycle);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");

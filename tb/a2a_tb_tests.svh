@@ -892,6 +892,9 @@ task automatic test_regs();
   int          id;
   int          first_set;
   int          waited;
+  int          layer;
+  logic [31:0] error_set;
+  int          error_order [$];
   axi_request_t request;
 
   start_run(9);
@@ -1059,4 +1062,49 @@ task automatic test_regs();
   write_register(ADDR_IRQ_ENABLE, 32'h0);
   irq_enable_value = '0;
   check_layer(0);
+
+  // W1C of each ERROR bit
+  // A token before any header sets NOHDR[s], then a header above CAPACITY
+  // sets CAP[s], on every tile. The layer drains empty.
+  for (int n = 0; n < SOURCES; n++)
+    add_stray_token(n);
+  layer = layer_count;
+  add_layer(0, 1'b1, -1, 1'b0);
+  for (int n = 0; n < SOURCES; n++) begin
+    tile_beat[n][tile_beats[n] - 2][15:0] = 16'(CAPACITY + 1);
+    for (int i = 0; i <= CAPACITY; i++) begin
+      tile_beat[n][tile_beats[n]] = {4'b0000, 4'(draw(16)), random_word()};
+      tile_beats[n]++;
+    end
+  end
+  close_traffic();
+  error_set = (32'hF << ERROR_NOHDR) | (32'hF << ERROR_CAP);
+  send_remote_set(layer);
+  for (int n = 0; n < SOURCES; n++)
+    gate_open[n]++;
+  wait_layer_flits(layer, 20000);
+  wait_drained(layer, 20000);
+  expect_register(ADDR_ERROR, error_set, 32'hFFFF_FFFF, "ERROR with NOHDR and CAP set on every tile");
+  write_register(ADDR_ERROR, 32'h0);
+  expect_register(ADDR_ERROR, error_set, 32'hFFFF_FFFF, "ERROR after a write of 0");
+
+  // Set bits cleared one at a time, in a random order
+  for (int b = 0; b < 32; b++)
+    if (error_set[b])
+      error_order.push_back(b);
+  for (int i = error_order.size() - 1; i > 0; i--) begin
+    int j;
+    int swap;
+    j              = draw(i + 1);
+    swap           = error_order[i];
+    error_order[i] = error_order[j];
+    error_order[j] = swap;
+  end
+  foreach (error_order[i]) begin
+    write_register(ADDR_ERROR, 32'(1) << error_order[i]);
+    error_set[error_order[i]] = 1'b0;
+    expect_register(ADDR_ERROR, error_set, 32'hFFFF_FFFF, $sformatf("ERROR after a write of bit %0d alone",
+                                                                    error_order[i]));
+  end
+  check_layer(layer);
 endtask
