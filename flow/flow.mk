@@ -12,7 +12,9 @@ NUM_CORES   ?= 4
 # it. DFFHQx4 has no scan twin; the scan flops and clock gates stay usable.
 DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
-ORFS         = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs its steps one after another; -j1 keeps a parallel make from
+# starting a step before the one it reads.
+ORFS         = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
                WORK_HOME=$(BUILD_DIR)/$(1) \
                NUM_CORES=$(NUM_CORES) \
