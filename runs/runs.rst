@@ -7,10 +7,12 @@ Runs
 ====
 
 Each row below is one run of the flow at ``BANKS`` = 4, at the slow corner with
-ideal clocks, from the commit given. WNS and TNS are setup slack in ``func``
-(``bist`` gave the same figures in every run). Hold, routing and DRC are not
-reached yet, so those columns are empty. A record of each run that decided
-something is in the file named.
+ideal clocks. The last run of each level is from commit 458c5c3; the earlier
+ones were made on the working tree before the changes that their records
+describe. WNS and TNS are setup slack in ``func`` (``bist`` gave the same
+figures in every run). Hold, routing and DRC are not reached yet, so those
+columns are empty. A record of each run that decided something is in the file
+named.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record

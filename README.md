@@ -20,7 +20,7 @@ the top's own logic in the west column.
 
 The design is not signed off. It has been placed at every level; clock trees,
 routing, GDS and the full sign-off run have not been run yet. The figures below
-come from commit FIGURES_COMMIT and the runs named in `runs/runs.rst`.
+come from the placement runs of commit 458c5c3 (the RTL and flow of every later commit up to this README give the same netlists), the bench and mutant runs of commit 7ff9c8e, and the runs named in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,9 +35,15 @@ come from commit FIGURES_COMMIT and the runs named in `runs/runs.rst`.
 | Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | not built | -- | open |
 | Hold at FF, flat timing, IR drop, DRC, LVS | as the specification | not run | -- | open |
 | Functional SRAM paths | at least 40 ps setup slack at SS | +419 ps in, +637 ps out (placement) | `bucket-place-2` | met at placement |
-| Signoff | SIGNOFF PASS at every level | lock, design, bench pass; mutants open at switch and top | CI | open |
+| Signoff | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants pass at the bucket (27 of 30) and the top (27 of 30) and are open at the switch (25 of 30); `--early` is clean at every level | CI | open |
 
-Open items of the sign-off command stand in `signoff/pending`.
+Open items of the sign-off command stand in `signoff/pending`. Known
+weaknesses of the tests: the switch's mutant survivors listed there; the
+bench's check of the allocation order covers the rotation step and not the
+fill-in step; the bench turns the 943 ps period into 944 ps (within the 1%
+that signoff allows). Not built yet: the top's scan stitching (its flops are
+swapped), clock trees, routing, GDS, the four-state reset simulation, the scan
+shift simulation, BIST in netlist simulation and flat timing.
 
 ## Tools
 
