@@ -50,6 +50,11 @@ bench-%:
 mutants-%:
 	signoff run signoff/$*.toml --only mutants --out build/signoff-mutants/$*
 
+coverage: $(addprefix coverage-,$(LEVELS))
+
+coverage-%:
+	signoff run signoff/$*.toml --only coverage --out build/signoff-coverage/$*
+
 early-a2a_bucket: bucket-place
 	signoff run signoff/a2a_bucket.toml --early build/a2a_bucket/results/asap7/a2a_bucket/base/3_place.odb --out build/signoff-early/a2a_bucket
 
@@ -63,4 +68,69 @@ early-dobelet_a2a: top-synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test vectors-check ring-loop banks bench mutants early bucket-check
+ci: model-test vectors-check ring-loop banks bench mutants coverage early bucket-check
+
+# ----------------------------------------------------------------------------
+# Own checks of the layouts and netlists
+# ----------------------------------------------------------------------------
+
+-include flow/checks.mk
+-include tests/netlist.mk
+
+# ----------------------------------------------------------------------------
+# Full sign-off, outside CI
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and judged, partitions first, because the
+# top's run checks that each partition passed at its own level. A failing
+# level doesn't stop the others; the verdict comes at the end.
+SIGNOFF_CORES ?= $(NUM_CORES)
+VERDICTS      := $(BUILD_DIR)/verdicts
+OWN_CHECKS    := scan-shift reset-x netlist-bist flat-timing clock-tree sram-paths utilization vt-share
+
+.PHONY: signoff-a2a_bucket signoff-a2a_switch signoff-dobelet_a2a own-checks handoff
+
+signoff-a2a_bucket: bucket-gds
+	@mkdir -p $(VERDICTS)
+	signoff run signoff/a2a_bucket.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/a2a_bucket
+
+signoff-a2a_switch: switch-gds
+	@mkdir -p $(VERDICTS)
+	signoff run signoff/a2a_switch.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/a2a_switch
+
+signoff-dobelet_a2a: top-gds signoff-a2a_bucket signoff-a2a_switch
+	@mkdir -p $(VERDICTS)
+	signoff run signoff/dobelet_a2a.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/dobelet_a2a
+
+own-checks: signoff-dobelet_a2a
+	@mkdir -p $(VERDICTS)
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check; echo $$? > $(VERDICTS)/$$check; \
+	done
+
+signoff: own-checks handoff
+	@failed=0; \
+	for level in $(LEVELS) $(OWN_CHECKS); do \
+	  code=$$(cat $(VERDICTS)/$$level 2>/dev/null || echo missing); \
+	  printf '%-20s %s\n' $$level $$([ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)"); \
+	  [ "$$code" = 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level, taken
+# from the final databases and the sign-off runs.
+HANDOFF := $(BUILD_DIR)/handoff
+
+handoff: top-gds top-abstracts
+	@for level in a2a_bucket a2a_switch dobelet_a2a; do \
+	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ || exit 1; \
+	  cp flow/constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$results/../../../../reports/asap7/$$level/base/scan_map.rpt $(HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(HANDOFF)/

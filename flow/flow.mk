@@ -26,6 +26,7 @@ ORFS         = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 SCRIPTS_a2a_bucket = outline.tcl pin_order.tcl bucket_pins.tcl bucket_macros.tcl pdn.tcl scan_swap.tcl
 SCRIPTS_a2a_switch = outline.tcl pin_order.tcl switch_pins.tcl pdn.tcl scan_swap.tcl
+SCRIPTS_ROUTE      =
 
 # A stage is redone when the content of its inputs changes, not their dates.
 # Each stamp holds the sha256 of its inputs and is rewritten only when that
@@ -58,6 +59,13 @@ $$($(2)_STAMPS)/floorplan.sha256: FORCE
 $$($(2)_STAMPS)/place.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl))
 
+$$($(2)_STAMPS)/cts.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl) \
+	  $(FLOW_DIR)/constraints/$(1).sdc)
+
+$$($(2)_STAMPS)/route.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_ROUTE)))
+
 $$($(2)_RESULTS)/1_synth.odb: $$($(2)_STAMPS)/synth.sha256
 	$$(call ORFS,$(1)) do-yosys-canonicalize do-yosys do-1_synth
 
@@ -67,10 +75,30 @@ $$($(2)_RESULTS)/2_floorplan.odb: $$($(2)_RESULTS)/1_synth.odb $$($(2)_STAMPS)/f
 $$($(2)_RESULTS)/3_place.odb: $$($(2)_RESULTS)/2_floorplan.odb $$($(2)_STAMPS)/place.sha256
 	$$(call ORFS,$(1)) do-place
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-check $(2)-report
+$$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $$($(2)_STAMPS)/cts.sha256
+	$$(call ORFS,$(1)) do-cts
+
+$$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/route.sha256
+	$$(call ORFS,$(1)) do-grt
+
+$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
+	$$(call ORFS,$(1)) do-finish
+
+$$($(2)_RESULTS)/6_final.gds: $$($(2)_RESULTS)/6_final.odb
+	$$(call ORFS,$(1)) do-gds
+
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds $(2)-check $(2)-report
 $(2)-synth:     $$($(2)_RESULTS)/1_synth.odb
 $(2)-floorplan: $$($(2)_RESULTS)/2_floorplan.odb
 $(2)-place:     $$($(2)_RESULTS)/3_place.odb
+$(2)-cts:       $$($(2)_RESULTS)/4_cts.odb
+$(2)-grt:       $$($(2)_RESULTS)/5_1_grt.odb
+$(2)-route:     $$($(2)_RESULTS)/5_route.odb
+$(2)-final:     $$($(2)_RESULTS)/6_final.odb
+$(2)-gds:       $$($(2)_RESULTS)/6_final.gds
 
 $(2)-check: $$($(2)_RESULTS)/3_place.odb
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan

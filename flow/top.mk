@@ -10,8 +10,8 @@ TOP_STAMPS      := $(BUILD_DIR)/dobelet_a2a/stamps
 TOP_VIEWS       := $(BUILD_DIR)/dobelet_a2a/views
 
 # Partition database that the views are taken from. 3_place gives estimates
-# until the partitions are routed.
-ABSTRACT_SOURCE ?= 3_place
+# before the partitions are routed.
+ABSTRACT_SOURCE ?= 6_final
 
 SCRIPTS_dobelet_a2a = top_outline.tcl top_partitions.tcl top_pins.tcl pin_order.tcl scan_swap.tcl \
                       top_pdn.tcl top_bumps.tcl
@@ -68,7 +68,10 @@ $(TOP_STAMPS)/floorplan.sha256: FORCE
 	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_dobelet_a2a)))
 
 $(TOP_STAMPS)/place.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/place_repair.tcl)
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl))
+
+$(TOP_STAMPS)/cts.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_trunk.tcl) $(FLOW_DIR)/constraints/dobelet_a2a.sdc)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES) $(TOP_STAMPS)/floorplan.sha256
 	$(call ORFS,dobelet_a2a) do-1_synth do-floorplan
@@ -76,16 +79,36 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES) $(T
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.sha256
 	$(call ORFS,dobelet_a2a) do-place
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
+	$(call ORFS,dobelet_a2a) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call ORFS,dobelet_a2a) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call ORFS,dobelet_a2a) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(bucket_RESULTS)/6_final.gds $(switch_RESULTS)/6_final.gds
+	$(call ORFS,dobelet_a2a) do-gds
+
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-abstracts top-floorplan top-place top-report
+.PHONY: top-synth top-abstracts top-floorplan top-place top-cts top-grt top-route top-final top-gds top-report
 
 top-synth:     $(TOP_RESULTS)/1_2_yosys.v
 top-abstracts: $(TOP_VIEW_FILES)
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.odb
+top-gds:       $(TOP_RESULTS)/6_final.gds
 
 # Placed timing at SS in each sign-off mode, sizes and the picture
 top-report: $(TOP_RESULTS)/3_place.odb

@@ -39,11 +39,13 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Registered ports get 300 ps inside: 943 - 30 - 300 = 613 ps outside
+# Registered ports get 300 ps inside: 943 - 30 - 300 = 613 ps outside. Each
+# end between partitions is a register, so an input counts on 30 ps of the
+# sender's clock-to-output, which every output guarantees.
 [[timing.port]]
 name      = ["rst", "cluster", "bkt_*", "top_*", "drain_active", "layer_done"]
 modes     = ["func", "bist"]
-input_ns  = [0.0, 0.613]
+input_ns  = [0.030, 0.613]
 output_ns = [0.0, 0.613]
 
 # Egress links: the top's 470 ps plus 50 ps for the port buffer and band

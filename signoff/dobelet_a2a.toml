@@ -9,6 +9,7 @@ design  = "designs/dobelet_a2a.json"
 top    = "build/dobelet_a2a/results/asap7/dobelet_a2a/base"
 bucket = "build/a2a_bucket/results/asap7/a2a_bucket/base"
 switch = "build/a2a_switch/results/asap7/a2a_switch/base"
+views  = "build/dobelet_a2a/views"
 
 [files]
 synth = "$top/1_2_yosys.v"
@@ -57,15 +58,15 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "a2a_bucket"
-lef  = "$bucket/a2a_bucket.lef"
+lef  = "$views/a2a_bucket.lef"
 gds  = "$bucket/6_final.gds"
-lib  = { slow = "$bucket/a2a_bucket_slow.lib", typical = "$bucket/a2a_bucket_typ.lib", fast = "$bucket/a2a_bucket_fast.lib" }
+lib  = { slow = "$views/a2a_bucket_slow.lib", typical = "$views/a2a_bucket_typ.lib", fast = "$views/a2a_bucket_fast.lib" }
 
 [[macro]]
 name = "a2a_switch"
-lef  = "$switch/a2a_switch.lef"
+lef  = "$views/a2a_switch.lef"
 gds  = "$switch/6_final.gds"
-lib  = { slow = "$switch/a2a_switch_slow.lib", typical = "$switch/a2a_switch_typ.lib", fast = "$switch/a2a_switch_fast.lib" }
+lib  = { slow = "$views/a2a_switch_slow.lib", typical = "$views/a2a_switch_typ.lib", fast = "$views/a2a_switch_fast.lib" }
 
 # ============================================================================
 # Scan

@@ -91,8 +91,33 @@ export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 8
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again against the
+# built tree, because the port budgets count from the mean clock arrival.
+export PRE_CTS_TCL            = $(TEAM_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TEAM_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT buffers of one size keep the tree short (about 260 ps at SS in the
+# bucket partition, against 300 ps with the stock choice).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+
+# The macros are clocked this many ps ahead of the registers' mean.
+export SRAM_CLOCK_LEAD        = 60
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The kit ships no layout of fakeram_256x64, so the GDS keeps it as an empty
+# cell.
+export GDS_ALLOW_EMPTY        = fakeram_256x64

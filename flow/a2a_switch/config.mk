@@ -49,7 +49,11 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 10
+# Hold is repaired to 5 ps, the margin by which flat timing read hold inside a
+# block worse than the block alone. At 10 ps the scan links between
+# neighbouring flops on different clock leaves took 4,900 buffers and global
+# routing overflowed.
+export HOLD_SLACK_MARGIN     = 5
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -90,8 +94,23 @@ export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 16
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again against the
+# built tree, because the port budgets count from the mean clock arrival.
+export PRE_CTS_TCL            = $(TEAM_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TEAM_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# SLVT buffers of one size keep the tree short (about 260 ps at SS in the
+# bucket partition, against 300 ps with the stock choice).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
+

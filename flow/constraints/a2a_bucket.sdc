@@ -82,14 +82,20 @@ set_load 4 [all_outputs]
 # gets 300 ps inside the partition. A path between partitions then has
 # 943 - 30 - 2 x 300 = 313 ps of top-level wire. A port that meets a top-level
 # pin takes that pin's budget plus 50 ps for the port buffer and band.
+# Between partitions both ends are registers at the mean arrival, so the
+# receiving side counts on 30 ps of the sender's clock-to-output, and every
+# output guarantees it (-min -30). A port that meets a top-level pin keeps a
+# minimum of 0.
 set core_clock  [at_mean_arrival clk]
 set test_budget [expr {0.4 * $clk_period}]
 if {$mode eq "shift"} {
   set partition_budget $test_budget
+  set partition_hold   0
   set ingress_budget   $test_budget
   set run_budget       $test_budget
 } else {
   set partition_budget 613
+  set partition_hold   30
   set ingress_budget   430
   set run_budget       200
 }
@@ -112,9 +118,9 @@ set_output_delay {*}$core_clock -min 0               $ingress_outputs
 set switch_inputs  [get_ports -filter "direction == input"  {rst rd_* drain_done bist_*}]
 set switch_outputs [get_ports -filter "direction == output" {rd_* rpt_* err* busy hold_* bist_*}]
 set_input_delay  {*}$core_clock -max $partition_budget $switch_inputs
-set_input_delay  {*}$core_clock -min 0                 $switch_inputs
+set_input_delay  {*}$core_clock -min $partition_hold  $switch_inputs
 set_output_delay {*}$core_clock -max $partition_budget $switch_outputs
-set_output_delay {*}$core_clock -min 0                 $switch_outputs
+set_output_delay {*}$core_clock -min -$partition_hold $switch_outputs
 
 # ----------------------------------------------------------------------------
 # clk: run

@@ -65,14 +65,20 @@ set_load 4 [all_outputs]
 # gets 300 ps inside the partition. A path between partitions then has
 # 943 - 30 - 2 x 300 = 313 ps of top-level wire. A port that meets a top-level
 # pin takes that pin's budget plus 50 ps for the port buffer and band.
+# Between partitions both ends are registers at the mean arrival, so the
+# receiving side counts on 30 ps of the sender's clock-to-output, and every
+# output guarantees it (-min -30). A port that meets a top-level pin keeps a
+# minimum of 0.
 set core_clock  [at_mean_arrival clk]
 set test_budget [expr {0.4 * $clk_period}]
 if {$mode eq "shift"} {
   set partition_budget $test_budget
+  set partition_hold   0
   set egress_budget    $test_budget
   set run_budget       $test_budget
 } else {
   set partition_budget 613
+  set partition_hold   30
   set egress_budget    520
   set run_budget       200
 }
@@ -95,9 +101,9 @@ set_output_delay {*}$core_clock -min 0              $egress_outputs
 set bucket_inputs  [get_ports -filter "direction == input"  bkt_*]
 set bucket_outputs [get_ports -filter "direction == output" bkt_*]
 set_input_delay  {*}$core_clock -max $partition_budget $bucket_inputs
-set_input_delay  {*}$core_clock -min 0                 $bucket_inputs
+set_input_delay  {*}$core_clock -min $partition_hold  $bucket_inputs
 set_output_delay {*}$core_clock -max $partition_budget $bucket_outputs
-set_output_delay {*}$core_clock -min 0                 $bucket_outputs
+set_output_delay {*}$core_clock -min -$partition_hold $bucket_outputs
 
 # ----------------------------------------------------------------------------
 # clk: top side
@@ -106,9 +112,9 @@ set_output_delay {*}$core_clock -min 0                 $bucket_outputs
 set top_inputs  [get_ports -filter "direction == input"  {rst cluster* top_*}]
 set top_outputs [get_ports -filter "direction == output" {top_* drain_active layer_done}]
 set_input_delay  {*}$core_clock -max $partition_budget $top_inputs
-set_input_delay  {*}$core_clock -min 0                 $top_inputs
+set_input_delay  {*}$core_clock -min $partition_hold  $top_inputs
 set_output_delay {*}$core_clock -max $partition_budget $top_outputs
-set_output_delay {*}$core_clock -min 0                 $top_outputs
+set_output_delay {*}$core_clock -min -$partition_hold $top_outputs
 
 # ----------------------------------------------------------------------------
 # clk: run

@@ -57,7 +57,7 @@ export SIGNOFF_MODE       = merged
 # top.mk writes one Liberty view per corner and session. The views stay out
 # of ADDITIONAL_LIBS, which Yosys reads, so synthesis needs no placed
 # partition.
-PARTITION_VIEWS           = $(WORK_HOME)/views
+export PARTITION_VIEWS    = $(WORK_HOME)/views
 PARTITIONS                = a2a_bucket a2a_switch
 export ADDITIONAL_LEFS    = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p).lef)
 
@@ -123,7 +123,33 @@ export POST_PDN_TCL       = $(TEAM_SCRIPTS)/top_bumps.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.60
+export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL    = $(TEAM_SCRIPTS)/place_repair.tcl
+
+# The top's own flops fill scan_in[7:0]. The AXI4-Lite flops, behind the
+# clock gate of a2a_clock_div, take chain 7 alone.
+export SCAN_CHAINS        = 8
+export SCAN_OWN_CLOCK     = u_clock_div.u_gate.u_icg
+export SCAN_OWN_CHAINS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Timing is repaired in POST_CTS_TCL, after the SDC is read again against the
+# built tree, because the port budgets count from the mean clock arrival.
+export PRE_CTS_TCL            = $(TEAM_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TEAM_SCRIPTS)/cts_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# cts_trunk.tcl runs a trunk of its own from the clock port to each
+# partition's clock pin, and pads the trunks and the top's tree until the
+# registers of every level share one arrival.
+export TRUNK_STEP             = 50
+
+# SLVT buffers of one size keep the tree short (about 260 ps at SS in the
+# bucket partition, against 300 ps with the stock choice).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -131,3 +157,12 @@ export POST_RESIZE_TCL    = $(TEAM_SCRIPTS)/place_repair.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The partitions' layouts are merged from their own GDS.
+export ADDITIONAL_GDS     = $(PROJECT_DIR)/build/a2a_bucket/results/asap7/a2a_bucket/base/6_final.gds \
+                            $(PROJECT_DIR)/build/a2a_switch/results/asap7/a2a_switch/base/6_final.gds
+export GDS_ALLOW_EMPTY    = fakeram_256x64

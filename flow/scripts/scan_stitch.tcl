@@ -9,43 +9,97 @@ set chains $::env(SCAN_CHAINS)
 set limit  500
 
 # Scan flops
+# Flops clocked through an instance that SCAN_OWN_CLOCK names (the AXI4-Lite
+# clock gate at the top) take the last SCAN_OWN_CHAINS chains, so no chain
+# mixes the two clocks.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CLKBUF|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set own_pattern ""
+set own_chains  0
+if {[info exists ::env(SCAN_OWN_CLOCK)]} {
+  set own_pattern $::env(SCAN_OWN_CLOCK)
+  set own_chains  $::env(SCAN_OWN_CHAINS)
+}
 set flops {}
+set own   {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source $inst]
+  if {$own_pattern ne "" && $source ne "" && [string match $own_pattern [$source getName]]} {
+    lappend own $inst
+  } else {
     lappend flops $inst
   }
 }
-set count  [llength $flops]
-set length [expr {($count + $chains - 1) / $chains}]
-if {$length > $limit} {
-  utl::error FLW 940 "$count scan flops need chains of $length, above $limit."
+if {$own_pattern ne "" && [llength $own] == 0} {
+  utl::error FLW 943 "No scan flop is clocked through $own_pattern."
 }
 
 # Serpentine order
 # The bands cross the longer side of the core, so each chain takes a compact
 # stretch of it. A band sqrt(3 A / F) wide balances the zigzag inside a band
 # against the step along it.
-set width  [expr {double([$core dx]) / $dbu}]
-set height [expr {double([$core dy]) / $dbu}]
-set band   [expr {sqrt(3.0 * $width * $height / max($count, 1))}]
-set keyed  {}
-foreach inst $flops {
-  lassign [$inst getLocation] x y
-  set x [expr {double($x - [$core xMin]) / $dbu}]
-  set y [expr {double($y - [$core yMin]) / $dbu}]
-  if {$width >= $height} {
-    set index [expr {int($x / $band)}]
-    set key   [expr {$index % 2 ? $height - $y : $y}]
-  } else {
-    set index [expr {int($y / $band)}]
-    set key   [expr {$index % 2 ? $width - $x : $x}]
+proc serpentine {flops core dbu} {
+  set width  [expr {double([$core dx]) / $dbu}]
+  set height [expr {double([$core dy]) / $dbu}]
+  set band   [expr {sqrt(3.0 * $width * $height / max([llength $flops], 1))}]
+  set keyed  {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set x [expr {double($x - [$core xMin]) / $dbu}]
+    set y [expr {double($y - [$core yMin]) / $dbu}]
+    if {$width >= $height} {
+      set index [expr {int($x / $band)}]
+      set key   [expr {$index % 2 ? $height - $y : $y}]
+    } else {
+      set index [expr {int($y / $band)}]
+      set key   [expr {$index % 2 ? $width - $x : $x}]
+    }
+    lappend keyed [list $index $key $inst]
   }
-  lappend keyed [list $index $key $inst]
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lindex $item 2]
+  }
+  return $order
 }
-set order {}
-foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-  lappend order [lindex $item 2]
+
+# Chain members
+proc split_chains {order chains limit} {
+  set count  [llength $order]
+  set length [expr {($count + $chains - 1) / $chains}]
+  if {$length > $limit} {
+    utl::error FLW 940 "$count scan flops need chains of $length, above $limit."
+  }
+  set members {}
+  for {set c 0} {$c < $chains} {incr c} {
+    lappend members [lrange $order [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
+  }
+  return $members
 }
+
+set members [split_chains [serpentine $flops $core $dbu] [expr {$chains - $own_chains}] $limit]
+if {$own_chains > 0} {
+  lappend members {*}[split_chains [serpentine $own $core $dbu] $own_chains $limit]
+}
+set count [expr {[llength $flops] + [llength $own]}]
 
 # Port net
 proc port_net {block name} {
@@ -98,13 +152,13 @@ proc sweep {net} {
 set map [open $::env(REPORTS_DIR)/scan_map.rpt w]
 puts $map [format "%-5s  %-12s  %-12s  %6s  %-44s  %s" chain input output length first last]
 for {set c 0} {$c < $chains} {incr c} {
-  set members [lrange $order [expr {$c * $length}] [expr {($c + 1) * $length - 1}]]
-  if {[llength $members] == 0} {
+  set chain [lindex $members $c]
+  if {[llength $chain] == 0} {
     utl::error FLW 942 "Chain $c has no flops."
   }
 
   set source [port_net $block "scan_in\[$c\]"]
-  foreach inst $members {
+  foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
     $si connect $source
@@ -119,9 +173,9 @@ for {set c 0} {$c < $chains} {incr c} {
   }
   $output connect $source
 
-  set first [string map {\\ ""} [[lindex $members 0] getName]]
-  set last  [string map {\\ ""} [[lindex $members end] getName]]
-  puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $first $last]
+  set first [string map {\\ ""} [[lindex $chain 0] getName]]
+  set last  [string map {\\ ""} [[lindex $chain end] getName]]
+  puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $chain] $first $last]
 }
 close $map
-puts "scan_stitch: $count flops in $chains chains of at most $length"
+puts "scan_stitch: $count flops in $chains chains, [llength $own] of them on the last $own_chains"

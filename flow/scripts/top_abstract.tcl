@@ -39,6 +39,38 @@ if {$stage >= 4} {
 # write_timing_model adds the source latency to every arc.
 set_clock_latency -source 0 [all_clocks]
 
+# Clock latency
+# The top balances its own registers and each partition's registers on one
+# figure, so the view session records the mean late rising arrival of this
+# partition's registers at its corner.
+sta::worst_slack_cmd max
+set sum   0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set paths [[lindex [[get_pins "[$inst getName]/CLK"] vertices] 0] path_iterator rise max]
+  set latest ""
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  if {$latest ne ""} {
+    set sum [expr {$sum + $latest}]
+    incr count
+  }
+}
+if {$count == 0} {
+  utl::error FLW 951 "No clocked register in $design."
+}
+set latency [open $::env(VIEWS_DIR)/${design}_$corner.latency w]
+puts $latency [format "%.1f" [expr {1e12 * $sum / $count}]]
+close $latency
+
 # Views
 # The LEF is the same in every session. It is written last, so that its date
 # marks the end of the typical session for make.

@@ -1,0 +1,238 @@
+# ============================================================================
+# cts_trunk.tcl : top clock trunks to the partitions, balance, repair
+# ============================================================================
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Clocked constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Arrivals
+# ----------------------------------------------------------------------------
+
+proc rise_arrival {pin} {
+  # Latest rising clock arrival at the slow corner, in ps
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* slow *" [$path tag]]} {
+      set time [expr {1e12 * [$path arrival]}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc iterm_arrival {iterm} {
+  return [rise_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc register_mean {block} {
+  set sum   0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      set time [iterm_arrival [$inst findITerm CLK]]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc refresh {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+set ::trunk_index 0
+proc add_buffer {block master x y input} {
+  # A buffer at (x, y) in dbu fed from input; returns its output net
+  set name   "clock_trunk_$::trunk_index"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  incr ::trunk_index
+  set ::trunk_last $buffer
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------------
+
+# Each partition gets a trunk of its own from the clock port: east through the
+# top column to the switch's west end, then along the channel beside the
+# strip to the partition's clock pin, one buffer every TRUNK_STEP um.
+set port   [$block findBTerm clk]
+set root   [$port getNet]
+set switch ""
+foreach item $::macro_clocks {
+  if {[[[lindex $item 0] getMaster] getName] eq "a2a_switch"} {
+    set switch [[lindex $item 0] getBBox]
+  }
+}
+if {$switch eq ""} {
+  utl::error FLW 970 "No a2a_switch among the clocked partitions."
+}
+set port_box [$port getBBox]
+set start_x  [$port_box xMax]
+set start_y  [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set turn_x   [expr {[$switch xMin] - round(3.0 * $dbu)}]
+set step     [expr {$::env(TRUNK_STEP) * $dbu}]
+
+set trunks {}
+foreach item $::macro_clocks {
+  set inst [lindex $item 0]
+  set box  [[$inst findITerm clk] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Path corners
+  set corners [list [list $start_x $start_y]]
+  if {[[$inst getMaster] getName] eq "a2a_switch"} {
+    lappend corners [list $pin_x $pin_y]
+  } else {
+    set macro [$inst getBBox]
+    if {$pin_y > [$switch yMax]} {
+      set channel_y [expr {([$switch yMax] + [$macro yMin]) / 2}]
+    } else {
+      set channel_y [expr {([$macro yMax] + [$switch yMin]) / 2}]
+    }
+    lappend corners [list $turn_x $start_y] [list $turn_x $channel_y] [list $pin_x $channel_y] [list $pin_x $pin_y]
+  }
+
+  # Buffers along the path
+  set net      $root
+  set first    ""
+  set carried  0.0
+  set previous [lindex $corners 0]
+  foreach corner [lrange $corners 1 end] {
+    lassign $previous x0 y0
+    lassign $corner x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at     [expr {$step - $carried}]
+    while {$at <= $length} {
+      set fraction [expr {$length > 0 ? $at / $length : 0}]
+      set net [add_buffer $block $master [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $net]
+      if {$first eq ""} {
+        set first [$::trunk_last findITerm A]
+      }
+      set at [expr {$at + $step}]
+    }
+    set carried  [expr {$length - ($at - $step)}]
+    set previous $corner
+  }
+  set net [add_buffer $block $master $pin_x [expr {$pin_y + ($pin_y > [$switch yMax] ? -1 : 1) * round(2.0 * $dbu)}] $net]
+  if {$first eq ""} {
+    set first [$::trunk_last findITerm A]
+  }
+  [$inst findITerm clk] connect $net
+  dict set trunks [$inst getName] $inst
+  dict set first_stage [$inst getName] $first
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# A partition's registers see its pin's arrival plus the latency that its view
+# session recorded. Every partition and the top's own tree are padded with
+# buffers at the port until all land within half a buffer of the latest.
+proc partition_latency {inst} {
+  set file $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_slow.latency
+  if {![file exists $file]} {
+    utl::error FLW 971 "No clock latency for [[$inst getMaster] getName] ($file)."
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+
+# The top's own tree hangs from a head buffer at the port, so that it can be
+# padded like a trunk.
+set top_tree {}
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
+    lappend top_tree $iterm
+  }
+}
+foreach iterm $top_tree {
+  $iterm disconnect
+}
+set top_net [add_buffer $block $master $start_x $start_y $root]
+dict set first_stage top [$::trunk_last findITerm A]
+foreach iterm $top_tree {
+  $iterm connect $top_net
+}
+
+set pad_x [expr {$start_x + round(2.0 * $dbu)}]
+for {set round 0} {$round < 40} {incr round} {
+  refresh
+  set figures [dict create top [register_mean $block]]
+  dict for {name inst} $trunks {
+    dict set figures $name [expr {[iterm_arrival [$inst findITerm clk]] + [partition_latency $inst]}]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $figures]]
+  puts "cts_trunk: round $round, [join [lmap {name figure} $figures {format "%s %.1f" $name $figure}] {, }]"
+
+  # Pad every branch that lands over 12 ps early
+  set padded 0
+  dict for {name figure} $figures {
+    if {$latest - $figure > 12.0} {
+      set stage [dict get $first_stage $name]
+      $stage disconnect
+      set output [add_buffer $block $master $pad_x $start_y $root]
+      $stage connect $output
+      dict set first_stage $name [$::trunk_last findITerm A]
+      incr padded
+    }
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+refresh
+puts [format "cts_trunk: top registers %.1f ps after legalization" [register_mean $block]]
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
