@@ -102,9 +102,11 @@ Port                Dir  Width
 ``axi_irq``         out  1      level, on ``axi_clk``
 ==================  ===  =====  ===========================
 
-The slave serves one access at a time. It accepts a write when both
-``axi_awvalid`` and ``axi_wvalid`` are high (in one cycle or in different
-cycles, the first being held), and a read when ``axi_arvalid`` is high.
+The slave serves one access at a time. It takes a write's address and data in
+handshakes of their own, in one cycle or in either order, and a read's address
+in one handshake. A write counts as accepted from its first handshake, so a
+write whose address (or data) was taken before a core reset is answered with
+SLVERR and has no effect, even when its other handshake follows the reset.
 ``axi_bresp`` and ``axi_rresp`` are OKAY (0), SLVERR (2) while the core domain
 is in reset, or DECERR (3) for an address outside the map. A read of an
 address outside the map returns 0.

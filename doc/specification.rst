@@ -218,7 +218,7 @@ Top     ``a2a_ring``         count ring transmit, forward and receive
 Top     ``a2a_bist_ctrl``    March C- sequencer for all macros in parallel, fail collection
 Top     ``a2a_clock_div``    ``axi_clk``: a clock gate enabled by the registered ``aclken``
 Top     ``a2a_reset_sync``   reset synchronizer with asynchronous assertion
-Bucket  ``a2a_ingress``      skid buffer, header capture, error checks, fill state
+Bucket  ``a2a_ingress``      ingress buffer, header capture, error checks, fill state
 Bucket  ``a2a_base``         prefix sum, bases and the sixteen write pointers
 Bucket  ``a2a_writer``       slot to bank and row mapping, write port
 Bucket  ``a2a_bank``         one bank: address select, two collars, read-data capture
@@ -373,7 +373,8 @@ Reset          Outcome
                sets empty), the ring buffers (messages in them are lost), the BIST controller and
                every register of section 8. ``egrP_credit`` is ignored. The macros' contents are
                kept but no longer addressed. The AXI4-Lite slave keeps running: its ready outputs
-               are held low, and an access that it has already accepted completes with SLVERR.
+               are held low, and an access that it has already accepted (a write from its first
+               handshake) completes with SLVERR.
 ``axi_rst_n``  The AXI4-Lite slave returns to idle and abandons any access in progress. A write that
                had reached the register file takes effect, and no response is given for it. The
                core domain is unaffected.
@@ -548,7 +549,7 @@ the switch, is 49,986 cells at ``BANKS`` = 3, 43,154 at 4, 44,424 at 5 and
 the 32 macros of the requirements.
 
 The bucket partition is well below its estimate at every value of ``BANKS``.
-Its macros hold the data, and its logic is a skid buffer, a serial prefix sum,
+Its macros hold the data, and its logic is an ingress buffer, a serial prefix sum,
 sixteen write pointers and the banks' pipeline registers, about 2,200 flops in
 all. The estimate is not met by adding logic.
 

@@ -85,22 +85,19 @@ module a2a_ingress
   logic                      pop;
   logic                      main_valid;
   logic                      main_head;
-  logic                      skid_valid;
-  logic                      skid_valid_next;
   logic                      short_fill;
   logic                      no_header;
 
   // ==========================================================================
-  // Skid buffer at the pins
+  // Buffer at the pins
   // ==========================================================================
 
-  logic               main_load;
-  logic               skid_load;
+  // Ready is registered, but it falls in the cycle after any beat that the
+  // buffer can't take at once (ready_room below), so a single entry never
+  // overflows and needs no skid register.
   logic               main_clk;
-  logic               skid_clk;
   logic [ENTRY_W-1:0] pin_entry;
   logic [ENTRY_W-1:0] main_entry;
-  logic [ENTRY_W-1:0] skid_entry;
 
   assign ing_ready = ready_q & run;
   assign offer     = ing_valid & ready_q;
@@ -109,40 +106,26 @@ module a2a_ingress
   // Destination decoded at the pins for the bucket lookup
   assign pin_entry = {ing_head, pin_last, DESTS'(1) << ing_dest, ing_data};
 
-  assign main_load       = (push & (~main_valid | pop)) | (pop & skid_valid);
-  assign skid_load       = push & main_valid & ~pop;
-  assign skid_valid_next = skid_load | (skid_valid & ~pop);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      main_valid <= push | skid_valid | (main_valid & ~pop);
-      skid_valid <= skid_valid_next;
+      main_valid <= push | (main_valid & ~pop);
     end
   end
 
+  push_room : assert property (@(posedge clk) disable iff (rst)
+    push |-> (~main_valid | pop));
+
   a2a_clock_gate u_gate_main (
     .clk         (clk),
-    .enable      (main_load),
+    .enable      (push),
     .test_enable (test_enable),
     .gated_clk   (main_clk)
   );
 
-  a2a_clock_gate u_gate_skid (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (test_enable),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge main_clk) begin
-    main_entry <= skid_valid ? skid_entry : pin_entry;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_entry <= pin_entry;
+    main_entry <= pin_entry;
   end
 
   assign {main_head, main_last, token_select, flit_data} = main_entry;
@@ -335,7 +318,7 @@ module a2a_ingress
   logic intake_held;
   logic offer_closes;
 
-  assign ready_room   = ~((offer & main_valid & ~pop) | (skid_valid & ~pop));
+  assign ready_room   = ~(offer & main_valid & ~pop);
   assign intake_held  = ((intake == TAKE_WAIT) & ~((state == CHECK) & (total != '0)))
                       | ((intake == TAKE_CLOSED) & ~((state == DRAIN) & drain_done_q));
   assign offer_closes = offer & (((intake == TAKE_HEADER) & ing_head)
