@@ -74,8 +74,8 @@ ci: model-test vectors-check ring-loop banks bench mutants coverage early bucket
 # Own checks of the layouts and netlists
 # ----------------------------------------------------------------------------
 
--include flow/checks.mk
--include tests/netlist.mk
+include flow/checks.mk
+include tests/netlist.mk
 
 # ----------------------------------------------------------------------------
 # Full sign-off, outside CI

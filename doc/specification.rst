@@ -521,8 +521,10 @@ and releases the hold. A header that arrives during the test waits at the
 ingress, unaccepted.
 
 Every collar compares its macro's read data with the expected background and
-keeps a sticky fail bit. The fail bits return through the relay and are read
-in ``BIST_FAIL0`` and ``BIST_FAIL1``. A test of all macros takes about 5,200
+keeps a sticky fail bit. Each test clears every fail bit at its start, so the
+bits report the last test alone and hold until the next test or a core reset.
+The fail bits return through the relay and are read in ``BIST_FAIL0`` and
+``BIST_FAIL1``. A test of all macros takes about 5,200
 cycles, within the limit of 20,000.
 
 10 First synthesis and placement

@@ -425,6 +425,7 @@ module a2a_tb;
   logic [31:0] result_rdata     [int];
   longint      result_presented [int];
   longint      result_write_accepted [int];
+  longint      result_first_accepted [int];
   longint      result_read_accepted  [int];
   longint      result_bvalid_first   [int];
   longint      result_rvalid_first   [int];
@@ -1233,6 +1234,8 @@ module a2a_tb;
         w_done      = 1'b1;
         axi_wvalid <= 1'b0;
       end
+      if (axi_current.write && (aw_done || w_done) && result_first_accepted[axi_id] < 0)
+        result_first_accepted[axi_id] = cycle;
       if (axi_current.write && aw_done && w_done && result_write_accepted[axi_id] < 0)
         result_write_accepted[axi_id] = cycle;
       if (axi_arvalid && axi_arready === 1'b1) begin
@@ -1449,6 +1452,7 @@ module a2a_tb;
     result_rdata[id]          = 'x;
     result_presented[id]      = -1;
     result_write_accepted[id] = -1;
+    result_first_accepted[id] = -1;
     result_read_accepted[id]  = -1;
     result_bvalid_first[id]   = -1;
     result_rvalid_first[id]   = -1;

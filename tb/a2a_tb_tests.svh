@@ -101,16 +101,17 @@ task automatic wait_bist(input longint started, output logic [31:0] status);
 endtask
 
 // Outcome of an access that met a core reset
-// Accepted before the assertion with no response yet: SLVERR. A response
-// already valid at the assertion stands. Accepted after the release: OKAY.
+// Accepted before the assertion with no response yet: SLVERR. A write counts
+// as accepted from its first handshake. A response already valid at the
+// assertion stands. Accepted after the release: OKAY.
 task automatic check_reset_outcome(input int id, input string label);
   longint accepted;
   longint first;
   logic [1:0] response;
   bit     write;
 
-  write    = result_write_accepted[id] >= 0 || result_bvalid_first[id] >= 0;
-  accepted = write ? result_write_accepted[id] : result_read_accepted[id];
+  write    = result_first_accepted[id] >= 0 || result_bvalid_first[id] >= 0;
+  accepted = write ? result_first_accepted[id] : result_read_accepted[id];
   first    = write ? result_bvalid_first[id] : result_rvalid_first[id];
   response = write ? result_bresp[id] : result_rresp[id];
   if (trace)
@@ -129,7 +130,7 @@ task automatic check_reset_outcome(input int id, input string label);
       fail($sformatf("%s: accepted in cycle %0d after the core reset, answered %0d", label, accepted, response));
     if (accepted > core_release_cycle + 24)
       fail($sformatf("%s: accepted %0d cycles after the core reset ended", label, accepted - core_release_cycle));
-  end else if (accepted > core_reset_cycle) begin
+  end else if (accepted >= core_reset_cycle) begin
     fail($sformatf("%s: accepted in cycle %0d during the core reset", label, accepted));
   end else if (response !== OKAY) begin
     fail($sformatf("%s: response valid before the core reset answered %0d", label, response));
@@ -697,6 +698,9 @@ task automatic test_reset_core();
   send_remote_set(0);
   start_traffic();
   check_layer(0);
+
+  // Split writes
+  reset_split_sweep();
 endtask
 
 // ============================================================================
@@ -787,7 +791,7 @@ task automatic reset_transfer_trial(input bit core, input bit axi, input bit wri
     return;
   end
   value = result_rdata[first_id];
-  held  = write && !result_abandoned[id] && result_write_accepted[id] >= core_release_cycle;
+  held  = write && !result_abandoned[id] && result_first_accepted[id] >= core_release_cycle;
   if (core && held && value !== pattern)
     fail($sformatf("IRQ_ENABLE reads %h after a write held through a core reset, expected %h", value, pattern));
   if (core && !held && value !== 32'h0)
@@ -807,6 +811,29 @@ task automatic reset_transfer_trial(input bit core, input bit axi, input bit wri
   end
 endtask
 
+// Scan shift of random bits
+// Every clock gate passes the clock in test_mode, so the gated registers are
+// scrambled as well. Scan inputs change a quarter period after each edge.
+task automatic scan_shift(input int cycles);
+  logic [31:0] bits;
+
+  bits = seed_random(seed, 5);
+  @(posedge clk);
+  #((period_ps / 4) * 1ps);
+  test_mode = 1'b1;
+  scan_en   = 1'b1;
+  repeat (cycles) begin
+    for (int i = 0; i < SCAN_ALL; i++) begin
+      bits       = next_random(bits);
+      scan_in[i] = bits[0];
+    end
+    @(posedge clk);
+    #((period_ps / 4) * 1ps);
+  end
+  scan_en   = 1'b0;
+  test_mode = 1'b0;
+endtask
+
 task automatic test_reset_min();
   int          id;
   int          length;
@@ -814,8 +841,9 @@ task automatic test_reset_min();
   logic [127:0] noise;
 
   // Random start
-  // Traffic of random beats and ring messages runs before any reset, so the
-  // first reset meets an arbitrary state.
+  // A scan shift, then traffic of random beats and ring messages, run before
+  // any reset, so the first reset meets an arbitrary state.
+  scan_shift(24);
   clear_traffic();
   own_cluster = draw(16);
   add_layer(20, 1'b0, -1, 1'b0);
@@ -879,6 +907,82 @@ task automatic test_reset_min();
   send_remote_set(0);
   start_traffic();
   check_layer(0);
+endtask
+
+// ============================================================================
+// Core reset between the address and the data of a write
+// ============================================================================
+
+// A write counts as accepted from its first handshake, so a core reset
+// between its two handshakes must answer SLVERR and leave IRQ_ENABLE at its
+// reset value, although the second handshake follows the release. A write
+// whose first handshake follows the release completes with OKAY and takes
+// effect.
+task automatic reset_split_sweep();
+  axi_request_t request;
+  int           id;
+  int           first_id;
+  int           split;
+  int           after;
+  logic [31:0]  pattern;
+  logic [31:0]  expected;
+  string        first_channel;
+  string        label;
+
+  split = 0;
+  after = 0;
+  for (int order = 0; order < 2; order++)
+    for (int delay = 0; delay < 12; delay++) begin
+      if (order == 0)
+        first_channel = "address";
+      else
+        first_channel = "data";
+      label = $sformatf("write, core reset %0d cycles after its %s was presented", delay, first_channel);
+
+      // Second channel 24 core cycles behind the first
+      pattern          = 32'h0100_0000 | 32'(order << 16) | 32'(1 << delay);
+      irq_enable_known = 1'b0;
+      request          = write_request(ADDR_IRQ_ENABLE, pattern, 4'hF);
+      if (order == 0)
+        request.w_delay = 4'd12;
+      else
+        request.aw_delay = 4'd12;
+      axi_submit(request, id);
+      while (result_presented[id] < 0)
+        @(posedge clk);
+      wait_for_cycle(result_presented[id] + 1 + delay);
+      reset_then_read(1'b1, 1'b0, CORE_RESET_MIN, 0, ADDR_IRQ_ENABLE, first_id);
+      irq_enable_known = 1'b0;
+      axi_wait(id, 2000);
+      axi_wait(first_id, 2000);
+
+      // Outcome
+      if (trace)
+        $display("%s: first handshake in cycle %0d, second in %0d, core reset %0d to %0d", label,
+                 result_first_accepted[id], result_write_accepted[id], core_reset_cycle, core_release_cycle);
+      check_reset_outcome(id, label);
+      if (result_first_accepted[id] >= 0 && result_first_accepted[id] < core_reset_cycle) begin
+        expected = 32'h0;
+        if (result_write_accepted[id] >= core_release_cycle)
+          split++;
+      end else begin
+        expected = pattern;
+        after++;
+      end
+      if (result_rdata[first_id] !== expected)
+        fail($sformatf("%s: IRQ_ENABLE reads %h, expected %h", label, result_rdata[first_id], expected));
+
+      // Clean state for the next trial
+      write_register(ADDR_IRQ_ENABLE, 32'h0);
+      irq_enable_known = 1'b1;
+      irq_enable_value = '0;
+      irq_enable_cycle = cycle;
+      wait_cycles(8);
+      set_cluster(own_cluster);
+    end
+  $display("core reset against a split write: %0d between the handshakes, %0d before the first", split, after);
+  if (split == 0 || after == 0)
+    fail("the sweep did not place a core reset both between the handshakes of a write and before them");
 endtask
 
 // ============================================================================
