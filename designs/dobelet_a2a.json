@@ -45,7 +45,7 @@
       "+test=credits +seed=3",
       "+test=ring +seed=5",
       "+test=bist",
-      "+test=bist_fault +ram_fault=u_bucket2.g_bank[1].u_bank.u_sram_hi.u_macro",
+      "+test=bist_fault +ram_fault=u_bucket2.g_bank[1].u_bank.u_sram_hi.u_macro +ram_fault_accesses=2560",
       "+test=bist_race +seed=7",
       "+test=reset_core +seed=11",
       "+test=reset_axi +seed=13",

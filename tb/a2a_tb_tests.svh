@@ -474,21 +474,32 @@ task automatic test_bist();
 endtask
 
 // ============================================================================
-// BIST fault: one macro fails, exactly its bit is set
+// BIST fault: one macro fails, exactly its bit is set, a later test clears it
 // ============================================================================
 
 task automatic test_bist_fault();
+  localparam int TEST_ACCESSES = 2 * 10 * 256;
+
   string       path;
   string       half;
   int          source;
   int          bank;
   int          macro;
+  int          fault_accesses;
   longint      started;
   logic [31:0] status;
   logic [63:0] expected;
 
   if (!$value$plusargs("ram_fault=%s", path)) begin
     fail("test bist_fault needs +ram_fault=<macro path>");
+    return;
+  end
+
+  // The fault must end inside the first test, which makes ten accesses per
+  // row over 256 rows with each of two backgrounds.
+  if (!$value$plusargs("ram_fault_accesses=%d", fault_accesses)
+      || fault_accesses <= 0 || fault_accesses >= TEST_ACCESSES) begin
+    fail($sformatf("test bist_fault needs +ram_fault_accesses=N with N from 1 to %0d", TEST_ACCESSES - 1));
     return;
   end
   if ($sscanf(path, "u_bucket%d.g_bank[%d].u_bank.u_sram_%s", source, bank, half) != 3
@@ -508,6 +519,21 @@ task automatic test_bist_fault();
   expect_register(ADDR_BIST_FAIL0, expected[31:0], 32'hFFFF_FFFF, "BIST_FAIL0 with one faulty macro");
   expect_register(ADDR_BIST_FAIL1, expected[63:32], 32'hFFFF_FFFF, "BIST_FAIL1 with one faulty macro");
   expect_register(ADDR_EVENT, 32'(1 << EVENT_BIST_END), 32'hFFFF_FFFF, "EVENT after the BIST");
+  write_register(ADDR_EVENT, 32'(1 << EVENT_BIST_END));
+  wait_cycles(50);
+  expect_register(ADDR_BIST_FAIL0, expected[31:0], 32'hFFFF_FFFF, "BIST_FAIL0 held after the test");
+  expect_register(ADDR_BIST_FAIL1, expected[63:32], 32'hFFFF_FFFF, "BIST_FAIL1 held after the test");
+
+  // Second test without a core reset
+  // The macro reads correctly by now, so the test must start by clearing the
+  // fail bit of the first one and end with no macro failing.
+  start_bist(started);
+  wait_bist(started, status);
+  if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_PASS] !== 1'b1)
+    fail($sformatf("STATUS %h after a second BIST with the fault gone, expected BIST_DONE and BIST_PASS", status));
+  expect_register(ADDR_BIST_FAIL0, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL0 after a second test with the fault gone");
+  expect_register(ADDR_BIST_FAIL1, 32'h0, 32'hFFFF_FFFF, "BIST_FAIL1 after a second test with the fault gone");
+  expect_register(ADDR_EVENT, 32'(1 << EVENT_BIST_END), 32'hFFFF_FFFF, "EVENT after the second BIST");
 endtask
 
 // ============================================================================

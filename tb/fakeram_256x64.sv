@@ -24,13 +24,17 @@ module fakeram_256x64 #(
 
   // +ram_fault=SUFFIX selects this instance when its path, or the path of
   // the wrapper around it, ends in SUFFIX at a boundary between names. Bit
-  // +ram_fault_bit then reads stuck at +ram_fault_value.
-  string own_path;
-  string wrapper_path;
-  string fault_path;
-  int    fault_bit;
-  int    fault_value;
-  bit    fault_on;
+  // +ram_fault_bit then reads stuck at +ram_fault_value. With
+  // +ram_fault_accesses=N the fault lasts for the first N enabled cycles of
+  // the macro only, and later reads are correct.
+  string  own_path;
+  string  wrapper_path;
+  string  fault_path;
+  int     fault_bit;
+  int     fault_value;
+  int     fault_accesses;
+  bit     fault_on;
+  longint access_count;
 
   function automatic bit ends_with(string path, string suffix);
     if (suffix.len() == path.len()) begin
@@ -43,11 +47,13 @@ module fakeram_256x64 #(
   endfunction
 
   initial begin
-    own_path     = $sformatf("%m");
-    wrapper_path = "";
-    fault_bit    = 5;
-    fault_value  = 1;
-    fault_on     = 1'b0;
+    own_path       = $sformatf("%m");
+    wrapper_path   = "";
+    fault_bit      = 5;
+    fault_value    = 1;
+    fault_accesses = 0;
+    fault_on       = 1'b0;
+    access_count   = 0;
     for (int i = own_path.len() - 1; i > 0; i--) begin
       if (wrapper_path == "" && own_path.substr(i, i) == ".") begin
         wrapper_path = own_path.substr(0, i - 1);
@@ -58,7 +64,11 @@ module fakeram_256x64 #(
     end
     void'($value$plusargs("ram_fault_bit=%d", fault_bit));
     void'($value$plusargs("ram_fault_value=%d", fault_value));
-    if (fault_on) begin
+    void'($value$plusargs("ram_fault_accesses=%d", fault_accesses));
+    if (fault_on && fault_accesses > 0) begin
+      $display("fakeram_256x64: %s bit %0d stuck at %0d for the first %0d accesses", own_path, fault_bit,
+               fault_value, fault_accesses);
+    end else if (fault_on) begin
       $display("fakeram_256x64: %s bit %0d stuck at %0d", own_path, fault_bit, fault_value);
     end
   end
@@ -68,7 +78,7 @@ module fakeram_256x64 #(
   // ==========================================================================
 
   function automatic logic [BITS-1:0] with_fault(input logic [BITS-1:0] word);
-    if (fault_on) begin
+    if (fault_on && (fault_accesses <= 0 || access_count < longint'(fault_accesses))) begin
       word[fault_bit] = fault_value[0];
     end
     return word;
@@ -78,6 +88,7 @@ module fakeram_256x64 #(
   // edge, and the output holds while the macro is not enabled.
   always @(posedge clk) begin
     if (ce_in) begin
+      access_count <= access_count + 1;
       if (corrupt_mem_on_X_p != 0 && ((^we_in === 1'bx) || (^addr_in === 1'bx))) begin
         for (int j = 0; j < WORD_DEPTH; j++) begin
           mem[j] <= 'x;
