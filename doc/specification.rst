@@ -580,3 +580,63 @@ estimate of 12,000 cells: it holds the written counts, totals and offsets and
 the two received sets of the count unit, the ring buffers and the register
 file, about 2,575 flops. The runs are ``bucket-place-3``,
 ``switch-place-4`` and ``top-place-3``.
+
+11 Clock trees
+==============
+
+11.1 Partition trees
+--------------------
+
+Each partition builds its own tree from its ``clk`` pin with one buffer,
+``BUFx12_ASAP7_75t_SL``, and the clock wires are estimated as M5, where the
+clocks route (M4 to M6). With the platform's stock buffer choice and its wire
+estimate of 51 ohm/um the bucket partition's registers were clocked 380 ps
+after the pin at the slow corner; with these settings 259 ps. The clock gates
+of the RTL stay in the tree, and the builder balances gated and free branches.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would give the macros a tree of their own, well ahead of
+the registers. After the tree, each macro gets a buffer of its own in the
+collar channel beside its clock pin. The buffer is fed from the tree net whose
+arrival lands the macro 60 ps ahead of the registers' mean at the slow corner
+(``SRAM_CLOCK_LEAD``). The lead counts against the macro's 50 ps input hold and
+adds to the read path, which has the margin (section 4.1).
+
+11.2 Top trunks and balance
+---------------------------
+
+The top builds its tree for its own registers only. Each partition's clock pin
+then gets a trunk of its own from the ``clk`` port: east through the top
+column to the west end of the switch strip, and along the channel beside the
+strip to the pin, with a buffer every 50 um (``TRUNK_STEP``). Each view session
+of a partition records the mean arrival of its registers at its corner. The top
+pads every trunk and its own tree with buffers at the port until the pin
+arrival plus that figure, for every partition, and the mean arrival of the
+top's registers lie within 12 ps of each other at the slow corner.
+
+11.3 Limits
+-----------
+
+The insertion from ``clk`` to every flop and SRAM clock pin, over both levels,
+must be at most 590 ps (710 ps behind the ``axi_clk`` gate), with a skew of at
+most 100 ps within each clock, at every corner and in every mode. The SDCs set
+no slew limit on clock paths. ``make clock-tree`` measures both on the final
+layouts with extracted parasitics.
+
+12 Partition budgets
+====================
+
+Every partition port except ``run`` and the test inputs is registered next to
+its pin. Each side of a path between partitions gets 300 ps inside its
+partition, which leaves 943 - 30 - 2 x 300 = 313 ps for the top's wires. A
+partition port that meets a top-level pin takes that pin's budget plus 50 ps
+for its port buffer and band. For hold, a partition input counts on 30 ps of
+the sender's clock-to-output, and every partition output guarantees it (an
+output minimum of -30 ps). Ports that meet a top-level pin keep a minimum of 0.
+The budgets are in ``flow/constraints/a2a_bucket.sdc`` and
+``flow/constraints/a2a_switch.sdc``, and the sign-off configurations hold the
+SDCs to them.
+
+The partitions repair hold with a margin (10 ps in the bucket partition, 5 ps in
+the switch), because flat timing reads hold inside a partition a few ps worse
+than the partition alone.
