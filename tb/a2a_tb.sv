@@ -1631,6 +1631,7 @@ module a2a_tb;
   task automatic start_run(input int cluster);
     wait_cycles(3 + draw(8));
     apply_reset(1'b1, 1'b1, 40, 12);
+    $asserton(0, dut);
     judge = 1'b1;
     wait_cycles(8);
     set_cluster(cluster);
@@ -1983,6 +1984,11 @@ module a2a_tb;
 
   initial begin
     int value;
+
+    // The design's assertions are disabled by the partitions' synchronous
+    // reset, which starts at a random value, so they stay off until start_run
+    // has asserted and released both resets.
+    $assertoff(0, dut);
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
