@@ -115,7 +115,7 @@ module a2a_ingress
   end
 
   push_room : assert property (@(posedge clk) disable iff (rst)
-    push |-> (~main_valid | pop));
+    !push || !main_valid || pop);
 
   a2a_clock_gate u_gate_main (
     .clk         (clk),
