@@ -134,3 +134,23 @@ handoff: top-gds top-abstracts
 	  cp $$results/../../../../reports/asap7/$$level/base/scan_map.rpt $(HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(HANDOFF)/
+
+# ----------------------------------------------------------------------------
+# Outline and scan maps at RTL freeze
+# ----------------------------------------------------------------------------
+
+.PHONY: outline scan-maps
+
+# Measured cell areas and the outline at the specification's utilization
+outline: top-final bucket-final switch-final
+	python3 flow/scripts/outline_report.py $(BUILD_DIR)
+
+# The scan maps that scan_stitch.tcl writes, copied into doc/scan/ with a
+# line that names their source
+scan-maps: top-place bucket-place switch-place
+	@mkdir -p doc/scan
+	@for level in $(LEVELS); do \
+	  map=$(BUILD_DIR)/$$level/reports/asap7/$$level/base/scan_map.rpt; \
+	  test -s $$map || { echo "no scan map of $$level"; exit 1; }; \
+	  { echo "# $$level scan chains, written by flow/scripts/scan_stitch.tcl and copied by make scan-maps"; cat $$map; } > doc/scan/$$level.rpt; \
+	done

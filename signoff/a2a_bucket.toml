@@ -48,6 +48,13 @@ modes     = ["func", "bist"]
 input_ns  = [0.030, 0.613]
 output_ns = [0.0, 0.613]
 
+# The same ports in shift, at 40% of the 10 ns period
+[[timing.port]]
+name      = ["rst", "rd_*", "drain_done", "bist_*", "rpt_*", "err*", "busy", "hold_*"]
+modes     = ["shift"]
+input_ns  = [0.030, 4.0]
+output_ns = [0.0, 4.0]
+
 # Tile ingress: the top's 380 ps plus 50 ps for the port buffer and band
 [[timing.port]]
 name      = ["ing_*"]

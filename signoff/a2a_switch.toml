@@ -48,6 +48,13 @@ modes     = ["func", "bist"]
 input_ns  = [0.030, 0.613]
 output_ns = [0.0, 0.613]
 
+# The same ports in shift, at 40% of the 10 ns period
+[[timing.port]]
+name      = ["rst", "cluster", "bkt_*", "top_*", "drain_active", "layer_done"]
+modes     = ["shift"]
+input_ns  = [0.030, 4.0]
+output_ns = [0.0, 4.0]
+
 # Egress links: the top's 470 ps plus 50 ps for the port buffer and band
 [[timing.port]]
 name      = ["egr*"]
