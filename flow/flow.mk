@@ -63,6 +63,9 @@ $$($(2)_STAMPS)/cts.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl) \
 	  $(FLOW_DIR)/constraints/$(1).sdc)
 
+$$($(2)_STAMPS)/eco.sha256: FORCE
+	$$(call stamp,$(FLOW_DIR)/scripts/eco.tcl)
+
 $$($(2)_STAMPS)/route.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_ROUTE)))
 
@@ -81,8 +84,13 @@ $$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $$($(2)_STAMPS)/cts.sha
 $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/route.sha256
 	$$(call ORFS,$(1)) do-grt
 
-$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb
-	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The ECO stage repairs the routed, filled database against extracted wires
+# and routes the nets it changed; its result goes on as 5_route.
+$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb $$($(2)_STAMPS)/eco.sha256
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell
+	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $$($(2)_RESULTS)/5_4_eco.odb $$@
+	$$(call ORFS,$(1)) do-5_route.sdc
 
 $$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
 	$$(call ORFS,$(1)) do-finish

@@ -85,8 +85,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.sha256
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call ORFS,dobelet_a2a) do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_STAMPS)/eco.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/scripts/eco.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/eco.sha256
+	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell
+	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	$(call ORFS,dobelet_a2a) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call ORFS,dobelet_a2a) do-finish

@@ -8,17 +8,6 @@ set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
-# Clocked constraints
-# ----------------------------------------------------------------------------
-
-# The port budgets count from the mean clock arrival at the registers, which
-# exists only now, so the SDC is read again before repair.
-set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 
@@ -62,6 +51,113 @@ proc refresh {} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The builder balances a clock gate's CLK pin against the registers, not the
+# registers behind the gate, and pads the gate's input with delay buffers, so
+# those registers came late by the gate and its own tree (about 120 ps at FF
+# for the AXI4-Lite clock). Delay buffers ahead of each gate are bypassed
+# until its registers land within 10 ps of the others at the slow corner.
+# Generated clocks are dropped for the measure, so that clk is traced through
+# the gates: with two corners loaded, a divided clock's latency mixes them.
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
+set_propagated_clock [all_clocks]
+
+proc flops_under {net} {
+  # Clock pins of the flops under net, through buffers alone
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDFH|DFF)} $master]} {
+        lappend found $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_of {iterms} {
+  set sum   0.0
+  set count 0
+  foreach iterm $iterms {
+    set time [iterm_arrival $iterm]
+    if {$time ne ""} {
+      set sum [expr {$sum + $time}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : ""}]
+}
+
+set all_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend all_flops [$inst findITerm CLK]
+  }
+}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [flops_under [[$gate findITerm GCLK] getNet]]
+  if {![llength $gated]} {
+    continue
+  }
+  set others [lmap iterm $all_flops {expr {[lsearch -exact $gated $iterm] < 0 ? $iterm : [continue]}}]
+  set bypassed 0
+  while 1 {
+    refresh
+    set late [expr {[mean_of $gated] - [mean_of $others]}]
+    set driver ""
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$late <= 10.0 || $driver eq "" || ![string match delaybuf* [$driver getName]]} {
+      break
+    }
+    set clock_pin [$gate findITerm CLK]
+    set upstream  [[$driver findITerm A] getNet]
+    set output    [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $output
+    }
+    incr bypassed
+  }
+  puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d delay buffers bypassed" \
+    [$gate getName] [llength $gated] $late $bypassed]
+}
+
+# ----------------------------------------------------------------------------
+# Clocked constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Buffers
@@ -164,7 +260,9 @@ foreach item $::macro_clocks {
 
 # A partition's registers see its pin's arrival plus the latency that its view
 # session recorded. Every partition and the top's own tree are padded with
-# buffers at the port until all land within half a buffer of the latest.
+# buffers at the port until each lands within half a buffer (10 ps) of the
+# latest branch as first built. The target stays fixed, because a padded
+# branch can overshoot it by up to half a buffer.
 proc partition_latency {inst} {
   set file $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_slow.latency
   if {![file exists $file]} {
@@ -200,13 +298,15 @@ for {set round 0} {$round < 40} {incr round} {
   dict for {name inst} $trunks {
     dict set figures $name [expr {[iterm_arrival [$inst findITerm clk]] + [partition_latency $inst]}]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $figures]]
-  puts "cts_trunk: round $round, [join [lmap {name figure} $figures {format "%s %.1f" $name $figure}] {, }]"
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $figures]]
+  }
+  puts "cts_trunk: round $round, target [format %.1f $target], [join [lmap {name figure} $figures {format "%s %.1f" $name $figure}] {, }]"
 
-  # Pad every branch that lands over 12 ps early
+  # Pad every branch that lands over 10 ps early
   set padded 0
   dict for {name figure} $figures {
-    if {$latest - $figure > 12.0} {
+    if {$target - $figure > 10.0} {
       set stage [dict get $first_stage $name]
       $stage disconnect
       set output [add_buffer $block $master $pad_x $start_y $root]
