@@ -84,13 +84,13 @@ $$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $$($(2)_STAMPS)/cts.sha
 $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/route.sha256
 	$$(call ORFS,$(1)) do-grt
 
-# The ECO stage repairs the routed, filled database against extracted wires
-# and routes the nets it changed; its result goes on as 5_route.
-$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb $$($(2)_STAMPS)/eco.sha256
-	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell
+$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO round on the routed database (5_4_eco.odb), outside the main chain: its
+# detailed route crashed at the top (see runs/top_backend.rst).
+$$($(2)_RESULTS)/5_4_eco.odb: $$($(2)_RESULTS)/5_route.odb $$($(2)_STAMPS)/eco.sha256
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $$($(2)_RESULTS)/5_4_eco.odb $$@
-	$$(call ORFS,$(1)) do-5_route.sdc
 
 $$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
 	$$(call ORFS,$(1)) do-finish
@@ -98,13 +98,14 @@ $$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
 $$($(2)_RESULTS)/6_final.gds: $$($(2)_RESULTS)/6_final.odb
 	$$(call ORFS,$(1)) do-gds
 
-.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-final $(2)-gds $(2)-check $(2)-report
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-grt $(2)-route $(2)-eco $(2)-final $(2)-gds $(2)-check $(2)-report
 $(2)-synth:     $$($(2)_RESULTS)/1_synth.odb
 $(2)-floorplan: $$($(2)_RESULTS)/2_floorplan.odb
 $(2)-place:     $$($(2)_RESULTS)/3_place.odb
 $(2)-cts:       $$($(2)_RESULTS)/4_cts.odb
 $(2)-grt:       $$($(2)_RESULTS)/5_1_grt.odb
 $(2)-route:     $$($(2)_RESULTS)/5_route.odb
+$(2)-eco:       $$($(2)_RESULTS)/5_4_eco.odb
 $(2)-final:     $$($(2)_RESULTS)/6_final.odb
 $(2)-gds:       $$($(2)_RESULTS)/6_final.gds
 

@@ -88,11 +88,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_STAMPS)/eco.sha256: FORCE
 	$(call stamp,$(FLOW_DIR)/scripts/eco.tcl)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/eco.sha256
-	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
 	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(TOP_RESULTS)/5_4_eco.odb $@
-	$(call ORFS,dobelet_a2a) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call ORFS,dobelet_a2a) do-finish
@@ -104,7 +104,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(bucket_RESULTS)/6_final
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-abstracts top-floorplan top-place top-cts top-grt top-route top-final top-gds top-report
+.PHONY: top-synth top-abstracts top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-report
 
 top-synth:     $(TOP_RESULTS)/1_2_yosys.v
 top-abstracts: $(TOP_VIEW_FILES)
@@ -113,6 +113,7 @@ top-place:     $(TOP_RESULTS)/3_place.odb
 top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 top-route:     $(TOP_RESULTS)/5_route.odb
+top-eco:       $(TOP_RESULTS)/5_4_eco.odb
 top-final:     $(TOP_RESULTS)/6_final.odb
 top-gds:       $(TOP_RESULTS)/6_final.gds
 
