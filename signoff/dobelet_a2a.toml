@@ -93,3 +93,15 @@ scheme = "other"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["shift"]
 reason = "test_mode passes both resets around their synchronizers, and the tester holds them inactive while the chains shift"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
+          "axi_wdata[23]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
+          "axi_wdata[31]"]
+reason = "registers are word-aligned 32-bit words, so address bits 1:0 select no byte, and no writable field uses data bits 18 to 23 or 27 to 31 (IRQ_ENABLE holds 17:0 and 26:24)"

@@ -83,6 +83,12 @@ export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PAR
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 
+# Slew and capacitance are repaired with 10% to spare, because the routed
+# wires came out longer than global routing's and left pins over the FF
+# corner's 320 ps limit.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -161,6 +167,8 @@ export MAX_ROUTING_LAYER  = M7
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(TEAM_SCRIPTS)/final_rc.tcl
 
 # The partitions' layouts are merged from their own GDS.
 export ADDITIONAL_GDS     = $(PROJECT_DIR)/build/a2a_bucket/results/asap7/a2a_bucket/base/6_final.gds \

@@ -59,8 +59,9 @@ proc refresh {} {
 # The builder balances a clock gate's CLK pin against the registers, not the
 # registers behind the gate, and pads the gate's input with delay buffers, so
 # those registers came late by the gate and its own tree (about 120 ps at FF
-# for the AXI4-Lite clock). Delay buffers ahead of each gate are bypassed
-# until its registers land within 10 ps of the others at the slow corner.
+# for the AXI4-Lite clock). Delay buffers ahead of each gate are bypassed, and
+# the gate then moves up the tree, until its registers land within 10 ps of
+# the others at the slow corner.
 # Generated clocks are dropped for the measure, so that clk is traced through
 # the gates: with two corners loaded, a divided clock's latency mixes them.
 foreach clock [all_clocks] {
@@ -130,9 +131,11 @@ foreach gate [$block getInsts] {
         set driver [$iterm getInst]
       }
     }
-    if {$late <= 10.0 || $driver eq "" || ![string match delaybuf* [$driver getName]]} {
+    if {$late <= 10.0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
       break
     }
+
+    # Past the delay buffers the gate climbs the tree, one level at a time
     set clock_pin [$gate findITerm CLK]
     set upstream  [[$driver findITerm A] getNet]
     set output    [$clock_pin getNet]
@@ -144,7 +147,7 @@ foreach gate [$block getInsts] {
     }
     incr bypassed
   }
-  puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d delay buffers bypassed" \
+  puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d tree levels bypassed" \
     [$gate getName] [llength $gated] $late $bypassed]
 }
 
@@ -328,7 +331,11 @@ global_connect
 detailed_placement
 refresh
 puts [format "cts_trunk: top registers %.1f ps after legalization" [register_mean $block]]
-repair_clock_nets
+
+# A far sink on a branch net (the AXI4-Lite reset synchronizer, 108 um from
+# its buffer) broke the 60 ps clock slew at TT, so long clock wires are
+# buffered at 40 um.
+repair_clock_nets -max_wire_length 40
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

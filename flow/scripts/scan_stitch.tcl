@@ -147,6 +147,44 @@ proc sweep {net} {
   }
 }
 
+# Port buffers
+# The flow buffers its ports before the chains exist, and skips inputs held
+# by case analysis, so each scan input, and test_mode and scan_en, get a
+# buffer of their own here where their loads are not buffered yet.
+proc port_buffered {block name master} {
+  set net    [port_net $block $name]
+  set loads  [$net getITerms]
+  set bare   [expr {[llength $loads] == 0}]
+  foreach iterm $loads {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    return $net
+  }
+  set index  [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
+  set box    [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "port_buffer_net_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach name {test_mode scan_en} {
+  if {[$block findBTerm $name] ne "NULL"} {
+    port_buffered $block $name [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  }
+}
+
 # Stitch
 # A chain inverts at each stage, because SDFHx* has only QN.
 set map [open $::env(REPORTS_DIR)/scan_map.rpt w]
@@ -157,7 +195,7 @@ for {set c 0} {$c < $chains} {incr c} {
     utl::error FLW 942 "Chain $c has no flops."
   }
 
-  set source [port_net $block "scan_in\[$c\]"]
+  set source [port_buffered $block "scan_in\[$c\]" $port_buffer]
   foreach inst $chain {
     set si [$inst findITerm SI]
     $si disconnect
@@ -165,13 +203,22 @@ for {set c 0} {$c < $chains} {incr c} {
     set source [[$inst findITerm QN] getNet]
   }
 
+  # The last flop's QN also feeds its own logic, so the port gets a buffer
+  # of its own.
   set output [$block findBTerm "scan_out\[$c\]"]
   set tied   [$output getNet]
   $output disconnect
   if {$tied ne "NULL"} {
     sweep $tied
   }
-  $output connect $source
+  set last   [lindex $chain end]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$c"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "scan_out_$c"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
 
   set first [string map {\\ ""} [[lindex $chain 0] getName]]
   set last  [string map {\\ ""} [[lindex $chain end] getName]]
