@@ -640,3 +640,30 @@ SDCs to them.
 The partitions repair hold with a margin (10 ps in the bucket partition, 5 ps in
 the switch), because flat timing reads hold inside a partition a few ps worse
 than the partition alone.
+
+13 RTL freeze and outline
+=========================
+
+The RTL is frozen from this revision on. A later change needs a reason from a
+report, a review or a failing test, and is recorded with it.
+
+The measured cell areas below are those of the final databases (cells and taps,
+without fill), with the partition sizes that the target utilization gives and
+the die that the top's outline script builds around them. They come from
+``make outline`` (``flow/scripts/outline_report.py``) on the routed levels of
+this revision.
+
+===============  ============  ============  ===================  ===================
+Level            Cells um2     Macros um2    Die now um           Die at target um
+===============  ============  ============  ===================  ===================
+``a2a_bucket``   1,578.0       5,617.9       95.472 x 146.070     95.472 x 151.200
+``a2a_switch``   4,653.1       --            229.392 x 41.850     229.392 x 47.520
+``dobelet_a2a``  2,760.5       65,382.4      253.152 x 362.880    253.152 x 380.160
+===============  ============  ============  ===================  ===================
+
+The bucket partition is at 54% and the switch at 50% with the cell area of
+synthesis and scan; the hold buffers, clock trees and repairs of the routed
+levels raise them to about 56% and 55%, so the outline at the target
+utilization is 5.1 um taller for the bucket and 5.7 um for the switch, and
+the die 17.3 um taller (the four bucket rows and the strip, at 8 um channels).
+The die at target is 96,238 um2.

@@ -6,13 +6,13 @@
 Runs
 ====
 
-Each row below is one run of the flow at ``BANKS`` = 4, at the slow corner with
-ideal clocks. The last run of each level is from commit 458c5c3; the earlier
-ones were made on the working tree before the changes that their records
-describe. WNS and TNS are setup slack in ``func`` (``bist`` gave the same
-figures in every run). Hold, routing and DRC are not reached yet, so those
-columns are empty. A record of each run that decided something is in the file
-named.
+Each row below is one run of the flow at ``BANKS`` = 4 at the slow corner.
+The placement runs have ideal clocks and are from commit 458c5c3. The clock
+tree and routing runs were made on the working tree before the changes that
+their records describe; a ``6_final`` row gives the sign-off command's worst
+setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
+count is the detailed router's. A record of each run that decided something is
+in the file named.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -27,6 +27,14 @@ switch-place-4         switch     3_place   +51.5    0      0         --     4,1
 top-place-1            top        3_place   -94.1    -1107  --        --     --           ``top_placement.rst``
 top-place-2            top        3_place   +1.2     0      0         --     2,595 um2    ``top_placement.rst``
 top-place-3            top        3_place   -8.3     -16.8  0         --     2,589 um2    ``top_placement.rst``
+bucket-cts-1           bucket     4_cts     -260.3   --     --        --     --           ``partition_backend.rst``
+bucket-cts-3           bucket     5_1_grt   +27.4    0      0         --     --           ``partition_backend.rst``
+bucket-route-2         bucket     6_final   +41.4    0      0         0      1,520 um2    ``partition_backend.rst``
+switch-cts-1           switch     4_cts     --       --     --        --     --           ``partition_backend.rst``
+switch-cts-2           switch     5_1_grt   --       --     overflow  --     --           ``partition_backend.rst``
+switch-cts-3           switch     5_1_grt   +6.8     0      0         --     --           ``partition_backend.rst``
+switch-route-1         switch     6_final   -14.8    -14.8  0         0      4,627 um2    ``partition_backend.rst``
+top-route-1            top        6_final   -62.4    -661   0         0      2,520 um2    ``top_backend.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

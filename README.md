@@ -9,41 +9,52 @@ buckets to four credit-based egress links. It is built in ASAP7 at 1.06 GHz
 with OpenROAD-flow-scripts, as four bucket partitions (`a2a_bucket`), one
 switch partition (`a2a_switch`) and the top level (`dobelet_a2a`).
 
-![Placed top level](doc/top_placed.png)
+![Routed top level](doc/top_routed.png)
 
-The picture is the placed top level (run `top-place-3`), with the partitions as
-views of their placed databases: `u_bucket0` and `u_bucket1` (R0) north,
-`u_bucket2` and `u_bucket3` (MX) south, the `u_switch` strip between them and
-the top's own logic in the west column.
+The picture is the routed top level (run `top-route-1`): `u_bucket0` and
+`u_bucket1` (R0) north, `u_bucket2` and `u_bucket3` (MX) south, the `u_switch`
+strip between them, the top's own logic in the west column and the clock
+trunks in the channels beside the strip.
 
 ## Status
 
-The design is not signed off. It has been placed at every level; clock trees,
-routing, GDS and the full sign-off run have not been run yet. The figures below
-come from the placement runs of commit 458c5c3 (the RTL and flow of every later commit up to this README give the same netlists), the bench and mutant runs of commit 7ff9c8e, and the runs named in `runs/runs.rst`.
+The design is not signed off. Every level has been routed to GDS and run
+through the full sign-off once. `a2a_bucket` gives SIGNOFF PASS; `a2a_switch`
+and `dobelet_a2a` give SIGNOFF FAIL, and every miss stands in
+`signoff/pending` with its figure. The flow changes that answer those misses
+are committed but have not been run through placement and routing again. The
+figures below come from the sign-off runs on the databases built from commit
+b3eaa0d and its successors up to this README (the RTL is the same throughout;
+`runs/runs.rst` names each run), and the bench runs of the same commits.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
-| BIST of all macros | within 20,000 cycles | 5,172 cycles (RTL) | bench `test=bist` | met in RTL; netlist run open |
-| Placed setup slack at SS, func and bist | WNS no worse than -47 ps (5% of 943 ps) | bucket +19.7 ps, switch +51.5 ps, top -8.3 ps (estimate, partition views) | `bucket-place-3`, `switch-place-4`, `top-place-3` | met at placement |
-| Utilization | bucket 54%, switch 50% | 54.0%, 49.3% | `bucket-place-3`, `switch-place-4` | met |
-| Global-route overflow at placement | none | bucket 0, switch 0 | same | met |
-| SLVT share | at most 35% of cells | bucket 5.6%, switch 10.8%, top 8.7% | same | met at placement |
-| Scan chains | at most 500 flops, within one level | bucket 8 chains of 269 to 270, switch 16 of 378 to 379; top swapped, not stitched | same | open at the top |
-| Cell counts | bucket 19,000, switch 22,000, top 12,000 | 8,920, 24,891, 17,844 placed | same | bucket under its estimate (see specification 10) |
-| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | not built | -- | open |
-| Hold at FF, flat timing, IR drop, DRC, LVS | as the specification | not run | -- | open |
-| Functional SRAM paths | at least 40 ps setup slack at SS | +419 ps in, +637 ps out (placement) | `bucket-place-2` | met at placement |
-| Signoff | SIGNOFF PASS at every level | lock, design and bench pass at every level; mutants pass at the bucket (27 of 30) and the top (27 of 30) and are open at the switch (25 of 30); `--early` is clean at every level | CI | open |
+| BIST of all macros | within 20,000 cycles, in netlist simulation | 5,182 cycles, 32 of 32 pass on the final netlists | `make netlist-bist` | met |
+| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +41.4 / +8.6 ps; switch -14.8 ps setup (1 endpoint); top -62.4 ps setup (56), -49.0 ps hold in shift | `signoff run` per level | bucket met; open |
+| Flat timing across the levels | slack not negative | see `runs/top_backend.rst` | `make flat-timing` | open |
+| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | see `runs/top_backend.rst` | `make clock-tree` | open |
+| Utilization at RTL freeze | bucket 54%, switch 50% | 54.0% placed (bucket); routed 56% and 55% with trees and hold buffers; outline at the targets in specification 13 | `bucket-check`, `make outline` | met at placement |
+| Channels between partitions | at most 12 um | 8.0 um | `make utilization` | met |
+| SLVT share | at most 35% of cells | under 10% at every level | `make vt-share` | met |
+| Functional SRAM paths | at least 40 ps setup slack at SS | +405 ps in, +641 ps out (routed bucket) | `make sram-paths` | met |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | within the limits | `signoff` `ir` at every level | met |
+| DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
+| Scan chains | at most 500 flops, within one level | bucket 8 of 246 to 252, switch 16, top 8 (axi_clk alone on chain 7); all 56 shift clean | `make scan-shift` | met |
+| Reset, four-state | no control output unknown after reset | pass on RTL and final netlists | `make reset-x` | met |
+| Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `make coverage` | met |
+| Mutants | 85% (70% control) | bucket 27/30, top 27/30, switch 25/30 | `make mutants` | switch open |
+| Cell counts | bucket 19,000, switch 22,000, top 12,000 | 7,255, 20,356, 19,102 at sign-off | `signoff` `size` | bucket under its estimate (specification 10) |
 
-Open items of the sign-off command stand in `signoff/pending`. Known
-weaknesses of the tests: the switch's mutant survivors listed there; the
+The RTL is frozen (specification 13): a later change needs a reason from a
+report, a review or a failing test.
+
+Known weaknesses of the tests: the switch's mutant survivors in
+`signoff/pending`, which change no output that the specification defines; the
 bench's check of the allocation order covers the rotation step and not the
 fill-in step; the bench turns the 943 ps period into 944 ps (within the 1%
-that signoff allows). Not built yet: the top's scan stitching (its flops are
-swapped), clock trees, routing, GDS, the four-state reset simulation, the scan
-shift simulation, BIST in netlist simulation and flat timing.
+that signoff allows). The ECO round (`make LEVEL-eco`) is outside the main
+flow: at the top its detailed route crashed on nets without guides.
 
 ## Tools
 
@@ -60,16 +71,22 @@ The test command is
 
 It runs the model's self-check, regenerates the test vectors and compares them
 with the committed ones, runs the sixteen-node ring loop test and the testbench
-at `BANKS` 3 to 6, runs `signoff run --only lock,design,bench` and
-`--only mutants` at every level, places `a2a_bucket` and holds it to the
-floorplan and scan targets (`flow/scripts/check_floorplan.tcl`), and runs
-`signoff run --early` on every level (on the placed bucket database, and on
-the synthesized netlists of the switch and the top). `.ci/run` calls it.
+at `BANKS` 3 to 6, runs `signoff run --only lock,design,bench`, `--only
+mutants` and `--only coverage` at every level, places `a2a_bucket` and holds
+it to the floorplan and scan targets (`flow/scripts/check_floorplan.tcl`), and
+runs `signoff run --early` on every level. `.ci/run` calls it.
 
-The flow targets are `make bucket-place`, `make switch-place`, `make top-place`
-and their `-report` and `-check` forms. Every result is rebuilt from the
-committed files under `build/`, and a stage is redone when the content of its
-inputs changes. `NUM_CORES` pins the thread count (default 4).
+`make signoff` rebuilds every level to GDS, runs the sign-off command on the
+partitions and then the top, the project's own checks (`scan-shift`,
+`reset-x`, `netlist-bist`, `flat-timing`, `clock-tree`, `sram-paths`,
+`utilization`, `vt-share`) and `make handoff`, which collects GDS, LEF,
+Liberty per corner, netlists, SPEF, SDC and scan maps. It takes hours and runs
+outside CI. `make checks-selftest` and `make netlist-selftest` feed each own
+check a bad input. The flow targets are `make LEVEL-STAGE` for `bucket`,
+`switch` and `top` and the stages `synth`, `floorplan`, `place`, `cts`,
+`grt`, `route`, `final` and `gds`. Every result is rebuilt from the committed
+files under `build/`, and a stage is redone when the content of its inputs
+changes. `NUM_CORES` pins the thread count (default 4).
 
 ## Layout of the repository
 
