@@ -86,3 +86,11 @@ and 8 top chains through the top's ports, with the partitions' chains at
 their offsets); the four-state reset simulation passed on RTL and netlists;
 netlist BIST passed all 32 macros in 5,182 cycles and reported a planted
 fault on its macro alone.
+
+The layout checks on the same levels, with each level's sign-off SPEF: flat
+timing failed at SS (setup -62.4 ps on the AXI4-Lite paths, hold -6.6 ps on an
+unbuffered scan input) and in shift (hold -52.5 ps), and passed at FF (setup
++110.9 ps, hold +1.1 ps across every partition boundary). The clock insertion
+was 406.7 ps at SS for ``clk`` (skew 99.9 ps, the SRAM pins earliest) and
+470.8 ps for ``axi_clk`` (skew 49.9 ps). SRAM paths +427.4 ps in and +641.5 ps
+out; channels 4.3 to 8.2 um; SLVT 11.4% of the block's 91,731 cells.

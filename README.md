@@ -32,12 +32,12 @@ b3eaa0d and its successors up to this README (the RTL is the same throughout;
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles, in netlist simulation | 5,182 cycles, 32 of 32 pass on the final netlists | `make netlist-bist` | met |
 | Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +41.4 / +8.6 ps; switch -14.8 ps setup (1 endpoint); top -62.4 ps setup (56), -49.0 ps hold in shift | `signoff run` per level | bucket met; open |
-| Flat timing across the levels | slack not negative | see `runs/top_backend.rst` | `make flat-timing` | open |
-| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | see `runs/top_backend.rst` | `make clock-tree` | open |
+| Flat timing across the levels | slack not negative | FF: setup +110.9, hold +1.1 ps; SS: setup -62.4 ps (50 endpoints, the top's AXI4-Lite paths), hold -6.6 ps (1); shift hold -52.5 ps | `make flat-timing` | open |
+| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | clk 406.7 ps, skew 99.9 ps at SS (the SRAM pins are earliest); axi_clk 470.8 ps, skew 49.9 ps; every mode and corner | `make clock-tree` | met |
 | Utilization at RTL freeze | bucket 54%, switch 50% | 54.0% placed (bucket); routed 56% and 55% with trees and hold buffers; outline at the targets in specification 13 | `bucket-check`, `make outline` | met at placement |
-| Channels between partitions | at most 12 um | 8.0 um | `make utilization` | met |
-| SLVT share | at most 35% of cells | under 10% at every level | `make vt-share` | met |
-| Functional SRAM paths | at least 40 ps setup slack at SS | +405 ps in, +641 ps out (routed bucket) | `make sram-paths` | met |
+| Channels between partitions | at most 12 um | 4.3 to 8.2 um | `make utilization` | met |
+| SLVT share | at most 35% of cells | bucket 9.7%, switch 13.0%, top 12.7%, block 11.4% | `make vt-share` | met |
+| Functional SRAM paths | at least 40 ps setup slack at SS | +427.4 ps in, +641.5 ps out (routed bucket, its sign-off SPEF) | `make sram-paths` | met |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | within the limits | `signoff` `ir` at every level | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Scan chains | at most 500 flops, within one level | bucket 8 of 246 to 252, switch 16, top 8 (axi_clk alone on chain 7); all 56 shift clean | `make scan-shift` | met |
