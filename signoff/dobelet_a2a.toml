@@ -2,7 +2,9 @@
 # dobelet_a2a.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/dobelet_a2a.limits.toml"
+# dobelet_a2a_power.toml holds the bump feed points that flow/scripts/top_bumps.tcl
+# writes at the floorplan; [[rebuilt]] below holds the copy to the built one.
+include = ["signoff/dobelet_a2a.limits.toml", "signoff/dobelet_a2a_power.toml"]
 design  = "designs/dobelet_a2a.json"
 
 [vars]
@@ -105,3 +107,11 @@ names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
           "axi_wdata[23]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]",
           "axi_wdata[31]"]
 reason = "registers are word-aligned 32-bit words, so address bits 1:0 select no byte, and no writable field uses data bits 18 to 23 or 27 to 31 (IRQ_ENABLE holds 17:0 and 26:24)"
+
+# ============================================================================
+# Generated files
+# ============================================================================
+
+[[rebuilt]]
+committed = "signoff/dobelet_a2a_power.toml"
+built     = "build/dobelet_a2a/reports/asap7/dobelet_a2a/base/power_sources.toml"

@@ -177,9 +177,11 @@ if {[llength $::macro_clocks]} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold repair of the scan links can take more buffers than the stock cap of
+# 20% of the instances (RSZ-0060 at 2,180 buffers in the bucket partition).
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
