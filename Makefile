@@ -141,16 +141,20 @@ handoff: top-gds top-abstracts
 
 .PHONY: outline scan-maps
 
-# Measured cell areas and the outline at the specification's utilization
-outline: top-final bucket-final switch-final
+# Measured cell areas of the final databases and the outline at the
+# specification's utilization; it builds nothing.
+outline:
 	python3 flow/scripts/outline_report.py $(BUILD_DIR)
 
-# The scan maps that scan_stitch.tcl writes, copied into doc/scan/ with a
-# line that names their source
-scan-maps: top-place bucket-place switch-place
+# The scan map of each level's final database, traced by
+# flow/scripts/scan_trace.tcl into doc/scan/ with a line that names its
+# source. It builds nothing, so that a copy never starts a placement.
+scan-maps:
 	@mkdir -p doc/scan
 	@for level in $(LEVELS); do \
-	  map=$(BUILD_DIR)/$$level/reports/asap7/$$level/base/scan_map.rpt; \
-	  test -s $$map || { echo "no scan map of $$level"; exit 1; }; \
-	  { echo "# $$level scan chains, written by flow/scripts/scan_stitch.tcl and copied by make scan-maps"; cat $$map; } > doc/scan/$$level.rpt; \
+	  database=$(BUILD_DIR)/$$level/results/asap7/$$level/base/6_final.odb; \
+	  test -s $$database || { echo "no final database of $$level"; exit 1; }; \
+	  { echo "# $$level scan chains, traced from its final database by flow/scripts/scan_trace.tcl (make scan-maps)"; \
+	    TRACE_DATABASE=$$database openroad -exit -no_splash -no_init flow/scripts/scan_trace.tcl 2>&1 | \
+	      grep -E '^(chain|[0-9]+ )'; } > doc/scan/$$level.rpt || exit 1; \
 	done
