@@ -35,6 +35,7 @@ switch-cts-2           switch     5_1_grt   --       --     overflow  --     -- 
 switch-cts-3           switch     5_1_grt   +6.8     0      0         --     --           ``partition_backend.rst``
 switch-route-1         switch     6_final   -14.8    -14.8  0         0      4,627 um2    ``partition_backend.rst``
 top-route-1            top        6_final   -62.4    -661   0         0      2,520 um2    ``top_backend.rst``
+top-route-2            top        6_final   -29.3    -138   0         0      2,550 um2    ``top_backend.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -94,3 +94,32 @@ unbuffered scan input) and in shift (hold -52.5 ps), and passed at FF (setup
 was 406.7 ps at SS for ``clk`` (skew 99.9 ps, the SRAM pins earliest) and
 470.8 ps for ``axi_clk`` (skew 49.9 ps). SRAM paths +427.4 ps in and +641.5 ps
 out; channels 4.3 to 8.2 um; SLVT 11.4% of the block's 91,731 cells.
+
+Second run
+==========
+
+``top-route-2`` placed and routed the top again with the port buffers, the
+gate's climb up the tree (the AXI4-Lite registers came 13.1 ps early after 12
+levels) and clock wires buffered at 40 um after the balance, and was signed
+off with the bump feed points as the IR sources:
+
+=========================  ================  ================
+Item                       ``top-route-1``   ``top-route-2``
+=========================  ================  ================
+Setup, SS                  -62.4 ps (56)     -29.3 ps (8)
+Hold, worst mode           -49.0 ps (47)     -13.9 ps (1)
+Slew pins over, SS         88                59
+Port buffers               2 missing         pass
+Clock-pin slew, TT         156.4 ps          pass
+IR drop, VDD and VSS       pass (pins)       2.31% and 2.04% (bumps)
+Flat setup, SS             -62.4 ps          -34.4 ps
+Flat hold, SS / FF         -6.6 / +1.1 ps    -31.1 / -11.9 ps
+Clock skew, SS             99.9 ps           147.3 ps
+=========================  ================  ================
+
+The skew grew: the top's registers spread to 471 ps while the switch's
+earliest stayed at 324 ps. The likely cause, not yet proved by a run, is that
+the clock wires were buffered after the trunks and gates had been balanced;
+``cts_trunk.tcl`` now buffers them first. The drop's hot spots lie over
+``u_bucket3`` and ``u_bucket1``. Both are for the next run. DRC and LVS passed
+again.

@@ -53,6 +53,16 @@ proc refresh {} {
 }
 
 # ----------------------------------------------------------------------------
+# Long clock wires
+# ----------------------------------------------------------------------------
+
+# A far sink on a branch net (the AXI4-Lite reset synchronizer, 108 um from
+# its buffer) broke the 60 ps clock slew at TT, so long clock wires are
+# buffered at 40 um. This comes ahead of the balance below, so that the
+# buffers it adds are balanced too.
+repair_clock_nets -max_wire_length 40
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 
@@ -332,10 +342,7 @@ detailed_placement
 refresh
 puts [format "cts_trunk: top registers %.1f ps after legalization" [register_mean $block]]
 
-# A far sink on a branch net (the AXI4-Lite reset synchronizer, 108 um from
-# its buffer) broke the 60 ps clock slew at TT, so long clock wires are
-# buffered at 40 um.
-repair_clock_nets -max_wire_length 40
+repair_clock_nets
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

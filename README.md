@@ -11,7 +11,7 @@ switch partition (`a2a_switch`) and the top level (`dobelet_a2a`).
 
 ![Routed top level](doc/top_routed.png)
 
-The picture is the routed top level (run `top-route-1`): `u_bucket0` and
+The picture is the routed top level (run `top-route-2`): `u_bucket0` and
 `u_bucket1` (R0) north, `u_bucket2` and `u_bucket3` (MX) south, the `u_switch`
 strip between them, the top's own logic in the west column and the clock
 trunks in the channels beside the strip.
@@ -22,7 +22,8 @@ The design is not signed off. Every level has been routed to GDS and run
 through the full sign-off once. `a2a_bucket` gives SIGNOFF PASS; `a2a_switch`
 and `dobelet_a2a` give SIGNOFF FAIL, and every miss stands in
 `signoff/pending` with its figure. The flow changes that answer those misses
-are committed but have not been run through placement and routing again. The
+are committed; the top was placed and routed again with most of them
+(`top-route-2`), the partitions were not. The
 figures below come from the sign-off runs on the databases built from commit
 b3eaa0d and its successors up to this README (the RTL is the same throughout;
 `runs/runs.rst` names each run), and the bench runs of the same commits.
@@ -31,14 +32,14 @@ b3eaa0d and its successors up to this README (the RTL is the same throughout;
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles, in netlist simulation | 5,182 cycles, 32 of 32 pass on the final netlists | `make netlist-bist` | met |
-| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +41.4 / +8.6 ps; switch -14.8 ps setup (1 endpoint); top -62.4 ps setup (56), -49.0 ps hold in shift | `signoff run` per level | bucket met; open |
-| Flat timing across the levels | slack not negative | FF: setup +110.9, hold +1.1 ps; SS: setup -62.4 ps (50 endpoints, the top's AXI4-Lite paths), hold -6.6 ps (1); shift hold -52.5 ps | `make flat-timing` | open |
-| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | clk 406.7 ps, skew 99.9 ps at SS (the SRAM pins are earliest); axi_clk 470.8 ps, skew 49.9 ps; every mode and corner | `make clock-tree` | met |
+| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +41.4 / +8.6 ps; switch -14.8 ps setup (1 endpoint); top -29.3 ps setup (8 endpoints), -13.9 ps hold (`top-route-2`) | `signoff run` per level | bucket met; open |
+| Flat timing across the levels | slack not negative | `top-route-2`: setup -34.4 ps at SS (19 endpoints), hold -31.1 ps at SS and -11.9 ps at FF; `top-route-1`: setup -62.4 ps at SS, FF clean | `make flat-timing` | open |
+| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | `top-route-1`: clk 406.7 ps, skew 99.9 ps; axi_clk 470.8 ps, skew 49.9 ps. `top-route-2`: clk 471.1 ps, skew 147.3 ps at SS | `make clock-tree` | met in `top-route-1`, open |
 | Utilization at RTL freeze | bucket 54%, switch 50% | 54.0% placed (bucket); routed 56% and 55% with trees and hold buffers; outline at the targets in specification 13 | `bucket-check`, `make outline` | met at placement |
 | Channels between partitions | at most 12 um | 4.3 to 8.2 um | `make utilization` | met |
 | SLVT share | at most 35% of cells | bucket 9.7%, switch 13.0%, top 12.7%, block 11.4% | `make vt-share` | met |
 | Functional SRAM paths | at least 40 ps setup slack at SS | +427.4 ps in, +641.5 ps out (routed bucket, its sign-off SPEF) | `make sram-paths` | met |
-| Static IR drop | 3% per rail (1% bucket, 2% top) | within the limits | `signoff` `ir` at every level | met |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | partitions within 1%; top 2.31% (VDD) and 2.04% (VSS) from its 135 bump feed points | `signoff` `ir` at every level | open at the top |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Scan chains | at most 500 flops, within one level | bucket 8 of 246 to 252, switch 16, top 8 (axi_clk alone on chain 7); all 56 shift clean | `make scan-shift` | met |
 | Reset, four-state | no control output unknown after reset | pass on RTL and final netlists | `make reset-x` | met |
