@@ -55,6 +55,12 @@ export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 
+# Slew and capacitance are repaired with 10% to spare, because the routed
+# wires came out longer than global routing's and left pins over the FF
+# corner's 320 ps limit.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -55,6 +55,12 @@ export SETUP_SLACK_MARGIN    = 0
 # routing overflowed.
 export HOLD_SLACK_MARGIN     = 5
 
+# Slew and capacitance are repaired with 10% to spare, because the routed
+# wires came out longer than global routing's and left pins over the FF
+# corner's 320 ps limit.
+export SLEW_MARGIN           = 10
+export CAP_MARGIN            = 10
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -71,14 +71,13 @@ set_load 4 [all_outputs]
 # minimum of 0.
 set core_clock  [at_mean_arrival clk]
 set test_budget [expr {0.4 * $clk_period}]
+set partition_hold 30
 if {$mode eq "shift"} {
   set partition_budget $test_budget
-  set partition_hold   0
   set egress_budget    $test_budget
   set run_budget       $test_budget
 } else {
   set partition_budget 613
-  set partition_hold   30
   set egress_budget    520
   set run_budget       200
 }
