@@ -21,12 +21,12 @@ trunks in the channels beside the strip.
 The design is not signed off. Every level has been routed to GDS and run
 through the full sign-off once. `a2a_bucket` gives SIGNOFF PASS; `a2a_switch`
 and `dobelet_a2a` give SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure. The flow changes that answer those misses
-are committed; the top was placed and routed again with most of them
-(`top-route-2`), the partitions were not. The
-figures below come from the sign-off runs on the databases built from commit
-b3eaa0d and its successors up to this README (the RTL is the same throughout;
-`runs/runs.rst` names each run), and the bench runs of the same commits.
+`signoff/pending` with its figure. The figures below come from the runs
+named in `runs/runs.rst`. The routed partitions and `top-route-2` were built
+with the flow of this README's commit except for the changes that came after
+them: the test and scan input buffers of `scan_stitch.tcl` (the partitions
+were not placed again), the clock-wire buffering ahead of the balance at the
+top, and the 40% cap on hold buffers. The RTL is the same for every run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
