@@ -28,3 +28,8 @@ period_ns = 10.0                     # scan shift at 100 MHz
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.008, 0.030]      # hold, setup
+
+# Outline at RTL freeze: 95.472 x 151.200 um, the routed cell and macro area at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 14436

@@ -25,3 +25,8 @@ period_ns = 10.0                     # scan shift at 100 MHz
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.008, 0.030]      # hold, setup
+
+# Outline at RTL freeze: 229.392 x 47.520 um, the routed cell area at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 10901

@@ -73,3 +73,8 @@ output_pct = [0, 40]
 [[goal]]
 figure = "bench_egress_flits_per_cycle"
 min    = 3.2
+
+# Outline at RTL freeze: 253.152 x 380.160 um around the partitions at their target utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 96239
