@@ -49,7 +49,7 @@ $(2)_RESULTS := $(BUILD_DIR)/$(1)/results/asap7/$(1)/base
 $(2)_STAMPS  := $(BUILD_DIR)/$(1)/stamps
 
 $$($(2)_STAMPS)/synth.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/config.mk \
+	$$(call stamp,$(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/constraints/$(1).sdc \
 	  $$$$($$(call ORFS,$(1)) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //') \
 	  $$$$($$(call ORFS,$(1)) -s print-SDC_FILE | sed 's/^SDC_FILE: //'))
 
@@ -57,14 +57,14 @@ $$($(2)_STAMPS)/floorplan.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_$(1))))
 
 $$($(2)_STAMPS)/place.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl))
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl fanout_tree.tcl place_repair.tcl))
 
 $$($(2)_STAMPS)/cts.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl) \
-	  $(FLOW_DIR)/constraints/$(1).sdc)
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl) \
+	  $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/constraints/flow_view.sdc)
 
 $$($(2)_STAMPS)/eco.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/scripts/eco.tcl)
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scripts/eco.tcl)
 
 $$($(2)_STAMPS)/route.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_ROUTE)))
@@ -84,13 +84,15 @@ $$($(2)_RESULTS)/4_cts.odb: $$($(2)_RESULTS)/3_place.odb $$($(2)_STAMPS)/cts.sha
 $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/route.sha256
 	$$(call ORFS,$(1)) do-grt
 
-$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_1_grt.odb
-	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(2)_RESULTS)/5_3_fillcell.odb: $$($(2)_RESULTS)/5_1_grt.odb
+	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell
 
-# ECO round on the routed database (5_4_eco.odb), outside the main chain: its
-# detailed route crashed at the top (see runs/top_backend.rst).
-$$($(2)_RESULTS)/5_4_eco.odb: $$($(2)_RESULTS)/5_route.odb $$($(2)_STAMPS)/eco.sha256
+# The ECO round on the routed and filled database is the last routing step:
+# its result is the routed database that finishing reads.
+$$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_3_fillcell.odb $$($(2)_STAMPS)/eco.sha256
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $$($(2)_RESULTS)/5_4_eco.sdc $$($(2)_RESULTS)/5_route.sdc
+	cp $$($(2)_RESULTS)/5_4_eco.odb $$@
 
 $$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
 	$$(call ORFS,$(1)) do-finish
@@ -105,7 +107,7 @@ $(2)-place:     $$($(2)_RESULTS)/3_place.odb
 $(2)-cts:       $$($(2)_RESULTS)/4_cts.odb
 $(2)-grt:       $$($(2)_RESULTS)/5_1_grt.odb
 $(2)-route:     $$($(2)_RESULTS)/5_route.odb
-$(2)-eco:       $$($(2)_RESULTS)/5_4_eco.odb
+$(2)-eco:       $$($(2)_RESULTS)/5_route.odb
 $(2)-final:     $$($(2)_RESULTS)/6_final.odb
 $(2)-gds:       $$($(2)_RESULTS)/6_final.gds
 

@@ -24,6 +24,7 @@ SCRIPTS_dobelet_a2a = top_outline.tcl top_partitions.tcl top_pins.tcl pin_order.
 # placed. The database step, which links the views, belongs to the floorplan.
 $(TOP_STAMPS)/synth.sha256: FORCE
 	$(call stamp,$(FLOW_DIR)/flow.mk $(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/top_synth.tcl \
+	  $(FLOW_DIR)/constraints/dobelet_a2a.sdc \
 	  $$($(call ORFS,dobelet_a2a) -s print-VERILOG_FILES | sed 's/^VERILOG_FILES: //') \
 	  $$($(call ORFS,dobelet_a2a) -s print-SDC_FILE | sed 's/^SDC_FILE: //'))
 
@@ -68,10 +69,11 @@ $(TOP_STAMPS)/floorplan.sha256: FORCE
 	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_dobelet_a2a)))
 
 $(TOP_STAMPS)/place.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl place_repair.tcl))
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl fanout_tree.tcl place_repair.tcl))
 
 $(TOP_STAMPS)/cts.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_trunk.tcl) $(FLOW_DIR)/constraints/dobelet_a2a.sdc)
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_trunk.tcl scan_reorder.tcl) \
+	  $(FLOW_DIR)/constraints/dobelet_a2a.sdc $(FLOW_DIR)/constraints/flow_view.sdc)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES) $(TOP_STAMPS)/floorplan.sha256
 	$(call ORFS,dobelet_a2a) do-1_synth do-floorplan
@@ -86,13 +88,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call ORFS,dobelet_a2a) do-grt
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/scripts/eco.tcl)
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/eco.tcl)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell
 
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/eco.sha256
+# The ECO round, with the partition clocks balanced on the extracted trunks,
+# is the last routing step.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
 	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call ORFS,dobelet_a2a) do-finish
@@ -113,7 +119,7 @@ top-place:     $(TOP_RESULTS)/3_place.odb
 top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 top-route:     $(TOP_RESULTS)/5_route.odb
-top-eco:       $(TOP_RESULTS)/5_4_eco.odb
+top-eco:       $(TOP_RESULTS)/5_route.odb
 top-final:     $(TOP_RESULTS)/6_final.odb
 top-gds:       $(TOP_RESULTS)/6_final.gds
 

@@ -24,10 +24,11 @@ export VERILOG_FILES         = $(PROJECT_DIR)/rtl/a2a_pkg.sv \
                                $(PROJECT_DIR)/rtl/a2a_bucket.sv
 export SYNTH_HDL_FRONTEND    = slang
 
-# The flow times the merged mode. place_report.tcl reads the same file again
-# for each sign-off mode.
+# The flow times the merged view of flow_view.sdc. place_report.tcl reads
+# the sign-off SDC again for each sign-off mode.
 export CONSTRAINTS           = $(PROJECT_DIR)/flow/constraints/a2a_bucket.sdc
-export SDC_FILE              = $(CONSTRAINTS)
+export FLOW_SDC              = $(PROJECT_DIR)/flow/constraints/flow_view.sdc
+export SDC_FILE              = $(FLOW_SDC)
 export SIGNOFF_MODE          = merged
 
 export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -95,6 +96,12 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 8
+
+# test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
+# at most 24 loads within 30 um, each behind a buffer.
+export TREE_BUFFER           = BUFx4f_ASAP7_75t_L
+export TREE_FANOUT           = 24
+export TREE_SPAN             = 30
 
 # ----------------------------------------------------------------------------
 # Clock tree

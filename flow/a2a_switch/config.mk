@@ -23,10 +23,11 @@ export VERILOG_FILES         = $(PROJECT_DIR)/rtl/a2a_pkg.sv \
                                $(PROJECT_DIR)/rtl/a2a_switch.sv
 export SYNTH_HDL_FRONTEND    = slang
 
-# The flow times the merged mode. place_report.tcl reads the same file again
-# for each sign-off mode.
+# The flow times the merged view of flow_view.sdc. place_report.tcl reads
+# the sign-off SDC again for each sign-off mode.
 export CONSTRAINTS           = $(PROJECT_DIR)/flow/constraints/a2a_switch.sdc
-export SDC_FILE              = $(CONSTRAINTS)
+export FLOW_SDC              = $(PROJECT_DIR)/flow/constraints/flow_view.sdc
+export SDC_FILE              = $(FLOW_SDC)
 export SIGNOFF_MODE          = merged
 
 # ----------------------------------------------------------------------------
@@ -49,11 +50,11 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN    = 0
-# Hold is repaired to 5 ps, the margin by which flat timing read hold inside a
-# block worse than the block alone. At 10 ps the scan links between
-# neighbouring flops on different clock leaves took 4,900 buffers and global
-# routing overflowed.
-export HOLD_SLACK_MARGIN     = 5
+# Hold is repaired to 10 ps, above the 4 to 6 ps by which flat timing read
+# hold inside a block worse than the block alone. The scan chains follow the
+# clock leaves (scan_reorder.tcl), so the links no longer take thousands of
+# buffers.
+export HOLD_SLACK_MARGIN     = 10
 
 # Slew and capacitance are repaired with 10% to spare, because the routed
 # wires came out longer than global routing's and left pins over the FF
@@ -98,6 +99,12 @@ export PLACE_DENSITY         = 0.58
 export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 16
+
+# test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
+# at most 24 loads within 30 um, each behind a buffer.
+export TREE_BUFFER           = BUFx4f_ASAP7_75t_L
+export TREE_FANOUT           = 24
+export TREE_SPAN             = 30
 
 # ----------------------------------------------------------------------------
 # Clock tree

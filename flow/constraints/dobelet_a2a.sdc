@@ -149,6 +149,23 @@ set_input_delay  {*}$axi_clock -min 0           $axi_inputs
 set_output_delay {*}$axi_clock -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_clock -min 0           $axi_outputs
 
+# ----------------------------------------------------------------------------
+# axi_clk to clk: register file requests
+# ----------------------------------------------------------------------------
+
+# The AXI4-Lite slave loads req_addr, req_write, req_wdata and req_wstrb one
+# axi_clk period before it raises req, and the register file reads them only
+# in the clk cycle where req is high and ack still low, so they have two clk
+# periods. The proof in tests/handshake shows that they never change in the
+# clk cycle before such a read. Sign-off showed -29 ps on these paths as a
+# single cycle, through the read decode of the whole register file.
+if {$mode ne "shift"} {
+  set request_registers [get_cells u_axi_slave.req_*]
+  set register_inputs   [get_pins u_csr.*/D]
+  set_multicycle_path -setup 2 -from $request_registers -to $register_inputs
+  set_multicycle_path -hold  1 -from $request_registers -to $register_inputs
+}
+
 # ============================================================================
 # Asynchronous resets
 # ============================================================================

@@ -44,10 +44,11 @@ export SYNTH_BLACKBOXES   = a2a_bucket a2a_switch
 export SYNTH_CANONICALIZE_TCL = $(TEAM_SCRIPTS)/top_synth.tcl
 export ADDITIONAL_LIBS    = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-# The flow times the merged mode; place_report.tcl reads the same file again
-# for each sign-off mode.
+# The flow times the merged view of flow_view.sdc. place_report.tcl reads
+# the sign-off SDC again for each sign-off mode.
 export CONSTRAINTS        = $(PROJECT_DIR)/flow/constraints/dobelet_a2a.sdc
-export SDC_FILE           = $(CONSTRAINTS)
+export FLOW_SDC           = $(PROJECT_DIR)/flow/constraints/flow_view.sdc
+export SDC_FILE           = $(FLOW_SDC)
 export SIGNOFF_MODE       = merged
 
 # ----------------------------------------------------------------------------
@@ -118,9 +119,14 @@ export MACRO_ROWS_HALO_X    = 2.0
 export MACRO_ROWS_HALO_Y    = 2.0
 
 # Power bumps stand on a square grid, VDD and VSS alternating in both
-# directions, and the M8 and M9 mesh runs under them.
+# directions, and the M8 and M9 mesh runs under them. The mesh carried most
+# of the buckets' drop (2.31% with four pairs of 1.6 um straps per pitch), so
+# it has five pairs of 1.92 um, near the 2 um width limit of both layers with
+# 2.08 um between straps, and two straps of each net under every pad.
 export BUMP_PITCH         = 40.0
 export BUMP_PAD           = 16.0
+export MESH_PAIRS         = 5
+export MESH_WIDTH         = 1.92
 export PDN_TCL            = $(TEAM_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL       = $(TEAM_SCRIPTS)/top_bumps.tcl
 
@@ -138,6 +144,12 @@ export SCAN_CHAINS        = 8
 export SCAN_OWN_CLOCK     = u_clock_div.u_gate.u_icg
 export SCAN_OWN_CHAINS    = 1
 
+# test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
+# at most 24 loads within 30 um, each behind a buffer.
+export TREE_BUFFER        = BUFx4f_ASAP7_75t_L
+export TREE_FANOUT        = 24
+export TREE_SPAN          = 30
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -152,6 +164,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # partition's clock pin, and pads the trunks and the top's tree until the
 # registers of every level share one arrival.
 export TRUNK_STEP             = 50
+
+# The ECO round measures the trunks again on the extracted wires and pads the
+# early branches (eco.tcl).
+export ECO_CLOCK_BALANCE      = 1
 
 # SLVT buffers of one size keep the tree short (about 260 ps at SS in the
 # bucket partition, against 300 ps with the stock choice).

@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before repair.
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -172,6 +172,12 @@ if {[llength $::macro_clocks]} {
     puts [format "cts_repair: %-40s clock at %.1f ps" [$inst getName] [rise_arrival [sta_pin [$inst findITerm clk]]]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # ----------------------------------------------------------------------------
 # Repair

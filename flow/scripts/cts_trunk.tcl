@@ -168,7 +168,7 @@ foreach gate [$block getInsts] {
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before repair.
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -341,6 +341,8 @@ global_connect
 detailed_placement
 refresh
 puts [format "cts_trunk: top registers %.1f ps after legalization" [register_mean $block]]
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 repair_clock_nets
 estimate_parasitics -placement

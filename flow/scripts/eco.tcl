@@ -2,16 +2,17 @@
 # eco.tcl : repair of the routed database against extracted parasitics
 # ============================================================================
 
-# Runs after detailed routing and fill, on what sign-off will read: slew and
-# capacitance, setup and hold are repaired against the extracted wires, ports
-# that reach logic without a buffer get one, and only the nets that changed
-# are routed again.
+# Runs after detailed routing and fill, on what sign-off will read: the top's
+# partition clocks are balanced again, ports that reach logic without a
+# buffer get one, and slew, capacitance, setup and hold are repaired against
+# the extracted wires. Every signal net is then routed afresh.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -21,53 +22,192 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # Routed parasitics
 # ----------------------------------------------------------------------------
 
-# ECO_PARASITICS names a folder of SPEF by corner (SS.spef, FF.spef), such as
-# the parasitics of the last sign-off run. Without it the routed wires are
-# extracted here, one set for both corners as sign-off does.
+# One extraction serves both corners, as sign-off reads one rule set.
 proc load_parasitics {name} {
-  if {[env_var_exists_and_non_empty ECO_PARASITICS]} {
-    read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
-    read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
-    return
-  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
 
+proc report_state {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
 define_process_corner -ext_model_index 0 X
 load_parasitics 5_4_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+report_state "before the round"
+
+# ----------------------------------------------------------------------------
+# Partition clocks
+# ----------------------------------------------------------------------------
+
+# At the top the trunks were balanced on placement estimates, and the routed
+# trunks came out up to 90 ps apart. With the extracted wires, each branch
+# whose registers land over half a buffer (10 ps) ahead of the latest gets
+# buffers beside its partition's clock pin (or, for the top's own tree,
+# beside its head buffer).
+proc rise_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "* slow *" [$path tag]]} {
+      set time [expr {1e12 * [$path arrival]}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc partition_latency {inst} {
+  set file $::env(PARTITION_VIEWS)/[[$inst getMaster] getName]_slow.latency
+  if {![file exists $file]} {
+    utl::error FLW 972 "No clock latency for [[$inst getMaster] getName] ($file)."
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  return $value
+}
+
+proc branch_figures {block} {
+  sta::worst_slack_cmd max
+  set sum   0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      set time [rise_arrival [iterm_pin [$inst findITerm CLK]]]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+  }
+  set figures [dict create top [expr {$sum / $count}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      dict set figures [$inst getName] [expr {[rise_arrival [iterm_pin [$inst findITerm clk]]] + [partition_latency $inst]}]
+    }
+  }
+  return $figures
+}
+
+set ::pad_index 0
+proc pad_ahead {block master iterm} {
+  # One buffer between iterm and its net, beside the pin; returns its input
+  set net    [$iterm getNet]
+  set box    [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $master "clock_pad_$::pad_index"]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "clock_pad_$::pad_index\_net"]
+  $output setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  incr ::pad_index
+  return [$buffer findITerm A]
+}
+
+proc clock_inputs {iterm} {
+  # Input pins from a clock sink back to the port, sink first
+  set found [list $iterm]
+  while 1 {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $found
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set iterm [$driver findITerm A]
+    } else {
+      return $found
+    }
+    lappend found $iterm
+  }
+}
+
+if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
+  set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+  # The top's own tree leaves the trunks at the first stage that no
+  # partition's clock passes.
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      foreach iterm [clock_inputs [$inst findITerm clk]] {
+        dict set trunk [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set top_head ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      foreach iterm [lreverse [clock_inputs [$inst findITerm CLK]]] {
+        if {![dict exists $trunk [[$iterm getInst] getName]]} {
+          set top_head $iterm
+          break
+        }
+      }
+      break
+    }
+  }
+  if {$top_head eq ""} {
+    utl::error FLW 973 "No head of the top's own clock tree."
+  }
+  puts "eco: the top's own tree starts at [[$top_head getInst] getName]"
+
+  # The target stays that of the first round, because a padded branch can
+  # overshoot it by up to half a buffer.
+  for {set round 0} {$round < 12} {incr round} {
+    set figures [branch_figures $block]
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}[dict values $figures]]
+    }
+    puts "eco: clock round $round, target [format %.1f $target], [join [lmap {name figure} $figures {format "%s %.1f" $name $figure}] {, }]"
+    set padded 0
+    dict for {name figure} $figures {
+      if {$target - $figure <= 10.0} {
+        continue
+      }
+      if {$name eq "top"} {
+        set top_head [pad_ahead $block $master $top_head]
+      } else {
+        pad_ahead $block $master [[$block findInst $name] findITerm clk]
+      }
+      incr padded
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+  puts "eco: $::pad_index clock buffers added"
+}
 
 # ----------------------------------------------------------------------------
 # Connectivity before the edits
 # ----------------------------------------------------------------------------
 
-proc signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-  }
-  return [lsort $pins]
-}
-
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set before [$net getName] [signature $net]
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-
 remove_fillers
-global_route -start_incremental
 
 # Port buffers
 # An input port whose net reaches a load that is not a buffer gets a buffer
@@ -104,40 +244,66 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $added port buffers"
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# test_mode is held by case analysis in every mode, so its tree is repaired
+# here with the port set free, the state in which it switches.
+set test_mode [get_ports -quiet test_mode]
+if {[llength $test_mode]} {
+  unset_case_analysis $test_mode
+}
 repair_design_helper
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[llength $test_mode]} {
+  set_case_analysis 0 $test_mode
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Route the changed nets
+# Routing
 # ----------------------------------------------------------------------------
 
-set changed 0
+# An incremental global route on a database read from disk left new pins
+# without guides at the top (and the detailed router then crashed), so every
+# signal net is routed afresh.
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [signature $net]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "eco: $changed nets to route again"
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+}
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 974 "The ECO round left nets unrouted."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-unset -nocomplain ::env(ECO_PARASITICS)
 load_parasitics 5_4_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+report_state "after the round"
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

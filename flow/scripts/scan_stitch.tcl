@@ -226,3 +226,6 @@ for {set c 0} {$c < $chains} {incr c} {
 }
 close $map
 puts "scan_stitch: $count flops in $chains chains, [llength $own] of them on the last $own_chains"
+
+# Test input trees
+source [file join [file dirname [info script]] fanout_tree.tcl]

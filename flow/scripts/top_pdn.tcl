@@ -37,12 +37,12 @@ for {set i 0} {$i < $columns} {incr i} {
 }
 
 # Mesh straps
-# Four strap pairs per bump pitch on M8 and M9, VDD a quarter strap pitch
-# before each bump line and VSS a quarter after it, so every bump has a strap
-# of its own net under its pad. pdngen starts each pair with VSS and counts
-# the offset to the strap's center.
-set mesh_pitch  [expr {$pitch / 4.0}]
-set mesh_width  1.6
+# MESH_PAIRS strap pairs per bump pitch on M8 and M9, VDD a quarter strap
+# pitch before each bump line and VSS a quarter after it, so every bump has
+# straps of its own net under its pad. pdngen starts each pair with VSS and
+# counts the offset to the strap's center.
+set mesh_pitch  [expr {$pitch / $::env(MESH_PAIRS)}]
+set mesh_width  $::env(MESH_WIDTH)
 set mesh_gap    [expr {$mesh_pitch / 2.0 - $mesh_width}]
 proc mesh_offset {first low pitch} {
   set center [expr {$first + $pitch / 4.0 - $low}]

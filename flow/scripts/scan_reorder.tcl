@@ -1,0 +1,221 @@
+# ============================================================================
+# scan_reorder.tcl : scan chains ordered by clock leaf after the tree
+# ============================================================================
+
+# The chains were stitched by location before the tree existed, so most links
+# joined flops on different leaf nets, and hold repair buffered each of them
+# for the skew between the two leaves. The flops are ordered again, leaf by
+# leaf, the leaves in a nearest-neighbour tour and the flops of a leaf
+# likewise, and the order is cut into chains of the lengths they had. The
+# chains of SCAN_OWN_CHAINS (the AXI4-Lite clock at the top) are ordered
+# apart, so no chain mixes the two clocks.
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Scan inputs reached from a net through buffers alone
+proc scan_loads {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      } elseif {[is_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Buffers left without loads
+proc sweep_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads]} {
+      return
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nearest_tour {items start} {
+  # items: {key {x y}} pairs; returns the keys in greedy order from start
+  set order {}
+  set here  $start
+  while {[llength $items]} {
+    set best 0
+    set best_distance ""
+    for {set i 0} {$i < [llength $items]} {incr i} {
+      set d [distance $here [lindex $items $i 1]]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best $i
+        set best_distance $d
+      }
+    }
+    lappend order [lindex $items $best 0]
+    set here  [lindex $items $best 1]
+    set items [lreplace $items $best $best]
+  }
+  return $order
+}
+
+set chains $::env(SCAN_CHAINS)
+set own_chains [expr {[info exists ::env(SCAN_OWN_CHAINS)] ? $::env(SCAN_OWN_CHAINS) : 0}]
+
+# Chains as stitched
+set traced {}
+set links_before 0
+for {set c 0} {$c < $chains} {incr c} {
+  set source [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set chain  {}
+  set first_net ""
+  set previous ""
+  while 1 {
+    set loads [scan_loads $source]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      utl::error FLW 945 "Chain $c forks after [llength $chain] flops."
+    }
+    set si [lindex $loads 0]
+    if {$first_net eq ""} {
+      set first_net [$si getNet]
+    }
+    set inst [$si getInst]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr links_before
+    }
+    set previous $leaf
+    lappend chain $inst
+    set source [[$inst findITerm QN] getNet]
+  }
+  if {[llength $chain] == 0} {
+    utl::error FLW 946 "Chain $c has no flops."
+  }
+
+  # Output end: the buffer input that the last flop's QN reaches
+  set tail [net_driver [[$block findBTerm "scan_out\[$c\]"] getNet]]
+  while {$tail ne "" && [is_buffer $tail]} {
+    set driver [net_driver [[$tail findITerm A] getNet]]
+    if {$driver eq "" || ![is_buffer $driver]} {
+      break
+    }
+    set tail $driver
+  }
+  if {$tail eq "" || ![is_buffer $tail]} {
+    utl::error FLW 947 "scan_out\[$c\] has no buffer."
+  }
+  dict set traced $c [list $chain $first_net $tail]
+}
+
+# New order, one class of chains at a time
+set map [open $::env(REPORTS_DIR)/scan_map.rpt w]
+puts $map [format "%-5s  %-12s  %-12s  %6s  %6s  %-44s  %s" chain input output length leaves first last]
+set links_after 0
+foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains - $own_chains}] $chains]] {
+  lassign $class from to
+  if {$from >= $to} {
+    continue
+  }
+  set leaves {}
+  set stale  {}
+  foreach c [lrange [lsort -integer [dict keys $traced]] $from [expr {$to - 1}]] {
+    lassign [dict get $traced $c] chain first_net tail
+    foreach inst $chain {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+      set si [$inst findITerm SI]
+      lappend stale [[$si getNet] getName]
+      $si disconnect
+    }
+    set tail_input [$tail findITerm A]
+    lappend stale [[$tail_input getNet] getName]
+    $tail_input disconnect
+  }
+
+  set tour {}
+  dict for {leaf insts} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend tour [list $leaf [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]]
+  }
+  set box   [[$block findBTerm "scan_in\[$from\]"] getBBox]
+  set here  [list [$box xMin] [$box yMin]]
+  set order {}
+  foreach leaf [nearest_tour $tour $here] {
+    set items [lmap inst [dict get $leaves $leaf] {list $inst [$inst getLocation]}]
+    set part  [nearest_tour $items $here]
+    lappend order {*}$part
+    set here [[lindex $part end] getLocation]
+  }
+
+  # Restitch in the chains' own lengths
+  set at 0
+  for {set c $from} {$c < $to} {incr c} {
+    lassign [dict get $traced $c] chain first_net tail
+    set members [lrange $order $at [expr {$at + [llength $chain] - 1}]]
+    incr at [llength $chain]
+    set source $first_net
+    set previous ""
+    set count 0
+    foreach inst $members {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$leaf ne $previous} {
+        incr count
+        if {$previous ne ""} {
+          incr links_after
+        }
+      }
+      set previous $leaf
+      [$inst findITerm SI] connect $source
+      set source [[$inst findITerm QN] getNet]
+    }
+    [$tail findITerm A] connect $source
+    set first [string map {\\ ""} [[lindex $members 0] getName]]
+    set last  [string map {\\ ""} [[lindex $members end] getName]]
+    puts $map [format "%-5d  %-12s  %-12s  %6d  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $count $first $last]
+  }
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      sweep_buffers $net
+    }
+  }
+}
+close $map
+puts "scan_reorder: $chains chains, links between leaves $links_before before and $links_after after"
