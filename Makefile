@@ -86,7 +86,7 @@ include tests/netlist.mk
 # level doesn't stop the others; the verdict comes at the end.
 SIGNOFF_CORES ?= $(NUM_CORES)
 VERDICTS      := $(BUILD_DIR)/verdicts
-OWN_CHECKS    := scan-shift reset-x netlist-bist flat-timing clock-tree sram-paths utilization vt-share
+OWN_CHECKS    := scan-shift reset-x netlist-bist flat-timing clock-tree sram-paths utilization vt-share hold-buffers
 
 .PHONY: signoff-a2a_bucket signoff-a2a_switch signoff-dobelet_a2a own-checks handoff
 

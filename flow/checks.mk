@@ -101,7 +101,7 @@ endef
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: flat-timing clock-tree sram-paths utilization vt-share checks-selftest selftest-inputs
+.PHONY: flat-timing clock-tree sram-paths utilization vt-share hold-buffers checks-selftest selftest-inputs
 
 # Setup and hold across both levels, every mode, at SS and FF
 flat-timing: $(SEQ_LIBS)
@@ -127,6 +127,10 @@ utilization:
 vt-share:
 	$(call single_run,$(OPENROAD_RUN),vt_share,$(CHECKS_OUT)/vt_share/vt_share.log)
 
+# Hold buffers of every level by class, a report with no limit
+hold-buffers:
+	$(call single_run,$(OPENROAD_RUN),hold_buffers,$(CHECKS_OUT)/hold_buffers/hold_buffers.log)
+
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
@@ -142,6 +146,8 @@ selftest-inputs: $(SEQ_LIBS)
 	SELFTEST_DIR=$(SELFTEST) $(OPENROAD_RUN) $(CHECKS_DIR)/selftest_database.tcl > $(SELFTEST)/database.log 2>&1 \
 	  || { cat $(SELFTEST)/database.log; exit 1; }
 	@printf 'set_max_transition -clock_path 20 [get_clocks clk]\n' > $(SELFTEST)/clock_slew.sdc
+	@sed '/get_ports aclken/d' $(CHECK_TOP_SDC) > $(SELFTEST)/top_unconstrained.sdc
+	@if cmp -s $(CHECK_TOP_SDC) $(SELFTEST)/top_unconstrained.sdc; then echo "$(CHECK_TOP_SDC): no aclken input delay found"; exit 1; fi
 
 # $(1) case, $(2) tool, $(3) script, $(4) input overrides, $(5) expected line
 define selftest_case
@@ -158,16 +164,21 @@ endef
 
 # Bad inputs and the line each check must then print
 SESSION_SS := CHECK_MODE=func CHECK_CORNER=SS
+SHIFT_SS   := CHECK_MODE=shift CHECK_CORNER=SS
 
 $(eval $(call selftest_case,flat_missing_spef,$(STA_RUN),flat_timing,$(SESSION_SS) CHECK_SWITCH_SPEF=$(SELFTEST)/missing/CORNER.spef,missing/SS.spef is missing))
 $(eval $(call selftest_case,flat_sram_path,$(STA_RUN),flat_timing,$(SESSION_SS) CHECK_BUCKET_NETLIST=$(SELFTEST)/bucket_sram_path.v,u_macro/addr_in\[0\] \(fakeram_256x64\) .*\(VIOLATED\)))
+$(eval $(call selftest_case,flat_unconstrained,$(STA_RUN),flat_timing,$(SHIFT_SS) CHECK_TOP_SDC=$(SELFTEST)/top_unconstrained.sdc,^FAIL +constrained +1 unconstrained endpoint \([^ ]*\). 1 endpoint bound by a path delay alone \(rst._DFF_P_/D\)))
 $(eval $(call selftest_case,clock_sram_clock,$(STA_RUN),clock_tree,$(SESSION_SS) CHECK_BUCKET_NETLIST=$(SELFTEST)/bucket_sram_clock.v,^FAIL +insertion clk func SS .* at u_bucket[0-3]/.*u_macro/clk))
 $(eval $(call selftest_case,clock_slew,$(STA_RUN),clock_tree,$(SESSION_SS) CHECK_FLAT_SDC="$(CHECK_FLAT_SDC) $(SELFTEST)/clock_slew.sdc",^FAIL +clock_slew func SS))
 $(eval $(call selftest_case,sram_path,$(STA_RUN),sram_paths,CHECK_BUCKET_NETLIST=$(SELFTEST)/bucket_sram_path.v,^FAIL +in .*u_macro .*addr_in\[0\]))
 $(eval $(call selftest_case,channel_moved,$(OPENROAD_RUN),utilization,CHECK_TOP_DB=$(SELFTEST)/top_moved.odb,^FAIL +channel u_bucket0 east))
 $(eval $(call selftest_case,vt_slvt,$(OPENROAD_RUN),vt_share,CHECK_SWITCH_DB=$(SELFTEST)/switch_slvt.odb,^FAIL +a2a_switch))
+$(eval $(call selftest_case,hold_missing,$(OPENROAD_RUN),hold_buffers,CHECK_BUCKET_DB=$(SELFTEST)/missing/6_final.odb,^FAIL +a2a_bucket +database .*missing/6_final.odb is missing))
+$(eval $(call selftest_case,hold_floating,$(OPENROAD_RUN),hold_buffers,CHECK_BUCKET_DB=$(SELFTEST)/bucket_floating.odb,^FAIL +a2a_bucket +[0-9]+ hold buffers? not classified .hold[0-9]+ .undriven))
 
-SELFTEST_CASES := flat_missing_spef flat_sram_path clock_sram_clock clock_slew sram_path channel_moved vt_slvt
+SELFTEST_CASES := flat_missing_spef flat_sram_path flat_unconstrained clock_sram_clock clock_slew sram_path channel_moved vt_slvt \
+                  hold_missing hold_floating
 
 checks-selftest: selftest-inputs
 	@$(MAKE) --no-print-directory -j$(CHECK_JOBS) $(foreach case,$(SELFTEST_CASES),$(SELFTEST)/$(case).result)

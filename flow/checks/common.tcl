@@ -169,11 +169,100 @@ proc driver_loads {name} {
 # resets are bound by set_max_delay instead.
 proc check_constrained {} {
   sta::redirect_string_begin
-  check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+  check_setup -verbose -no_clock -multiple_clock -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
-  set lines [split $text \n]
-  verdict constrained [expr {$text eq ""}] \
-    [expr {$text eq "" ? "check_setup is clean" : "check_setup: [join [lrange $lines 0 5] {; }]"}]
+  set problems [expr {$text eq "" ? {} : [split $text \n]}]
+
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [string trim [sta::redirect_string_end]]
+  set listed {}
+  if {$text ne ""} {
+    set lines [split $text \n]
+    if {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} [lindex $lines 0] -> count]} {
+      error "check_setup gave an unparsed line: [lindex $lines 0]"
+    }
+    foreach line [lrange $lines 1 end] {
+      if {![regexp {^\s+(\S+)$} $line -> name]} {
+        error "check_setup gave an unparsed line: $line"
+      }
+      lappend listed $name
+    }
+    if {[llength $listed] != $count} {
+      error "check_setup counted $count unconstrained endpoints and named [llength $listed]"
+    }
+  }
+
+  # check_setup counts a path delay only when its -to names the endpoint, so
+  # it lists the registers that a reset alone reaches (set_max_delay -from,
+  # in shift). Such an endpoint counts as constrained when a path delay binds
+  # it and no path from any startpoint is unconstrained. Only the first 20 of
+  # a long list, which comes from a broken SDC, are traced.
+  set traced_limit 20
+  set unconstrained [lrange $listed $traced_limit end]
+  set bound {}
+  foreach name [lrange $listed 0 [expr {$traced_limit - 1}]] {
+    if {[path_delay_bound $name]} {
+      lappend bound $name
+    } else {
+      lappend unconstrained $name
+    }
+  }
+
+  set figure {}
+  if {[llength $problems]} {
+    lappend figure "check_setup: [join [lrange $problems 0 5] {; }]"
+  }
+  if {[llength $unconstrained]} {
+    lappend figure "[plural [llength $unconstrained] {unconstrained endpoint}] ([name_list $unconstrained])"
+  }
+  if {[llength $listed] > $traced_limit} {
+    lappend figure "[expr {[llength $listed] - $traced_limit}] of them not traced"
+  }
+  if {[llength $figure] == 0} {
+    lappend figure "check_setup is clean"
+  }
+  if {[llength $bound]} {
+    lappend figure "[plural [llength $bound] endpoint] bound by a path delay alone ([name_list $bound])"
+  }
+  verdict constrained [expr {[llength $problems] == 0 && [llength $unconstrained] == 0}] [join $figure {, }]
+}
+
+proc plural {count noun} {
+  return "$count $noun[expr {$count == 1 ? "" : "s"}]"
+}
+
+proc name_list {names} {
+  return "[join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? ", ..." : ""}]"
+}
+
+# An endpoint is bound by a path delay when one of its paths ends in a
+# set_max_delay or set_min_delay and none of them is unconstrained, at
+# either edge and on either side.
+proc path_delay_bound {name} {
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {[llength $endpoint] != 1} {
+    error "check_setup named $name, which is no single pin or port"
+  }
+  set bound 0
+  foreach start [get_fanin -to $endpoint -startpoints_only -flat -trace_arcs timing] {
+    foreach side {max min} {
+      set ends [sta::find_timing_paths -from $start -to $endpoint -path_delay $side -unconstrained \
+                  -group_path_count 100 -endpoint_path_count 100]
+      foreach end $ends {
+        if {[$end is_unconstrained]} {
+          return 0
+        }
+        if {[$end is_path_delay]} {
+          set bound 1
+        }
+      }
+    }
+  }
+  return $bound
 }
 
 # ============================================================================

@@ -1,5 +1,5 @@
 # ============================================================================
-# selftest_database.tcl : database copies with a moved partition or SLVT cells
+# selftest_database.tcl : database copies with faults for the own checks
 # ============================================================================
 
 set checks_dir [file dirname [file normalize [info script]]]
@@ -54,4 +54,26 @@ foreach inst [$block getInsts] {
 }
 odb::write_db $db $output/switch_slvt.odb
 puts "selftest_database: $swapped switch cells swapped to SLVT in $output/switch_slvt.odb"
+odb::dbDatabase_destroy $db
+
+# ============================================================================
+# Bucket with one hold buffer left undriven
+# ============================================================================
+
+set db    [open_database [setting CHECK_BUCKET_DB]]
+set block [[$db getChip] getBlock]
+set names {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    lappend names [$inst getName]
+  }
+}
+set names [lsort $names]
+if {[llength $names] == 0} {
+  error "no hold buffer in the bucket database"
+}
+set inst [$block findInst [lindex $names 0]]
+[$inst findITerm A] disconnect
+odb::write_db $db $output/bucket_floating.odb
+puts "selftest_database: [$inst getName] disconnected from its driver in $output/bucket_floating.odb"
 odb::dbDatabase_destroy $db
