@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: all ci model-test vectors-check ring-loop banks bench mutants early signoff
+.PHONY: all ci model-test vectors-check ring-loop banks handshake handshake-selftest bench mutants early signoff
 
 all: ci
 
@@ -35,6 +35,14 @@ ring-loop:
 
 banks:
 	tests/banks/run.sh
+
+# Proof of the AXI4-Lite request handshake, the reason for the top's
+# two-cycle request paths, and its check against broken copies
+handshake:
+	tests/handshake/run.sh $(BUILD_DIR)/handshake
+
+handshake-selftest:
+	tests/handshake/selftest.sh $(BUILD_DIR)/handshake_selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off command, by level
@@ -68,7 +76,7 @@ early-dobelet_a2a: top-synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test vectors-check ring-loop banks bench mutants coverage early bucket-check
+ci: model-test vectors-check ring-loop banks handshake handshake-selftest bench mutants coverage early bucket-check
 
 # ----------------------------------------------------------------------------
 # Own checks of the layouts and netlists

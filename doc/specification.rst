@@ -308,6 +308,40 @@ cycle after the sixteenth beat carries ``rpt_done``. The scheduler loads each
 bucket's read pointer from its base and its remaining count from its written
 count, so a short fill in any bucket reads exactly the slots that were written.
 
+4.5 Clock-gated registers
+-------------------------
+
+The wide registers of the switch are loaded through clock gates
+(``a2a_clock_gate``). Each loads only at the rising ``clk`` edges given in the
+table below and holds its value at every other edge.
+
+=============================  ==============================================================
+Register                       Loads at
+=============================  ==============================================================
+Report table entry of source   the edge that ends a report beat of source ``s`` for
+``s`` and destination ``d``    destination ``d`` (section 4.4), and at no other beat
+Read-data capture of bank      edge 5 of a read of that bank (section 4.1), and at no read
+``b`` of source ``s``          of another bank or source
+First selection level of       edge 6 of a flit for port ``p`` from a source of half ``h``
+port ``p``, half ``h``         (sources 0 and 2 in half 0, sources 1 and 3 in half 1)
+Egress register of port ``p``  edge 7 of a flit for port ``p``
+=============================  ==============================================================
+
+At the ports these rules show in three ways, and the testbench checks each.
+Every egress flit carries the data of its own slot. ``egrP_data``,
+``egrP_dest`` and ``egrP_src`` hold while ``egrP_valid`` is low (section 1.3
+of the interface document). The first flit of a layer leaves at least 24
+cycles after the close of each of its four fills, which allows for the sixteen
+report beats that follow the close, the first grant at the earliest in the
+cycle after the last beat, and the 7 cycles from grant to egress.
+
+An extra load of a capture or selection register changes no port, because
+that register is read only in the cycle after its own load. A table entry that
+also loads at an earlier beat of its source's report, or half a cycle early at
+its own beat, changes no port either. Its own beat follows in the same report,
+and the table is read only while a drain runs, when no report arrives. Such
+loads are seen only inside the partition.
+
 5 Clocks, resets and modes
 ==========================
 

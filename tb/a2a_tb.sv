@@ -21,6 +21,9 @@ module a2a_tb;
   localparam int GRANT_TO_EGRESS = 7;
   localparam int CREDIT_TO_FLIT  = 9;
 
+  // Sixteen report beats after a fill closes, then the first grant
+  localparam int CLOSE_TO_EGRESS = 17 + GRANT_TO_EGRESS;
+
   // Ingress beat control byte
   localparam int BEAT_END  = 135;
   localparam int BEAT_WAIT = 134;
@@ -357,6 +360,8 @@ module a2a_tb;
   int          gate_used     [SOURCES];
   bit          tile_quiet    [SOURCES];
   longint      close_cycle   [SOURCES];
+  longint      layer_close   [MAX_LAYERS][SOURCES];
+  longint      close_gap_least = 1000000;
   logic [31:0] tile_random   [SOURCES];
 
   // Count ring
@@ -482,6 +487,8 @@ module a2a_tb;
       first_flit[l]     = -1;
       last_flit[l]      = -1;
       expected_error[l] = '0;
+      for (int n = 0; n < SOURCES; n++)
+        layer_close[l][n] = -1;
       for (int d = 0; d < DESTS; d++) begin
         dest_flits[l][d]    = 0;
         dest_port[l][d]     = -1;
@@ -829,9 +836,27 @@ module a2a_tb;
                      dest_port[layer][dest]));
     end
     dest_last[layer][dest] = cycle;
-    if (first_flit[layer] < 0)
+    if (first_flit[layer] < 0) begin
       first_flit[layer] = cycle;
+      drain_after_reports(p, layer);
+    end
     last_flit[layer] = cycle;
+  endtask
+
+  // Table entries load only from their own reports, and the drain reads them
+  // only after all four, so no flit of a layer leaves before every tile's
+  // fill of that layer has closed and reported.
+  task automatic drain_after_reports(input int p, input int layer);
+    for (int n = 0; n < SOURCES; n++) begin
+      if (layer_close[layer][n] < 0)
+        fail($sformatf("egress %0d: first flit of layer %0d in cycle %0d, before tile %0d closed its fill",
+                       p, layer, cycle, n));
+      else if (cycle - layer_close[layer][n] < CLOSE_TO_EGRESS)
+        fail($sformatf("egress %0d: first flit of layer %0d in cycle %0d, %0d cycles after tile %0d closed its fill",
+                       p, layer, cycle, cycle - layer_close[layer][n], n));
+      else if (cycle - layer_close[layer][n] < close_gap_least)
+        close_gap_least = cycle - layer_close[layer][n];
+    end
   endtask
 
   // Rotation step of the allocator
@@ -944,6 +969,12 @@ module a2a_tb;
     end
   endtask
 
+  // Cycle in which each tile's fill of a layer closed
+  function automatic void record_close(input int n);
+    if (fills_closed[n] >= 1 && fills_closed[n] <= MAX_LAYERS)
+      layer_close[fills_closed[n] - 1][n] = cycle;
+  endfunction
+
   // Ingress model of one tile, at each accepted beat
   task automatic ingress_accept(input int n, input logic [135:0] beat);
     logic head;
@@ -973,6 +1004,7 @@ module a2a_tb;
             fills_closed[n]++;
             fill_state[n]  = FILL_CLOSED;
             close_cycle[n] = cycle;
+            record_close(n);
           end else begin
             fill_state[n] = FILL_OPEN;
             fill_left[n]  = total;
@@ -986,6 +1018,7 @@ module a2a_tb;
           fills_closed[n]++;
           fill_state[n]   = FILL_PENDING;
           close_cycle[n]  = cycle;
+          record_close(n);
           header_first[n] = beat[127:0];
           hold_layer[n]   = fills_closed[n];
         end else begin
@@ -994,6 +1027,7 @@ module a2a_tb;
             fills_closed[n]++;
             fill_state[n]  = FILL_CLOSED;
             close_cycle[n] = cycle;
+            record_close(n);
           end
         end
       end
@@ -2031,6 +2065,8 @@ module a2a_tb;
     $display("SUMMARY test=%s seed=%0d banks=%0d layers=%0d flits=%0d rotation_checks=%0d ring_messages=%0d forwards=%0d reads=%0d cycles=%0d",
              test_name, seed, BANKS, layers_checked_total, flits_seen, rotation_checks, ring_messages,
              ring_forwards, registers_read, cycle);
+    if (close_gap_least < 1000000)
+      $display("least gap from a fill's close to its layer's first egress flit: %0d cycles", close_gap_least);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
