@@ -116,9 +116,11 @@ own-checks: signoff-dobelet_a2a
 	  $(MAKE) --no-print-directory $$check; echo $$? > $(VERDICTS)/$$check; \
 	done
 
-signoff: own-checks handoff
+# The views read the sign-off runs, so they come after them.
+signoff: own-checks
+	@$(MAKE) --no-print-directory handoff; echo $$? > $(VERDICTS)/handoff
 	@failed=0; \
-	for level in $(LEVELS) $(OWN_CHECKS); do \
+	for level in $(LEVELS) $(OWN_CHECKS) handoff; do \
 	  code=$$(cat $(VERDICTS)/$$level 2>/dev/null || echo missing); \
 	  printf '%-20s %s\n' $$level $$([ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)"); \
 	  [ "$$code" = 0 ] || failed=1; \
@@ -129,19 +131,9 @@ signoff: own-checks handoff
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level, taken
-# from the final databases and the sign-off runs.
-HANDOFF := $(BUILD_DIR)/handoff
-
-handoff: top-gds top-abstracts
-	@for level in a2a_bucket a2a_switch dobelet_a2a; do \
-	  results=$(BUILD_DIR)/$$level/results/asap7/$$level/base; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.spef $(HANDOFF)/$$level/ || exit 1; \
-	  cp flow/constraints/$$level.sdc $(HANDOFF)/$$level/ || exit 1; \
-	  cp $$results/../../../../reports/asap7/$$level/base/scan_map.rpt $(HANDOFF)/$$level/ || exit 1; \
-	done
-	cp $(TOP_VIEWS)/*.lef $(TOP_VIEWS)/*.lib $(HANDOFF)/
+# GDS, DEF, LEF, Liberty per corner and mode, netlists, SPEF and SDC of every
+# level, from the final databases and the sign-off runs that judged them.
+include flow/handoff/views.mk
 
 # ----------------------------------------------------------------------------
 # Outline and scan maps at RTL freeze

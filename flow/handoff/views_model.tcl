@@ -1,0 +1,67 @@
+# ============================================================================
+# views_model.tcl : partition Liberty model, one mode and corner
+# ============================================================================
+
+set checks_dir [file normalize [file dirname [info script]]/../checks]
+source $checks_dir/common.tcl
+
+set design [setting HANDOFF_DESIGN]
+set mode   [setting HANDOFF_MODE]
+set corner [setting HANDOFF_CORNER]
+puts "views_model: $design, mode $mode, corner $corner"
+
+# One corner per session
+# With several corners loaded, write_timing_model gives the fast view the
+# slow corner's clock-to-output, which hides hold misses at the top.
+read_corner_libraries $corner
+read_db [input_file [setting HANDOFF_DATABASE]]
+
+set spef [spef_file HANDOFF_SPEF $corner]
+if {$spef eq ""} {
+  error "views are written from extracted parasitics only"
+}
+read_parasitics $spef
+
+# Constraints of the mode, without port drivers
+# write_timing_model counts the clock port's driving cell into every arc
+# (25 ps on this kit), so set_driving_cell is set aside while the SDC is read.
+# The inputs then switch with a sharp edge, and the setup and hold arcs are
+# scalars for that edge alone (see views_boundary.tcl for what it leaves out).
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built  1
+rename ::set_driving_cell ::sdc_set_driving_cell
+proc ::set_driving_cell {args} {}
+source [input_file [setting HANDOFF_SDC]]
+rename ::set_driving_cell {}
+rename ::sdc_set_driving_cell ::set_driving_cell
+set_propagated_clock [all_clocks]
+
+# The SDC asked for arrivals before its set_load, so the reduced nets are
+# rebuilt from the SPEF once more.
+read_parasitics $spef
+check_annotation
+
+# write_timing_model adds the source latency to every arc.
+set_clock_latency -source 0 [all_clocks]
+
+# ============================================================================
+# Model
+# ============================================================================
+
+set liberty [setting HANDOFF_LIBERTY]
+file mkdir [file dirname $liberty]
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $liberty.new
+
+# An empty model would pass the top's timing unseen.
+set channel [open $liberty.new]
+set text [read $channel]
+close $channel
+set arcs [regexp -all {timing_type\s*:\s*(setup|hold)_rising} $text]
+set outputs [regexp -all {timing_type\s*:\s*rising_edge} $text]
+verdict "model $mode $corner" [expr {$arcs > 0 && $outputs > 0}] \
+  "$arcs setup and hold arcs, $outputs clock-to-output arcs"
+if {$::failures == 0} {
+  file rename -force $liberty.new $liberty
+}
+
+finish views_model
