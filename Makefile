@@ -135,6 +135,18 @@ signoff: own-checks
 # level, from the final databases and the sign-off runs that judged them.
 include flow/handoff/views.mk
 
+# Partition budgets, pin orders, BIST and scan maps, written into doc/handoff/
+# from the final databases and netlists
+.PHONY: handoff-tables handoff-tables-selftest
+handoff-tables:
+	flow/handoff/tables.sh
+
+handoff-tables-selftest:
+	flow/handoff/selftest.sh
+
+# Routed pictures of each level and of the merged block
+include flow/pictures.mk
+
 # ----------------------------------------------------------------------------
 # Outline and scan maps at RTL freeze
 # ----------------------------------------------------------------------------

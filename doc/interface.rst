@@ -256,7 +256,7 @@ Port                Dir  Width                 Description
 ``bkt_rpt_dest``    in   4 x 4
 ``bkt_rpt_count``   in   4 x CNT_W
 ``bkt_rpt_row``     in   4 x 8
-``bkt_rpt_bank``    in   4 x 3
+``bkt_rpt_bank``    in   4 x BANK_W
 ``bkt_rpt_done``    in   4
 ``bkt_drain_done``  out  1
 ``bkt_err``         in   4 x 4

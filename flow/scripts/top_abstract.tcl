@@ -75,4 +75,22 @@ close $latency
 # The LEF is the same in every session. It is written last, so that its date
 # marks the end of the typical session for make.
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
+
+# Input slew limit
+# The model's arcs hold for the sharp edge that the partition was signed off
+# with, and its pins carry no slew limit, so a long top-level net reached a
+# bucket pin with a 750 ps edge unseen. Each input pin gets a limit of
+# PARTITION_PIN_SLEW ps, which the top's repair and sign-off then keep.
+set view    $::env(VIEWS_DIR)/${design}_$corner.lib
+set channel [open $view]
+set text    [read $channel]
+close $channel
+set limited [regsub -all {(\n\s*)direction : input;} $text "\\1direction : input;\\1max_transition : $::env(PARTITION_PIN_SLEW);" text]
+if {$limited == 0} {
+  utl::error FLW 952 "No input pin in $view."
+}
+set channel [open $view w]
+puts -nonewline $channel $text
+close $channel
+puts "top_abstract: slew limit of $::env(PARTITION_PIN_SLEW) ps on $limited input pins"
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
