@@ -303,7 +303,9 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-load_parasitics 5_4_eco_after
-report_state "after the round"
+# extract_parasitics drops the router's patches, so the database is written
+# ahead of the last extraction.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+load_parasitics 5_4_eco_after
+report_state "after the round"
