@@ -91,8 +91,10 @@ include tests/netlist.mk
 
 # Every level is rebuilt to GDS and judged, partitions first, because the
 # top's run checks that each partition passed at its own level. A failing
-# level doesn't stop the others; the verdict comes at the end.
+# level doesn't stop the others; the verdict comes at the end. The runs
+# write their figures to runs/signoff.csv, which is then committed.
 SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?= --record
 VERDICTS      := $(BUILD_DIR)/verdicts
 OWN_CHECKS    := scan-shift reset-x netlist-bist flat-timing clock-tree sram-paths utilization vt-share hold-buffers
 
@@ -100,15 +102,15 @@ OWN_CHECKS    := scan-shift reset-x netlist-bist flat-timing clock-tree sram-pat
 
 signoff-a2a_bucket: bucket-gds
 	@mkdir -p $(VERDICTS)
-	signoff run signoff/a2a_bucket.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/a2a_bucket
+	signoff run signoff/a2a_bucket.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/a2a_bucket
 
 signoff-a2a_switch: switch-gds
 	@mkdir -p $(VERDICTS)
-	signoff run signoff/a2a_switch.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/a2a_switch
+	signoff run signoff/a2a_switch.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/a2a_switch
 
 signoff-dobelet_a2a: top-gds signoff-a2a_bucket signoff-a2a_switch
 	@mkdir -p $(VERDICTS)
-	signoff run signoff/dobelet_a2a.toml -j $(SIGNOFF_CORES); echo $$? > $(VERDICTS)/dobelet_a2a
+	signoff run signoff/dobelet_a2a.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS); echo $$? > $(VERDICTS)/dobelet_a2a
 
 own-checks: signoff-dobelet_a2a
 	@mkdir -p $(VERDICTS)

@@ -648,7 +648,30 @@ pads every trunk and its own tree with buffers at the port until the pin
 arrival plus that figure, for every partition, and the mean arrival of the
 top's registers lie within 12 ps of each other at the slow corner.
 
-11.3 Limits
+11.3 Balance on the routed trunks
+---------------------------------
+
+The trunks are balanced on placement estimates, and the routed trunks of the
+top came out with branch means up to 90 ps apart. The ECO round after
+detailed routing therefore measures each branch again on the extracted wires:
+the mean arrival of the top's registers, and each partition's pin arrival
+plus its recorded register mean. Every branch that lands more than half a
+buffer (10 ps) ahead of the latest gets one more buffer beside its partition's
+clock pin, or beside the head of the top's own tree, until all lie within
+that band. The target stays that of the first measure.
+
+11.4 Scan order
+---------------
+
+The chains are stitched by location before the tree exists, so most links
+first joined flops on different leaf nets, and hold repair buffered each of
+them for the skew between the two leaves. After the tree, each level's flops
+are ordered again leaf by leaf, the leaves in a nearest-neighbour tour from
+the first chain's ``scan_in`` pin and the flops of a leaf likewise, and the
+order is cut into chains of the lengths they had. The ``axi_clk`` chain of the
+top is ordered apart.
+
+11.5 Limits
 -----------
 
 The insertion from ``clk`` to every flop and SRAM clock pin, over both levels,
@@ -671,9 +694,13 @@ The budgets are in ``flow/constraints/a2a_bucket.sdc`` and
 ``flow/constraints/a2a_switch.sdc``, and the sign-off configurations hold the
 SDCs to them.
 
-The partitions repair hold with a margin (10 ps in the bucket partition, 5 ps in
-the switch), because flat timing reads hold inside a partition a few ps worse
-than the partition alone.
+The partitions repair hold with a margin of 10 ps, because flat timing reads
+hold inside a partition a few ps worse than the partition alone.
+
+The partitions' timing arcs hold for the sharp input edge of their own
+sign-off (a ``BUFx4_ASAP7_75t_R`` at each port). Each input pin of a
+partition's timing view therefore carries a slew limit of 120 ps, which the
+top's repair and sign-off keep.
 
 13 RTL freeze and outline
 =========================

@@ -14,10 +14,11 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # ORFS runs its steps one after another; -j1 keeps a parallel make from
 # starting a step before the one it reads.
+# NUM_CORES_LEVEL pins one level's thread count apart from the others.
 ORFS         = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
                WORK_HOME=$(BUILD_DIR)/$(1) \
-               NUM_CORES=$(NUM_CORES) \
+               NUM_CORES=$(or $(NUM_CORES_$(1)),$(NUM_CORES)) \
                DONT_USE_CELLS='$(DONT_USE)'
 
 # ----------------------------------------------------------------------------
