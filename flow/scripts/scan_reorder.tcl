@@ -219,3 +219,6 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
 }
 close $map
 puts "scan_reorder: $chains chains, links between leaves $links_before before and $links_after after"
+
+# The swept buffers leave stale wire estimates behind
+estimate_parasitics -placement
