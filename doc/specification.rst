@@ -699,8 +699,10 @@ hold inside a partition a few ps worse than the partition alone.
 
 The partitions' timing arcs hold for the sharp input edge of their own
 sign-off (a ``BUFx4_ASAP7_75t_R`` at each port). Each input pin of a
-partition's timing view therefore carries a slew limit of 120 ps, which the
-top's repair and sign-off keep.
+partition's timing view therefore carries a slew limit of 200 ps, which the
+top's repair and sign-off keep. The links between partitions, driven by the
+sending partition's own port buffer over a few um, reach up to 185 ps; a pin
+whose driver stands over 40 um away gets a buffer of its own beside it.
 
 13 RTL freeze and outline
 =========================

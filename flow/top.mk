@@ -42,7 +42,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
 # Every input pin of a view gets a slew limit (ps), so that the top drives
 # the partitions with about the edge they were signed off with.
 TYP_VIEW_LIBS      = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
-PARTITION_PIN_SLEW = 120
+PARTITION_PIN_SLEW = 200
 view_session       = $(call ORFS,$(1)) run WORK_HOME=$(BUILD_DIR)/dobelet_a2a \
                      RUN_SCRIPT=$(FLOW_DIR)/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=views_$(3) \
                      ABSTRACT_DATABASE=$(2) VIEWS_DIR=$(TOP_VIEWS) CORNERS=$(3) \

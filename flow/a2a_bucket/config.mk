@@ -54,6 +54,9 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN    = 0
+# The ECO round routes every net again, which moved setup by up to 24 ps,
+# so it repairs setup with a margin.
+export ECO_SETUP_MARGIN      = 20
 export HOLD_SLACK_MARGIN     = 10
 
 # Slew and capacitance are repaired with 10% to spare, because the routed
@@ -98,10 +101,12 @@ export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 8
 
 # test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
-# at most 24 loads within 30 um, each behind a buffer.
+# at most 24 loads within 30 um, each behind a buffer, and a repeater every
+# 60 um between levels.
 export TREE_BUFFER           = BUFx4f_ASAP7_75t_L
 export TREE_FANOUT           = 24
 export TREE_SPAN             = 30
+export TREE_EDGE             = 60
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -50,6 +50,9 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES)
 export SETUP_SLACK_MARGIN    = 0
+# The ECO round routes every net again, which moved setup by up to 24 ps,
+# so it repairs setup with a margin.
+export ECO_SETUP_MARGIN      = 20
 # Hold is repaired to 10 ps, above the 4 to 6 ps by which flat timing read
 # hold inside a block worse than the block alone. The scan chains follow the
 # clock leaves (scan_reorder.tcl), so the links no longer take thousands of
@@ -101,10 +104,12 @@ export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 16
 
 # test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
-# at most 24 loads within 30 um, each behind a buffer.
+# at most 24 loads within 30 um, each behind a buffer, and a repeater every
+# 60 um between levels.
 export TREE_BUFFER           = BUFx4f_ASAP7_75t_L
 export TREE_FANOUT           = 24
 export TREE_SPAN             = 30
+export TREE_EDGE             = 60
 
 # ----------------------------------------------------------------------------
 # Clock tree

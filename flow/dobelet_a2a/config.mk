@@ -82,6 +82,9 @@ export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)_slow.lib)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p)_fast.lib)
 export SETUP_SLACK_MARGIN = 0
+# The ECO round routes every net again, which moved setup by up to 24 ps,
+# so it repairs setup with a margin.
+export ECO_SETUP_MARGIN   = 30
 export HOLD_SLACK_MARGIN  = 10
 
 # Slew and capacitance are repaired with 10% to spare, because the routed
@@ -145,10 +148,12 @@ export SCAN_OWN_CLOCK     = u_clock_div.u_gate.u_icg
 export SCAN_OWN_CHAINS    = 1
 
 # test_mode and scan_en get planned buffer trees (fanout_tree.tcl): groups of
-# at most 24 loads within 30 um, each behind a buffer.
+# at most 24 loads within 30 um, each behind a buffer, and a repeater every
+# 60 um between levels.
 export TREE_BUFFER        = BUFx4f_ASAP7_75t_L
 export TREE_FANOUT        = 24
 export TREE_SPAN          = 30
+export TREE_EDGE          = 60
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -168,6 +173,11 @@ export TRUNK_STEP             = 50
 # The ECO round measures the trunks again on the extracted wires and pads the
 # early branches (eco.tcl).
 export ECO_CLOCK_BALANCE      = 1
+
+# Partition input pins whose driver stands over 40 um away get a buffer of
+# their own in the ECO round, to keep the views' pin slew limit.
+export ECO_PIN_DISTANCE       = 40
+export ECO_PIN_BUFFER         = BUFx4f_ASAP7_75t_L
 
 # SLVT buffers of one size keep the tree short (about 260 ps at SS in the
 # bucket partition, against 300 ps with the stock choice).

@@ -81,8 +81,10 @@ proc partition_latency {inst} {
   return $value
 }
 
+# Arrivals come from sta::find_timing: the worst slack's required-time
+# search stopped openroad after these arrival queries (an index out of range).
 proc branch_figures {block} {
-  sta::worst_slack_cmd max
+  sta::find_timing
   set sum   0.0
   set count 0
   foreach inst [$block getInsts] {
@@ -201,6 +203,80 @@ if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
     }
   }
   puts "eco: $::pad_index clock buffers added"
+
+  # Gated branches of the top
+  # A clock gate high in the tree clocked its registers up to 60 ps ahead of
+  # the top's others on the extracted wires (u_count's message gate), which
+  # cost setup on paths into them. Each gate whose registers land over 10 ps
+  # early gets buffers ahead of its clock pin.
+  proc registers_under {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master]} {
+          lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          lappend queue [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    return $found
+  }
+  proc mean_arrival {iterms} {
+    set sum   0.0
+    set count 0
+    foreach iterm $iterms {
+      set time [rise_arrival [iterm_pin $iterm]]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    return [expr {$count ? $sum / $count : ""}]
+  }
+  # A gate that drives a generated clock (axi_clk) is left out: with two
+  # corners loaded its latency mixes them, and padding read no change.
+  set generated {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      foreach source [get_property $clock sources] {
+        lappend generated [get_full_name $source]
+      }
+    }
+  }
+  set gate_pads 0
+  set top_mean  [dict get $figures top]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    if {"[string map {\\ {}} [$gate getName]]/GCLK" in [string map {\\ {}} $generated]} {
+      continue
+    }
+    set gated [registers_under [[$gate findITerm GCLK] getNet]]
+    if {![llength $gated]} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    for {set round 0} {$round < 8} {incr round} {
+      set early [expr {$top_mean - [mean_arrival $gated]}]
+      if {$early <= 10.0} {
+        break
+      }
+      set clock_pin [pad_ahead $block $master $clock_pin]
+      incr gate_pads
+      set top_mean [dict get [branch_figures $block] top]
+    }
+    puts [format "eco: %s, %d registers %.1f ps ahead of the top's mean, %d buffers" [$gate getName] [llength $gated] $early $round]
+  }
+  puts "eco: $gate_pads buffers ahead of clock gates"
 }
 
 # ----------------------------------------------------------------------------
@@ -244,6 +320,54 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $added port buffers"
 
+# Partition pin buffers
+# A partition's timing view holds a slew limit on each input pin, and a long
+# top-level net (run, 100 um to u_bucket1) kept 245 ps there after repair. An
+# input pin whose driver stands over ECO_PIN_DISTANCE um away gets a buffer of
+# its own beside the pin, and repair then sizes the net ahead of it.
+set added 0
+if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
+  set pin_master [[ord::get_db] findMaster $::env(ECO_PIN_BUFFER)]
+  set reach      [expr {$::env(ECO_PIN_DISTANCE) * $dbu}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set source ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set source [$bterm getBBox]
+      }
+      if {$source eq ""} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {abs([$box xMin] - [$source xMin]) + abs([$box yMin] - [$source yMin]) <= $reach} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $pin_master "eco_pin_buffer_$added"]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "eco_pin_net_$added"]
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $iterm connect $output
+      incr added
+    }
+  }
+}
+puts "eco: $added partition pin buffers"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -258,6 +382,11 @@ repair_design_helper
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[llength $test_mode]} {
   set_case_analysis 0 $test_mode
+}
+# Routing every net afresh moved the top's worst setup path by 24 ps, so
+# setup is repaired here with ECO_SETUP_MARGIN ps to spare.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 }
 repair_timing_helper -setup
 repair_timing_helper -hold

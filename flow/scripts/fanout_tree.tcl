@@ -6,10 +6,12 @@
 # its net, and scan_en switches only in shift. Both get a tree planned from
 # their loads' positions: the loads are split in two or four by the medians
 # of the longer side until a group has at most TREE_FANOUT loads within
-# TREE_SPAN um, and each group is driven by a buffer at its centroid.
+# TREE_SPAN um, and each group is driven by a buffer at its centroid, with
+# repeaters every TREE_EDGE um on the way to it.
 set ::tree_master [[ord::get_db] findMaster $::env(TREE_BUFFER)]
 set ::tree_fanout $::env(TREE_FANOUT)
 set ::tree_span   [expr {$::env(TREE_SPAN) * [$block getDbUnitsPerMicron]}]
+set ::tree_edge   [expr {$::env(TREE_EDGE) * [$block getDbUnitsPerMicron]}]
 set ::tree_index 0
 
 proc load_point {iterm} {
@@ -37,7 +39,7 @@ proc halves {loads} {
   return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
 }
 
-proc plan_tree {block net loads} {
+proc plan_tree {block net loads from} {
   lassign [load_box $loads] x0 y0 x1 y1
   if {[llength $loads] <= $::tree_fanout && ($x1 - $x0) + ($y1 - $y0) <= $::tree_span} {
     foreach iterm $loads {
@@ -61,16 +63,39 @@ proc plan_tree {block net loads} {
       incr sum_x $x
       incr sum_y $y
     }
-    set name   "fanout_tree_$::tree_index"
-    set buffer [odb::dbInst_create $block $::tree_master $name]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "${name}_net"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    incr ::tree_index
-    plan_tree $block $output $group
+    set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+
+    # Repeaters every TREE_EDGE um on the way from the driver
+    set source $net
+    lassign $from x y
+    lassign $centre to_x to_y
+    while {abs($to_x - $x) + abs($to_y - $y) > $::tree_edge} {
+      set step $::tree_edge
+      set move [expr {min($step, abs($to_x - $x))}]
+      set x    [expr {$x + ($to_x > $x ? $move : -$move)}]
+      set step [expr {$step - $move}]
+      set move [expr {min($step, abs($to_y - $y))}]
+      set y    [expr {$y + ($to_y > $y ? $move : -$move)}]
+      set source [tree_buffer $block $source [list $x $y]]
+    }
+    plan_tree $block [tree_buffer $block $source $centre] $group $centre
   }
+}
+
+proc tree_buffer {block input point} {
+  while {[$block findInst "fanout_tree_$::tree_index"] ne "NULL"} {
+    incr ::tree_index
+  }
+  set name   "fanout_tree_$::tree_index"
+  set buffer [odb::dbInst_create $block $::tree_master $name]
+  $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  incr ::tree_index
+  incr ::tree_created
+  return $output
 }
 
 # Roots
@@ -123,7 +148,8 @@ foreach name {test_mode scan_en} {
       $iterm disconnect
     }
   }
-  set first $::tree_index
-  plan_tree $block $root $loads
-  puts "fanout_tree: $name, [llength $loads] loads, $removed buffers taken out, [expr {$::tree_index - $first}] buffers planned"
+  set ::tree_created 0
+  set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  plan_tree $block $root $loads [$driver getLocation]
+  puts "fanout_tree: $name, [llength $loads] loads, $removed buffers taken out, $::tree_created buffers planned"
 }
