@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. closure.rst : closure runs with the ECO round in the flow
+.. ===========================================================================
+
+=============
+Closure runs
+=============
+
+The runs below took the levels of the first full pass (``bucket-route-2``,
+``switch-route-1``, ``top-route-2``) through a flow with the ECO round as its
+last routing stage, the scan chains ordered by clock leaf, planned trees for
+``test_mode`` and ``scan_en``, a denser top mesh and a two-cycle path from the
+AXI4-Lite request registers to the register file. Each was run on the working
+tree at 6 threads a level.
+
+Bucket partition
+================
+
+``bucket-eco-1`` placed and routed the bucket with the new flow. After the
+tree, the chains were ordered again::
+
+   scan_reorder: 8 chains, links between leaves 1114 before and 207 after
+
+and the tree's repair inserted 1,671 hold buffers. Sign-off failed one item::
+
+   fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 103.797 um, ...
+
+The ECO round wrote its database after the last extraction, and
+``extract_parasitics`` drops the router's patches, so the database held three
+patches that the DEF, and so the GDS, did not. ``bucket-eco-2`` writes the
+database ahead of that extraction and gave SIGNOFF PASS.
+
+Switch partition
+================
+
+``switch-eco-1`` ordered the chains (4,380 links between leaves before, 657
+after), and the tree's repair inserted 1,414 hold buffers where the first
+pass's had needed about 3,100. Detailed routing took 45 minutes at 6 threads
+and ended clean. With the extracted wires the ECO round found one setup
+endpoint at -16.6 ps and 1,430 hold endpoints under its 10 ps margin, and
+inserted 1,897 hold buffers. The run was stopped in the ECO round's detailed
+route to free the cores for the release run, which rebuilds the switch.
+
+Top level
+=========
+
+``top-eco-1`` used the bucket of ``bucket-eco-2`` and the switch of
+``switch-route-1`` (the new switch was not routed yet). The trunks balanced in
+three rounds at the tree, and on the extracted trunks the ECO round found every
+branch within 10 ps, so it added none::
+
+   eco: clock round 0, target 378.9, top 370.0, u_bucket0 378.3, u_bucket1 369.4, u_bucket2 377.9, u_bucket3 369.6, u_switch 378.9
+
+Sign-off gave 25 items passed. Hold met every mode and corner (+8.7 ps at FF),
+and the request paths of the AXI4-Lite slave met with their two cycles. It
+failed on:
+
+- setup -31.5 ps at SS on 5 endpoints, ``u_csr.cluster[0]`` through the
+  source compare of the count ring to ``u_count.inject_data[7]``, whose clock
+  gate clocked its 58 registers about 20 ps ahead of the top's mean;
+- slew on 20 pins at SS, all at partition input pins against the views' new
+  120 ps limit (worst ``u_bucket1/run`` at 245 ps, behind 100 um of wire, then
+  links from bucket outputs to switch inputs at up to 183 ps), and
+  ``fanout_tree_9/A`` at 327 ps at TT, a first-level buffer of ``test_mode``'s
+  tree 150 um from its driver;
+- ``rebuilt``, because the new mesh moved the bump feed points;
+- ``levels`` (the old switch) and ``record``.
+
+The static drop was 1.90% on VDD with the old feed points (2.31% before the
+mesh change). The fixes, in the ECO round: buffers ahead of clock gates whose
+registers land over 10 ps early, a buffer beside each partition input pin
+whose driver stands over 40 um away, and setup repaired with 30 ps to spare,
+because routing every net again moved the worst path from -7.4 ps to -31.5 ps.
+The views' pin limit rose to 200 ps, above the partition-to-partition links,
+and the planned trees got a repeater every 60 um. Those changes went into the
+release run without a further top run of their own.
+
+Before and after
+================
+
+The table compares the first full pass with the closure runs, from the
+sign-off reports of each run.
+
+=============  ==================  ==================  ==================
+Figure         a2a_bucket          a2a_switch          dobelet_a2a
+=============  ==================  ==================  ==================
+Run before     bucket-route-2      switch-route-1      top-route-2
+Setup before   +41.4 ps            -14.8 ps            -29.3 ps
+Hold before    +8.6 ps             met                 -13.9 ps
+Run after      bucket-eco-2        (release run)       top-eco-1
+Setup after    +49.3 ps                                -31.5 ps
+Hold after     +9.3 ps                                 +8.7 ps
+IR drop after  0.78%                                   1.90% (VDD)
+=============  ==================  ==================  ==================
+
+Hold buffers by class on the final databases of the first pass, from
+``make hold-buffers``, were:
+
+=================  ==========  ==========  ===========
+Class              a2a_bucket  a2a_switch  dobelet_a2a
+=================  ==========  ==========  ===========
+scan link          353         1,425       505
+port               437         1,692       492
+partition          0           0           112
+macro input        492         0           0
+other              576         27          371
+all                1,858       3,144       1,480
+=================  ==========  ==========  ===========
+
+573 of the bucket's "other" buffers sit between a register and the collar gate
+ahead of an SRAM pin, so about 1,065 of its buffers serve the SRAM inputs. No
+hold buffer stood on a link between flops of one clock leaf.
+
+Not checked here
+================
+
+The switch of ``switch-eco-1`` was never signed off, and ``top-eco-1`` ran on
+the old switch, so flat timing and the clock tree across both levels were not
+measured on these runs.
