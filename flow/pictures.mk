@@ -49,3 +49,21 @@ pictures:
 	$(PICTURE_RUN) $(PICTURE_SWITCH_GDS) $(PICTURE_DOC)/layout_switch.png 1400 $(PICTURE_SWITCH_LAYERS)
 	$(PICTURE_RUN) $(PICTURE_TOP_GDS)    $(PICTURE_DOC)/layout_block.png  1000 $(PICTURE_TOP_LAYERS)
 	$(PICTURE_RUN) $(PICTURE_TOP_GDS)    $(PICTURE_DOC)/readme_block.png   600 $(PICTURE_README_LAYERS)
+
+# ----------------------------------------------------------------------------
+# IR drop map
+# ----------------------------------------------------------------------------
+
+# The top's static VDD drop from its sign-off run, each partition in the
+# colour of its own point and the top's cells as dots
+IR_VOLTAGES := $(PICTURE_ROOT)/build/signoff/dobelet_a2a/ir/VDD.voltage.csv
+IR_BOXES    := $(PICTURE_ROOT)/build/pictures/partition_boxes.txt
+
+.PHONY: ir-map
+ir-map:
+	@test -s $(IR_VOLTAGES) || { echo "ir-map: no voltages at $(IR_VOLTAGES)"; exit 1; }
+	@test -s $(PICTURE_TOP_GDS) || { echo "ir-map: no top GDS"; exit 1; }
+	@mkdir -p $(dir $(IR_BOXES))
+	BOXES_DATABASE=$(PICTURE_ROOT)/build/dobelet_a2a/results/asap7/dobelet_a2a/base/6_final.odb BOXES_FILE=$(IR_BOXES) \
+	  openroad -no_splash -no_init -exit $(PICTURE_ROOT)/flow/scripts/partition_boxes.tcl
+	python3 $(PICTURE_ROOT)/flow/scripts/ir_map.py $(IR_VOLTAGES) 0.7 $(IR_BOXES) $(PICTURE_DOC)/ir_map.png 500
