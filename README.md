@@ -19,11 +19,20 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off yet. `a2a_bucket` gives SIGNOFF PASS; the
+release run of `make signoff` from a clean checkout of commit c05d001 is the
+one that decides `a2a_switch` and `dobelet_a2a`, and its figures replace the
+ones below when it ends. The figures below come from the runs named in
+`runs/closure.rst` and `runs/runs.rst`. Only the switch's mutants stand in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-TABLE_ROWS
+| Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
+| BIST of all macros | within 20,000 cycles, in netlist simulation | 5,172 cycles at the bucket's sign-off | `signoff` `bench` | met |
+| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 / +9.7 ps (release run); top -31.5 ps setup, +8.7 ps hold (`top-eco-1`) | `signoff run` per level | bucket met; switch and top open |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.78% (`bucket-eco-2`); top 1.90% on VDD (`top-eco-1`) | `signoff` `ir` | met on these runs |
+| Mutants | 85% (70% control) | switch 25/30 (survivors change no defined output) | `make mutants` | switch open |
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test.
