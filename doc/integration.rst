@@ -327,6 +327,45 @@ with ``make handoff``. With the final databases and sign-off runs already
 under ``build/``, ``make handoff`` builds the views alone, and fails where an
 input is missing. The tools are those of the README.
 
+9.1 Boundary models against flat timing
+---------------------------------------
+
+``make boundary-models`` times the top with the partitions' Liberty models and
+compares it with flat timing of the same databases, in ``func`` at SS and FF.
+Its figures on the routed levels of the first full pass (``bucket-route-2``,
+``switch-route-1``, ``top-route-2``) are given below, as worst slack in ps, and
+the difference is that of the models less flat timing, so a positive figure
+is optimistic.
+
+=======  ===============================  =======  =======  =======  =======  =======  =======
+Check    Class                            SS       SS       SS       FF       FF       FF
+                                          model    flat     diff     model    flat     diff
+=======  ===============================  =======  =======  =======  =======  =======  =======
+setup    top register to partition        +147.4   +130.6   +16.8    +424.9   +413.3   +11.7
+setup    partition to top register        +266.4   +263.7   +2.7     +553.8   +551.0   +2.9
+setup    partition to partition           +256.6   +120.7   +135.9   +457.0   +371.8   +85.3
+setup    port to partition                +74.8    +100.1   -25.3    +283.5   +284.9   -1.3
+setup    partition to port                +117.2   +61.4    +55.8    +266.4   +204.4   +61.9
+setup    through a partition              +30.8    -34.4    +65.1    +177.8   +134.1   +43.8
+hold     top register to partition        +145.9   +133.5   +12.5    +54.2    +45.5    +8.7
+hold     partition to top register        +30.6    +19.5    +11.2    +12.5    +4.9     +7.6
+hold     partition to partition           +45.8    +30.6    +15.2    +10.9    +0.3     +10.6
+hold     port to partition                +46.1    +21.1    +25.0    +13.3    +0.1     +13.2
+hold     partition to port                +67.2    +65.1    +2.0     +31.4    +30.3    +1.1
+hold     through a partition              +303.9   +328.1   -24.1    +189.1   +202.1   -13.0
+=======  ===============================  =======  =======  =======  =======  =======  =======
+
+The models are optimistic where a partition input sees a slow edge, because
+their setup and hold arcs hold for the sharp edge of the partition's own
+sign-off: on that pass a top-level net brought a 750 ps edge to a bucket's
+BIST inputs, and flat timing took 155 ps more in the bucket's first buffer.
+The views now carry a 200 ps slew limit on every input pin (specification
+12), which the top keeps. The models also give one clock-to-output delay per
+arc, which makes hold on partition outputs about 5 ps better at FF, and the
+mean clock arrival that the port budgets count from differs by 17.6 ps at SS
+between the two analyses, because flat timing counts every register. The
+chip's own timing of the block should therefore read the netlists and SPEF.
+
 10 Open items
 =============
 
