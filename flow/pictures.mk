@@ -67,3 +67,8 @@ ir-map:
 	BOXES_DATABASE=$(PICTURE_ROOT)/build/dobelet_a2a/results/asap7/dobelet_a2a/base/6_final.odb BOXES_FILE=$(IR_BOXES) \
 	  openroad -no_splash -no_init -exit $(PICTURE_ROOT)/flow/scripts/partition_boxes.tcl
 	python3 $(PICTURE_ROOT)/flow/scripts/ir_map.py $(IR_VOLTAGES) 0.7 $(IR_BOXES) $(PICTURE_DOC)/ir_map.png 500
+
+# Floorplan figure of the specification, from the routed top level
+.PHONY: floorplan-figure
+floorplan-figure:
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PICTURE_ROOT)/flow/scripts/floorplan_figure.tcl
