@@ -65,7 +65,7 @@ $$($(2)_STAMPS)/cts.sha256: FORCE
 	  $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/constraints/flow_view.sdc)
 
 $$($(2)_STAMPS)/eco.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_touchup.tcl)
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scripts/eco.tcl)
 
 $$($(2)_STAMPS)/route.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_ROUTE)))
@@ -88,16 +88,12 @@ $$($(2)_RESULTS)/5_1_grt.odb: $$($(2)_RESULTS)/4_cts.odb $$($(2)_STAMPS)/route.s
 $$($(2)_RESULTS)/5_3_fillcell.odb: $$($(2)_RESULTS)/5_1_grt.odb
 	$$(call ORFS,$(1)) do-5_2_route do-5_3_fillcell
 
-# The ECO round on the routed and filled database, then a touch-up that routes
-# only the nets it changed, are the last routing steps: their result is the
-# routed database that finishing reads.
+# The ECO round on the routed and filled database is the last routing step:
+# its result is the routed database that finishing reads.
 $$($(2)_RESULTS)/5_route.odb: $$($(2)_RESULTS)/5_3_fillcell.odb $$($(2)_STAMPS)/eco.sha256
 	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $$($(2)_RESULTS)/5_4_eco.sdc $$($(2)_RESULTS)/5_route.sdc
-	cp $$($(2)_RESULTS)/5_4_eco.odb $$($(2)_RESULTS)/5_route.odb
-	$$(call ORFS,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_touchup.tcl RUN_LOG_NAME_STEM=5_5_touchup
-	cp $$($(2)_RESULTS)/5_5_touchup.sdc $$($(2)_RESULTS)/5_route.sdc
-	cp $$($(2)_RESULTS)/5_5_touchup.odb $$@
+	cp $$($(2)_RESULTS)/5_4_eco.odb $$@
 
 $$($(2)_RESULTS)/6_final.odb: $$($(2)_RESULTS)/5_route.odb
 	$$(call ORFS,$(1)) do-finish

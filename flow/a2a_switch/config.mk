@@ -53,10 +53,11 @@ export SETUP_SLACK_MARGIN    = 0
 # The ECO round routes every net again, which moved setup by up to 24 ps,
 # so it repairs setup with a margin.
 export ECO_SETUP_MARGIN      = 20
-# The touch-up after it repairs slew with 25% and hold with 5 ps to spare,
-# and routes only the nets that it changed.
-export TOUCHUP_SLEW_MARGIN   = 25
-export TOUCHUP_HOLD_MARGIN   = 5
+# Its slew and capacitance repair keeps 25% to spare and its hold repair
+# 15 ps, against the drift of routing every net again.
+export ECO_SLEW_MARGIN       = 25
+export ECO_CAP_MARGIN        = 25
+export ECO_HOLD_MARGIN       = 15
 # Hold is repaired to 10 ps, above the 4 to 6 ps by which flat timing read
 # hold inside a block worse than the block alone. The scan chains follow the
 # clock leaves (scan_reorder.tcl), so the links no longer take thousands of

@@ -374,6 +374,15 @@ puts "eco: $added partition pin buffers"
 
 # test_mode is held by case analysis in every mode, so its tree is repaired
 # here with the port set free, the state in which it switches.
+# Routing every net again also moves slew and hold: on the switch it left 52
+# pins up to 45 ps over the slew limit and one scan link 1.3 ps short of
+# hold after a repair with the flow's margins, so the round repairs both with
+# margins of its own (ECO_SLEW_MARGIN %, ECO_HOLD_MARGIN ps).
+foreach {name flow_name} {ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN ECO_HOLD_MARGIN HOLD_SLACK_MARGIN} {
+  if {[env_var_exists_and_non_empty $name]} {
+    set ::env($flow_name) $::env($name)
+  }
+}
 set test_mode [get_ports -quiet test_mode]
 if {[llength $test_mode]} {
   unset_case_analysis $test_mode
