@@ -75,6 +75,34 @@ The views' pin limit rose to 200 ps, above the partition-to-partition links,
 and the planned trees got a repeater every 60 um. Those changes went into the
 release run without a further top run of their own.
 
+Release run
+===========
+
+``release-1`` is ``make -j3 signoff NUM_CORES=8 NUM_CORES_a2a_bucket=5
+NUM_CORES_a2a_switch=10 SIGNOFF_CORES=4`` from a clean checkout of commit
+c05d001 with an empty ``build/``, started at 08:07 UTC. Its ``make`` was
+stopped at 10:40, 152 minutes in, during the top's ECO round, by a process
+kill meant for another run that matched the round's script name, and was
+resumed with the same command in the same build at 10:40. The resumed run
+redid the top's ECO round and everything after it, and ran the partitions'
+sign-off again on their unchanged databases.
+
+The bucket gave SIGNOFF PASS (setup +32.3 ps, hold +9.7 ps). The switch gave
+SIGNOFF FAIL, with setup met (+11.7 ps) and every layout check passed, on two
+items::
+
+   fail hold/func/FF: -0.001254 ns (at least 0), u_sched.source_table[0].entry[15].count_q[7]$_DFF_P_/QN to u_relay.top_rpt_count[29]$_DFF_P_/SI; 1 of 12196 endpoints miss
+   fail slew/shift/SS: 52 pins over; worst place5517/A 0.3649 ns (at most 0.32), place5518/A 0.3641 ns (at most 0.32)
+
+and its mutants stayed open. The switch's ECO round had repaired slew with the
+flow's 10% and hold with 10 ps to spare, and routing every net afresh moved
+both past their limits. A touch-up round that routed only the nets it changed
+was tried on the release build and crashed in the incremental detailed route
+(``checkConnectivity break, net bkt_rd_data[1144]``, then a segmentation
+fault), as the incremental route had at the top in the first full pass. The
+ECO round now repairs slew and capacitance with 25% and hold with 15 ps in the
+partitions (commit df5f9fc), which the release run did not have.
+
 Before and after
 ================
 
