@@ -19,20 +19,27 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off yet. `a2a_bucket` gives SIGNOFF PASS; the
-release run of `make signoff` from a clean checkout of commit c05d001 is the
-one that decides `a2a_switch` and `dobelet_a2a`, and its figures replace the
-ones below when it ends. The figures below come from the runs named in
-`runs/closure.rst` and `runs/runs.rst`. Only the switch's mutants stand in
-`signoff/pending`.
+The design is not signed off. The release run (`release-1`, `make signoff`
+from a clean checkout of commit c05d001, recorded in `runs/closure.rst`) gave
+SIGNOFF PASS at `a2a_bucket` and SIGNOFF FAIL at `a2a_switch`, on one scan
+link 1.3 ps short of hold at FF and 52 pins up to 365 ps against the 320 ps
+slew limit, both left by the ECO round's routing of every net afresh, and on
+its mutants (25 of 30, pending). The run's top level was still going when
+this revision was written. Commit df5f9fc widens the ECO round's slew and hold
+margins in the partitions, which the release run did not have.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
-| BIST of all macros | within 20,000 cycles, in netlist simulation | 5,172 cycles at the bucket's sign-off | `signoff` `bench` | met |
-| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 / +9.7 ps (release run); top -31.5 ps setup, +8.7 ps hold (`top-eco-1`) | `signoff run` per level | bucket met; switch and top open |
-| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.78% (`bucket-eco-2`); top 1.90% on VDD (`top-eco-1`) | `signoff` `ir` | met on these runs |
-| Mutants | 85% (70% control) | switch 25/30 (survivors change no defined output) | `make mutants` | switch open |
+| BIST of all macros | within 20,000 cycles | 5,172 cycles at the partitions' sign-off | `signoff` `bench` | met |
+| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 / +9.7 ps; switch +11.7 / -1.3 ps (`release-1`); top +8.7 ps hold, -31.5 ps setup (`top-eco-1`) | `signoff run` per level | bucket met; switch and top open |
+| Slew, capacitance | Liberty and SDC limits | bucket met; switch 52 pins over 320 ps at SS (`release-1`) | `signoff` `electrical` | switch open |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.77%, switch 0.39% (`release-1`); top 1.90% VDD (`top-eco-1`, before the feed points followed the new mesh) | `signoff` `ir` | met on these runs |
+| DRC and LVS | as a stock block | pass at both partitions (`release-1`) | `signoff` `drc`, `lvs` | met at the partitions |
+| Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600 (`release-1`), 91,864 (`top-eco-1`) | `signoff` `goals` | met |
+| Mutants | 85% (70% control) | switch 25/30; bucket and top pass | `make mutants` | switch open |
+| Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `make coverage` | met |
+| Cell counts | bucket 19,000, switch 22,000, top 12,000 | 7,255, 20,356, 15,453 logic cells at sign-off | `signoff` `size` | bucket and top off their estimates (specification 10) |
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test.
