@@ -36,6 +36,13 @@ switch-cts-3           switch     5_1_grt   +6.8     0      0         --     -- 
 switch-route-1         switch     6_final   -14.8    -14.8  0         0      4,627 um2    ``partition_backend.rst``
 top-route-1            top        6_final   -62.4    -661   0         0      2,520 um2    ``top_backend.rst``
 top-route-2            top        6_final   -29.3    -138   0         0      2,550 um2    ``top_backend.rst``
+bucket-eco-1           bucket     6_final   --       --     0         0      --           ``closure.rst``
+bucket-eco-2           bucket     6_final   +49.3    0      0         0      1,528 um2    ``closure.rst``
+switch-eco-1           switch     5_4_eco   -16.6    --     0         0      --           ``closure.rst``
+top-eco-1              top        6_final   -31.5    --     0         0      2,568 um2    ``closure.rst``
+release-1 bucket       bucket     6_final   +32.3    0      0         0      1,530 um2    ``closure.rst``
+release-1 switch       switch     6_final   +11.7    0      0         0      4,619 um2    ``closure.rst``
+release-1 top          top        6_final   -14.2    --     0         0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
