@@ -19,27 +19,38 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off. The release run (`release-1`, `make signoff`
-from a clean checkout of commit c05d001, recorded in `runs/closure.rst`) gave
-SIGNOFF PASS at `a2a_bucket` and SIGNOFF FAIL at `a2a_switch`, on one scan
-link 1.3 ps short of hold at FF and 52 pins up to 365 ps against the 320 ps
-slew limit, both left by the ECO round's routing of every net afresh, and on
-its mutants (25 of 30, pending). The run's top level was still going when
-this revision was written. Commit df5f9fc widens the ECO round's slew and hold
-margins in the partitions, which the release run did not have.
+The design is not signed off, and release 1.0 is not declared. The release
+run (`release-1`: `make signoff` from a clean checkout of commit c05d001,
+recorded in `runs/closure.rst`) gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF
+FAIL at `a2a_switch` and `dobelet_a2a`. Every miss stands in
+`signoff/pending` with its figure. The figures below are those of
+`release-1` unless a run is named, and `runs/signoff.csv` holds its recorded
+figures. Commit df5f9fc, after the release run, widens the partitions' ECO
+margins against the misses that routing every net again left in the switch;
+it has not been run through the flow.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
-| BIST of all macros | within 20,000 cycles | 5,172 cycles at the partitions' sign-off | `signoff` `bench` | met |
-| Setup and hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 / +9.7 ps; switch +11.7 / -1.3 ps (`release-1`); top +8.7 ps hold, -31.5 ps setup (`top-eco-1`) | `signoff run` per level | bucket met; switch and top open |
-| Slew, capacitance | Liberty and SDC limits | bucket met; switch 52 pins over 320 ps at SS (`release-1`) | `signoff` `electrical` | switch open |
-| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.77%, switch 0.39% (`release-1`); top 1.90% VDD (`top-eco-1`, before the feed points followed the new mesh) | `signoff` `ir` | met on these runs |
-| DRC and LVS | as a stock block | pass at both partitions (`release-1`) | `signoff` `drc`, `lvs` | met at the partitions |
-| Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600 (`release-1`), 91,864 (`top-eco-1`) | `signoff` `goals` | met |
-| Mutants | 85% (70% control) | switch 25/30; bucket and top pass | `make mutants` | switch open |
-| Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `make coverage` | met |
-| Cell counts | bucket 19,000, switch 22,000, top 12,000 | 7,255, 20,356, 15,453 logic cells at sign-off | `signoff` `size` | bucket and top off their estimates (specification 10) |
+| BIST of all macros | within 20,000 cycles | 5,172 cycles | `signoff` `bench` | met |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 ps; switch +11.7 ps; top -134.2 ps (3 outputs `ing*_ready` from the core reset synchronizer), -14.2 ps inside (14 endpoints) | `signoff run` per level | bucket and switch met; top open |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.7 ps; switch -1.3 ps (1 scan link, FF); top -8.6 ps (4 ring scan links, FF) | `signoff run` per level | bucket met; open |
+| Slew, capacitance | Liberty and SDC limits | bucket met; switch 52 pins over 320 ps (worst 365 ps); top 2 pins (worst 448 ps) | `signoff` `electrical` | open |
+| Flat timing across the levels | slack not negative | setup -146.1 ps at SS, hold -8.6 ps at FF (func, bist) | `make flat-timing` | open |
+| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | clk 450.8 ps, skew 122.5 ps at SS, 99.5 ps at TT, 87.9 ps at FF; axi_clk 460.7 ps, skew 84.9 ps | `make clock-tree` | skew open at SS |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.77%, switch 0.39%, top 1.74% (270 bump feed points a rail) | `signoff` `ir` | met |
+| DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
+| Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
+| Mutants | 85% (70% control) | bucket and top pass; switch 25/30, no survivor changes a defined output | `signoff` `mutants` | switch open |
+| Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
+| Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,453 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
+
+The own checks `scan-shift`, `reset-x`, `netlist-bist`, `sram-paths`,
+`utilization`, `vt-share`, `hold-buffers` and `make handoff` were still
+running in the release run when this revision was written; their last
+figures are those of the first full pass (scan shift 56 of 56 chains,
+four-state reset clean, netlist BIST 32 of 32, SRAM paths +427 ps in and
++641 ps out, channels 4.3 to 8.2 um, SLVT 11.4%).
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test.
