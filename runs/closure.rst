@@ -103,6 +103,33 @@ fault), as the incremental route had at the top in the first full pass. The
 ECO round now repairs slew and capacitance with 25% and hold with 15 ps in the
 partitions (commit df5f9fc), which the release run did not have.
 
+The top's tree balanced its branches in four rounds (380 to 401 ps at SS),
+the chains were ordered again (1,562 links between leaves before, 172 after),
+and on the extracted trunks the ECO round found every branch within 10 ps. It
+padded three of the count ring's clock gates, put a buffer beside 34
+partition input pins and repaired with 30 ps of setup margin; after routing
+every net afresh the flow's own view read setup -136 ps. Sign-off gave SIGNOFF
+FAIL, with 26 items passed and IR drop, DRC, LVS, mutants and clocks among
+them::
+
+   fail output_setup/func/SS: -0.13415 ns (at least 0), u_core_reset.stage[1]$_DFF_PN0_/QN to ing3_ready; 3 of 708 endpoints miss
+   fail setup/func/SS: -0.014195 ns (at least 0), ring_in_valid to u_ring.g_entry[1].stored[18]$_DFF_P_/D; 14 of 8206 endpoints miss
+   fail hold/func/FF: -0.008582 ns (at least 0), u_ring.g_entry[1].stored[24]$_DFF_P_/QN to u_ring.g_entry[3].stored[24]$_DFF_P_/SI; 4 of 8204 endpoints miss
+   fail slew/func/SS: 2 pins over; worst fanout_tree_15/A 0.4485 ns (at most 0.32), eco_pin_buffer_25/A 0.3232 ns (at most 0.32)
+
+and ``levels`` on the switch. The output path from the core reset
+synchronizer to the ingress ready outputs was -6.7 ps in ``top-route-1`` and
+grew with the buffers that the ECO round put on ``run`` beside the partition
+pins; the hold misses sit between two ring entries whose clock gates the
+round padded apart. The static drop was 1.74% on ``VDD`` from 270 feed
+points a rail. ``make clock-tree`` read 122.5 ps of ``clk`` skew at SS (99.5
+at TT, 87.9 at FF), from a bucket SRAM clock pin at 328.4 ps, with insertion
+450.8 ps, and ``make flat-timing`` read setup -146.1 ps at SS and hold
+-8.6 ps at FF, both runs of the checks on the release build.
+
+The run's own checks after the top's sign-off and its ``make handoff`` were
+still running when this record was written.
+
 Before and after
 ================
 
@@ -115,10 +142,12 @@ Figure         a2a_bucket          a2a_switch          dobelet_a2a
 Run before     bucket-route-2      switch-route-1      top-route-2
 Setup before   +41.4 ps            -14.8 ps            -29.3 ps
 Hold before    +8.6 ps             met                 -13.9 ps
-Run after      bucket-eco-2        (release run)       top-eco-1
-Setup after    +49.3 ps                                -31.5 ps
-Hold after     +9.3 ps                                 +8.7 ps
-IR drop after  0.78%                                   1.90% (VDD)
+Run after      release-1           release-1           release-1
+Setup after    +32.3 ps            +11.7 ps            -134.2 ps
+Hold after     +9.7 ps             -1.3 ps             -8.6 ps
+Slew after     met                 52 pins             2 pins
+IR drop after  0.77%               0.39%               1.74% (VDD)
+Verdict        SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL
 =============  ==================  ==================  ==================
 
 Hold buffers by class on the final databases of the first pass, from
@@ -143,5 +172,6 @@ Not checked here
 ================
 
 The switch of ``switch-eco-1`` was never signed off, and ``top-eco-1`` ran on
-the old switch, so flat timing and the clock tree across both levels were not
-measured on these runs.
+the old switch, so flat timing and the clock tree across both levels were
+measured on ``release-1`` only. The ECO margins of commit df5f9fc and the
+fixes for the top's misses above have not been through the flow.
