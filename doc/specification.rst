@@ -730,3 +730,332 @@ levels raise them to about 56% and 55%, so the outline at the target
 utilization is 5.1 um taller for the bucket and 5.7 um for the switch, and
 the die 17.3 um taller (the four bucket rows and the strip, at 8 um channels).
 The die at target is 96,238 um2.
+14 Floorplan
+============
+
+The block is built from the partitions outward. Each partition takes its
+outline from its own synthesized area, and the top level places the five
+partitions in three rows around the switch strip and adds a column for its
+own logic on the west side and a band for its ports on every edge. The
+figures in this section are those of the routed databases of
+``bucket-route-2``, ``switch-route-1`` and ``top-route-2``, read from their
+final databases and floorplan logs.
+
+.. figure:: floorplan.png
+   :width: 60%
+
+   Routed top level of ``top-route-2``, M4 and M5 only, drawn by
+   ``flow/scripts/floorplan_figure.tcl``. Each partition is a labelled
+   outline, and the diagonal in one of its corners marks its orientation
+   (lower left for R0, upper left for MX). The top's own logic stands in the
+   west column, the egress pins on the east edge and the tile ingress pins on
+   the north and south edges.
+
+14.1 Outlines
+-------------
+
+The outlines and their derivation are listed below. Every die is the core
+plus an inset of 2.16 um on each side. Widths are rounded up to 0.432 um, the
+common multiple of the 0.054 um site and the 0.048 um M5 pitch, and heights
+to whole 0.27 um rows, or at the top to 2.16 um, the common multiple of the
+row and the 0.048 um M4 pitch.
+
+===============  =====================  ==============================================================
+Level            Die (um)               Derivation
+===============  =====================  ==============================================================
+``a2a_bucket``   95.472 x 146.070       Width from the bank row, four 16.72 um macros and two 12.0 um
+                                        collar channels (90.88 um), plus the insets. Core height from
+                                        the cells at 54%: (1,105.6 um2 + 2,010 flops x 0.0729 um2 of
+                                        scan growth) x 1.08 + 5,617.9 um2 of macros, over 0.54 and the
+                                        91.152 um core width, gives 141.61 um, 141.75 um in rows.
+``a2a_switch``   229.392 x 41.850       Length of two bucket dies, the 8.208 um channel between them
+                                        and a 30.0 um egress zone (229.152 um). Core height from the
+                                        cells at 50%: (3,460.3 um2 + 6,052 flops x 0.0729 um2) x 1.08
+                                        over 0.50 and 225.072 um gives 37.44 um, 37.53 um in rows,
+                                        above the 33.10 um that its tracks need (section 14.6).
+``dobelet_a2a``  253.152 x 362.880      Rows of port band (6.48 um), ``u_bucket2``, channel,
+                                        ``u_switch``, channel, ``u_bucket0`` and port band. Columns of
+                                        the top's logic, the switch strip and the port band. The
+                                        column holds 2,213.7 um2 of cells and 2,575 flops, 2,641.6 um2
+                                        placed, at 50% over the 358.56 um core height: 15.12 um.
+===============  =====================  ==============================================================
+
+The partitions at the target utilization with their routed cell areas, and
+the outline frozen with the RTL, are given in section 13. The top's core is
+76.4% full, the partitions counted as macros.
+
+14.2 Placement and orientation
+------------------------------
+
+The partitions are placed by ``flow/scripts/top_partitions.tcl`` on the
+places that ``flow/scripts/top_outline.tcl`` computes. They are listed below.
+
+=============  ==============  ===========  ==========================================
+Instance       Master          Orientation  Box (um)
+=============  ==============  ===========  ==========================================
+``u_bucket0``  ``a2a_bucket``  R0           17.280, 209.520 to 112.752, 355.590
+``u_bucket1``  ``a2a_bucket``  R0           120.960, 209.520 to 216.432, 355.590
+``u_switch``   ``a2a_switch``  R0           17.280, 159.840 to 246.672, 201.690
+``u_bucket2``  ``a2a_bucket``  MX           17.280, 6.480 to 112.752, 152.550
+``u_bucket3``  ``a2a_bucket``  MX           120.960, 6.480 to 216.432, 152.550
+=============  ==============  ===========  ==========================================
+
+The south pair is mirrored about the x axis, so the switch-facing edge of
+every bucket partition is the south edge of its own outline. The east pair
+stands 103.680 um (``BUCKET_PITCH``) east of the west pair, one bucket width
+and an 8.208 um channel, and the switch takes the same pitch for its bucket
+faces. Partitions start on the 0.432 um grid in x and the 2.16 um grid in y,
+so that all 6,158 partition pins stand on the top's M4 and M5 tracks, which
+the script checks. The switch strip runs 30.24 um past the east pair, and its
+egress zone lies there.
+
+14.3 Channels
+-------------
+
+The channel widths measured by ``make utilization`` on the final database are
+listed below, against the specification's limit of 12 um.
+
+==========================================  ==========  ==========================
+Channel                                     Width (um)  Between
+==========================================  ==========  ==========================
+North row to the strip                      7.830       ``u_bucket0``, ``u_bucket1``
+                                                        and ``u_switch``
+South row to the strip                      7.290       ``u_bucket2``, ``u_bucket3``
+                                                        and ``u_switch``
+West pair to east pair, both rows           8.208       ``u_bucket0`` and ``u_bucket1``,
+                                                        ``u_bucket2`` and ``u_bucket3``
+North row to the core edge                  5.130       port band
+South row and strip east end to core edge   4.320       port band
+==========================================  ==========  ==========================
+
+The rows are 8.0 um apart (``CHANNEL``) before the snap to the 2.16 um grid,
+which gives 7.29 and 7.83 um. The west faces of the west pair and the strip
+open onto the 15.12 um top column, and the east faces of the east pair onto
+the 34.56 um beside the egress zone, up to the core edge. Neither is a
+channel.
+
+14.4 Pins
+---------
+
+Partition pins stand on M5 on the north and south faces and on M4 on the west
+and east faces, every pin on a track and at least two tracks from its
+neighbour. The sides are listed below for the partitions as drawn (R0).
+
+==============  =====  =====  ===================================================
+Partition       Face   Pins   Content
+==============  =====  =====  ===================================================
+``a2a_bucket``  north  135    tile ingress
+                south  628    switch face, with the clock, ``run``, test and scan
+                              pins in a 4.8 um window at its middle
+``a2a_switch``  north  1,334  faces of ``u_bucket0`` and ``u_bucket1``, egress
+                              port 0 in the egress zone
+                south  1,316  faces of ``u_bucket2`` and ``u_bucket3``, egress
+                              port 3 in the egress zone
+                east   273    egress ports 2 and 1, ``run`` at the middle
+                west   183    top-facing ports, ``clk`` at the middle
+==============  =====  =====  ===================================================
+
+One list gives the order of the bucket face from west to east
+(``flow/scripts/pin_order.tcl``). Each bank's read enable, read row and read
+data stand on its own side of the collar channel of its pair, and the
+relayed control, report, error, hold and BIST pins stand between the two
+pairs. The mirror about x keeps the x order, so the same list serves the
+bucket partition in R0 and in MX and both faces of the switch, where it is
+repeated at 0 and at 103.680 um. Every bucket pin stands straight across the
+channel from its switch pin. ``run`` stands on the east face of the switch
+although it comes from the top column, because it gates only the egress
+valids and its path from the west face took 213 ps against the 193 ps that
+its budget leaves. The top's ports stand facing the partition pin that they
+meet, and their sides are given in section 2.2 of the integration notes.
+
+14.5 Macros in the bucket partition
+-----------------------------------
+
+The eight macros stand as four bank columns on the switch-facing edge of the
+core (``flow/scripts/bucket_macros.tcl``). Each column holds the low macro on
+the core edge and the high macro above it, on the 2.16 um macro row grid so
+that the macros' M4 pins sit on tracks. The columns are listed below.
+
+======  ===========  ===========  ====================  ===================
+Bank    x (um)       Orientation  Low macro y (um)      High macro y (um)
+======  ===========  ===========  ====================  ===================
+0       2.160        MY           2.160 to 44.160       45.360 to 87.360
+1       30.888       R0           2.160 to 44.160       45.360 to 87.360
+2       47.628       MY           2.160 to 44.160       45.360 to 87.360
+3       76.356       R0           2.160 to 44.160       45.360 to 87.360
+======  ===========  ===========  ====================  ===================
+
+Every signal pin of ``fakeram_256x64`` is on its west edge in R0. The even
+banks are mirrored (MY), so both banks of a pair face one 12.0 um collar
+channel (18.880 to 30.888 um and 64.348 to 76.356 um). Each macro's own
+clock buffer stands in the channel beside its clock pin, and the 512
+read-data capture registers were placed within 63.2 um of the switch edge.
+The rows stop 2.0 um short of the macros.
+
+The macros stand on the switch edge because the read path crosses the
+levels. The switch's read enable and row reach a macro, the 218 ps access
+follows, and the read data is captured at the switch end of the collar
+channel and leaves the partition from that register, within the fixed
+latency of section 4.1. About 2,300 read-data and address signals cross to
+the strip, so the macro pins, the capture registers and the face pins lie
+within one channel of each other. The ingress and prefix-sum registers were
+placed in the 56.6 um of core above the macros (mean heights of 126.6 and
+115.9 um), next to the ingress pins on the outer edge.
+
+14.6 Switch strip height
+------------------------
+
+The strip carries the long east-west nets between the buckets and the egress
+zone, so its height must give them enough horizontal tracks as well as the
+area for its cells (``flow/scripts/outline.tcl``). The horizontal layers that
+these nets take are M4 and M6. M4 has 20.83 tracks per um (0.048 um pitch).
+M6 has 15.63 per um (0.064 um pitch), of which the supply straps take two
+0.384 um bands in every 5.4 um, leaving 13.40. The router's 25% layer
+adjustment leaves 0.75 of the sum, 25.68 tracks per um. The 680 long nets of
+the plan (``LONG_NETS``) may take at most 80% of them (``LONG_NET_SHARE``),
+which needs 680 / 0.8 / 25.68 = 33.10 um of core. The area needs 37.44 um,
+so the area sets the strip, and its core is 37.53 um high.
+
+14.7 Clock entry and trunks
+---------------------------
+
+``clk`` enters on the west edge at y = 180.540 um, level with the clock pin
+in the middle of the switch's west face. Each bucket partition has its clock
+pin in the window at the middle of its switch face (x = 65.148 um for the
+west pair, 168.828 um for the east pair). ``flow/scripts/cts_trunk.tcl``
+builds one trunk per partition from the port with a ``BUFx12_ASAP7_75t_SL``
+every 50 um (``TRUNK_STEP``). The switch's trunk runs straight east to its
+pin. A bucket's trunk runs east through the top column to 3 um short of the
+strip, turns into the middle of the channel beside the strip, runs along it
+to the bucket's pin and turns up or down to the pin. The top's own tree hangs
+from a head buffer at the port, and every branch is then padded there until
+it lands on one arrival (section 11.2).
+
+The branch arrivals at SS in ``top-route-2``, each partition's own latency
+included, are listed below as built and after the padding, against the fixed
+target of 385.2 ps.
+
+===============  ==============  ==============
+Branch           As built (ps)   Padded (ps)
+===============  ==============  ==============
+top registers    279.7           393.9
+``u_bucket0``    318.8           392.0
+``u_bucket1``    384.8           390.2
+``u_bucket2``    319.1           391.8
+``u_bucket3``    385.2           389.9
+``u_switch``     335.5           385.3
+===============  ==============  ==============
+
+The final database holds 27 trunk, head and padding buffers. The insertion and
+skew over both levels are measured on the final layouts (section 11.3 and
+the integration notes).
+
+14.8 Power grid
+---------------
+
+The partitions and the top share one grid pattern on M1 to M6, so the
+levels look alike where they meet, and the top adds M7 to M9. The layers of
+``top-route-2`` are listed below. A strap pair is one ``VDD`` and one ``VSS``
+strap, and the pitch is that of the pairs.
+
+=====  ===========  ==========  ==========  ===========  =============================================
+Layer  Levels       Direction   Width (um)  Pitch (um)   Use
+=====  ===========  ==========  ==========  ===========  =============================================
+M1     both         horizontal  0.018       0.54         rails of the cell rows
+M2     both         horizontal  0.018       0.54         rails of the cell rows, joined to M1
+M5     both         vertical    0.120       5.4          straps, 0.072 um apart in a pair, joined to
+                                                         M2 and to the macros' M4 supply bars
+M6     both         horizontal  0.288       5.4          straps, 0.096 um apart, the partitions'
+                                                         supply pins
+M7     top          vertical    0.544       10.8         straps 5.4 um apart, crossing the
+                                                         partitions' M6 pins
+M8     top          horizontal  1.92        8.0          mesh, five pairs per bump pitch
+M9     top          vertical    1.92        8.0          mesh, the block's supply pins, under the bumps
+=====  ===========  ==========  ==========  ===========  =============================================
+
+The vias from M6 to M7 and from M7 to M8 are drawn at a cut pitch of
+0.078 um and those from M8 to M9 at 0.114 um, because pdngen's own arrays
+break the cut spacing above M6. The top's lower straps keep a 2.0 um halo
+around the partitions.
+
+The bumps stand on a square grid of 40.0 um with 16.0 um pads, centered on
+the die: 6 columns and 9 rows, the first at 26.576, 21.440 um, ``VDD`` where
+column and row add up to an even number and ``VSS`` elsewhere. The M8 and M9
+straps are placed a quarter of the 8.0 um strap pitch before (``VDD``) and
+after (``VSS``) each bump line, so every pad covers two straps of its own
+net. ``flow/scripts/top_bumps.tcl`` puts five feed points on each such strap
+under each pad, 270 per net, and the sign-off feeds the top's drop from them.
+
+The mesh carries most of the top's drop, because each bucket partition draws
+about 56 mA through the four or five ``VDD`` bumps above it, and the current
+spreads laterally through M8 and M9 to reach the partition's M7 crossings.
+With four pairs of 1.6 um straps per bump pitch (16% of each layer per net)
+the drop was 2.31% on ``VDD``. Five pairs of 1.92 um (24%), close to the
+layers' 2 um width limit, brought an own analysis of the placed top to 1.74%
+with the same partition power.
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add. Each partition takes 1% and the top 2%. The sign-off figures
+of ``release-1`` at TT are listed below, each the worse of the two rails.
+They rest on the typical-only SRAM model and are estimates.
+
+===============  =====  =================  ==========================================
+Level            Share  Static drop        Fed from
+===============  =====  =================  ==========================================
+``a2a_bucket``   1%     0.766%             its 27 M6 pin shapes per net
+``a2a_switch``   1%     0.390%             its 7 M6 pin shapes per net
+``dobelet_a2a``  2%     1.736%             the 270 bump feed points per net
+===============  =====  =================  ==========================================
+
+The top's worst points lie at the east bucket partitions, which sit farthest
+from their nearest ``VDD`` bumps, so the drop to a bucket's cells can reach
+about 2.5%, within the 3% of the block.
+
+15 Power
+========
+
+The sign-off's power figure of each level is taken on the final netlist of
+that level with its extracted parasitics, at the TT corner in ``func``, with
+the activity of the testbench's sustained workload (``test=workload``, the
+uniform all-to-all layer, 7,551.5 ns). The workload runs ``clk`` at 944 ps,
+against 943 ps at sign-off, and the activity covers every pin. It comes from
+a simulation without cell delays, so glitches are left out. The bucket
+partition's activity is that of ``u_bucket0``, and the top counts each of its
+four bucket partitions and its switch with the figure of that partition's own
+run. The figures come from the sign-off runs on ``bucket-route-2``,
+``switch-route-1`` and ``top-route-2`` (``build/signoff/LEVEL/report.json``
+and ``power/``).
+
+The power of each level is listed below by group, in mW.
+
+==================  ==============  ==============  =====================
+Group               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a`` own
+==================  ==============  ==============  =====================
+Clock network       1.640           3.247           3.150
+Sequential          1.341           2.526           2.941
+Combinational       0.329           1.489           0.282
+SRAM macros         35.864          none            none
+Total               39.173          7.263           6.372
+Of it leakage       1.065           0.120           0.055
+==================  ==============  ==============  =====================
+
+The SRAM figure is an estimate. ``fakeram_256x64`` has a typical view only,
+whose Liberty gives 2.983 mW for each macro on this workload (2.853 mW
+internal, 0.129 mW leakage), 23.864 mW for the eight. The sign-off adds the
+specification's 1.5 mW per macro at full rate (``macro_mw`` in
+``signoff/a2a_bucket.limits.toml``), 12.0 mW, so each macro counts 4.48 mW.
+
+The block total is listed below.
+
+===================  ======  ==============  ==============
+Level                Copies  Per copy (mW)   In block (mW)
+===================  ======  ==============  ==============
+``a2a_bucket``       4       39.173          156.691
+``a2a_switch``       1       7.263           7.263
+``dobelet_a2a`` own  1       6.372           6.372
+Block                                        170.326
+===================  ======  ==============  ==============
+
+The block total, 170.3 mW, is the top's sign-off figure and an estimate,
+since the SRAM macros give 143.5 mW of it (84%). The workload takes
+1,286.2 nJ.
