@@ -141,7 +141,7 @@ for {set c 0} {$c < $chains} {incr c} {
 
 # New order, one class of chains at a time
 set map [open $::env(REPORTS_DIR)/scan_map.rpt w]
-puts $map [format "%-5s  %-12s  %-12s  %6s  %6s  %-44s  %s" chain input output length leaves first last]
+puts $map [format "%-5s  %-12s  %-12s  %6s  %-44s  %s" chain input output length first last]
 set links_after 0
 foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains - $own_chains}] $chains]] {
   lassign $class from to
@@ -208,7 +208,8 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
     [$tail findITerm A] connect $source
     set first [string map {\\ ""} [[lindex $members 0] getName]]
     set last  [string map {\\ ""} [[lindex $members end] getName]]
-    puts $map [format "%-5d  %-12s  %-12s  %6d  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $count $first $last]
+    puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $first $last]
+    puts [format "scan_reorder: chain %d, %d flops on %d clock leaves" $c [llength $members] $count]
   }
   foreach name [lsort -unique $stale] {
     set net [$block findNet $name]
