@@ -45,12 +45,14 @@ it has not been run through the flow.
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,453 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 
-The own checks `scan-shift`, `reset-x`, `netlist-bist`, `sram-paths`,
-`utilization`, `vt-share`, `hold-buffers` and `make handoff` were still
-running in the release run when this revision was written; their last
-figures are those of the first full pass (scan shift 56 of 56 chains,
-four-state reset clean, netlist BIST 32 of 32, SRAM paths +427 ps in and
-+641 ps out, channels 4.3 to 8.2 um, SLVT 11.4%).
+In the release run `scan-shift` did not judge the chains: the reordered scan
+maps carried a column that the check does not read, and it stopped on every
+map (fixed in commit f1265e3, not run). The own checks `reset-x`,
+`netlist-bist`, `sram-paths`, `utilization`, `vt-share`, `hold-buffers` and
+`make handoff` were still running in the release run when this revision was
+written; their last figures are those of the first full pass (scan shift 56
+of 56 chains, four-state reset clean, netlist BIST 32 of 32, SRAM paths
++427 ps in and +641 ps out, channels 4.3 to 8.2 um, SLVT 11.4%).
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test.
