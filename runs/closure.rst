@@ -127,8 +127,45 @@ at TT, 87.9 at FF), from a bucket SRAM clock pin at 328.4 ps, with insertion
 450.8 ps, and ``make flat-timing`` read setup -146.1 ps at SS and hold
 -8.6 ps at FF, both runs of the checks on the release build.
 
-The run's own checks after the top's sign-off and its ``make handoff`` were
-still running when this record was written.
+The run ended at 12:25 UTC, 104 minutes after its resumption, and printed::
+
+   a2a_bucket           pass
+   a2a_switch           FAIL
+   dobelet_a2a          FAIL
+   scan-shift           FAIL
+   reset-x              pass
+   netlist-bist         pass
+   flat-timing          FAIL
+   clock-tree           FAIL
+   sram-paths           pass
+   utilization          pass
+   vt-share             pass
+   hold-buffers         pass
+   handoff              pass
+
+``scan-shift`` stopped on every level's scan map (``cannot read``), because
+the reorder had added a column of clock leaves to the map; the chains were
+not judged. The reorder writes the old columns since commit f1265e3.
+
+Hold buffers by class on the release run's final databases, from its
+``make hold-buffers``, against the first pass:
+
+=================  ==============  ==============  ==============
+Class              a2a_bucket      a2a_switch      dobelet_a2a
+=================  ==============  ==============  ==============
+scan link          353 / 100       1,425 / 439     505 / 92
+port               437 / 501       1,692 / 2,286   492 / 245
+partition          0 / 0           0 / 0           112 / 0
+macro input        492 / 492       0 / 0           0 / 0
+other              576 / 618       27 / 37         371 / 281
+all                1,858 / 1,711   3,144 / 2,762   1,480 / 618
+=================  ==============  ==============  ==============
+
+Links between flops on different clock leaves fell from 1,175 to 209
+(bucket), 4,301 to 655 (switch) and 1,517 to 172 (top), and no link within
+one leaf carries a hold buffer. The switch's port class grew: most of its
+inputs count on 30 ps of hold from the sender, and the ECO round repaired
+them with its 10 ps margin on the extracted wires.
 
 Before and after
 ================

@@ -42,7 +42,7 @@ switch-eco-1           switch     5_4_eco   -16.6    --     0         0      -- 
 top-eco-1              top        6_final   -31.5    --     0         0      2,568 um2    ``closure.rst``
 release-1 bucket       bucket     6_final   +32.3    0      0         0      1,530 um2    ``closure.rst``
 release-1 switch       switch     6_final   +11.7    0      0         0      4,619 um2    ``closure.rst``
-release-1 top          top        6_final   -14.2    --     0         0      --           ``closure.rst``
+release-1 top          top        6_final   -134.2   --     0         0      2,531 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -45,14 +45,17 @@ it has not been run through the flow.
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,453 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 
-In the release run `scan-shift` did not judge the chains: the reordered scan
-maps carried a column that the check does not read, and it stopped on every
-map (fixed in commit f1265e3, not run). The own checks `reset-x`,
-`netlist-bist`, `sram-paths`, `utilization`, `vt-share`, `hold-buffers` and
-`make handoff` were still running in the release run when this revision was
-written; their last figures are those of the first full pass (scan shift 56
-of 56 chains, four-state reset clean, netlist BIST 32 of 32, SRAM paths
-+427 ps in and +641 ps out, channels 4.3 to 8.2 um, SLVT 11.4%).
+The release run's `make signoff` printed these verdicts: `a2a_bucket` pass,
+`a2a_switch` FAIL, `dobelet_a2a` FAIL, `scan-shift` FAIL, `reset-x` pass,
+`netlist-bist` pass (32 of 32 macros, 5,182 cycles), `flat-timing` FAIL,
+`clock-tree` FAIL, `sram-paths` pass (+391 ps in, +637 ps out at the worst
+macro), `utilization` pass (channels 4.3 to 8.2 um), `vt-share` pass (SLVT
+11.1% of the block), `hold-buffers` pass and `handoff` pass (50 views).
+`scan-shift` did not judge the chains: the reordered scan maps carried a
+column that the check does not read, and it stopped on every map (fixed in
+commit f1265e3, not run since). The run took 152 minutes to the top's ECO
+round, where it was stopped by mistake, and 104 more after it was resumed in
+the same build.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test.
