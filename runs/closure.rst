@@ -163,9 +163,8 @@ all                1,858 / 1,711   3,144 / 2,762   1,480 / 618
 
 Links between flops on different clock leaves fell from 1,175 to 209
 (bucket), 4,301 to 655 (switch) and 1,517 to 172 (top), and no link within
-one leaf carries a hold buffer. The switch's port class grew: most of its
-inputs count on 30 ps of hold from the sender, and the ECO round repaired
-them with its 10 ps margin on the extracted wires.
+one leaf carries a hold buffer. The switch's port class grew by 594 buffers;
+its cause was not analysed here.
 
 Before and after
 ================
