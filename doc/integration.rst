@@ -135,18 +135,18 @@ every flop and SRAM clock pin, and 710 ps behind the ``axi_clk`` gate, with a
 skew of at most 100 ps in every mode.
 
 The insertion measured by ``make clock-tree`` on the final layouts of
-``top-route-2`` is given below, over every sink of both levels (16,615 on
+``release-1`` is given below, over every sink of both levels (16,615 on
 ``clk``, 90 on ``axi_clk``).
 
 ======  =================  ================  =====================
 Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
 ======  =================  ================  =====================
-SS      471.1 ps           147.3 ps          493.9 ps
-TT      358.7 ps           109.3 ps          372.3 ps
-FF      299.4 ps           90.1 ps           305.4 ps
+SS      450.8 ps           122.5 ps          460.7 ps
+TT      353.4 ps           99.5 ps           349.7 ps
+FF      301.7 ps           87.9 ps           288.8 ps
 ======  =================  ================  =====================
 
-The skew at SS and TT is above its limit (section 10). The port budgets of
+The skew at SS is above its limit (section 10). The port budgets of
 section 3 count from the mean arrival at the top's registers, which the trunks
 balance with the partitions' registers. The sign-off of ``top-route-2``
 reports it as 383.5 ps for ``clk`` and 388.1 ps for ``axi_clk`` at SS (292.4
@@ -200,9 +200,8 @@ because the count ring needs all sixteen clusters to start from layer 0.
 ====================
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps of its grid, which in ``top-route-2`` are 1.6 um wide and laid out
-in four ``VDD`` and ``VSS`` pairs per 40 um, above an M8 mesh of the same
-pitch. The grid assumes
+M9 straps of its grid, which are 1.92 um wide and laid out in five ``VDD``
+and ``VSS`` pairs per 40 um, above an M8 mesh of the same pitch. The grid assumes
 flip-chip bumps on the square pattern given below, which
 ``flow/scripts/top_pdn.tcl`` centers on the die.
 
@@ -219,7 +218,7 @@ Supply                   ``VDD`` where column + row is even, ``VSS``
 =======================  ==========================================
 
 The sign-off takes the block's static IR drop with five feed points on every
-M9 strap under each pad, 135 per net, which ``flow/scripts/top_bumps.tcl``
+M9 strap under each pad, 270 per net, which ``flow/scripts/top_bumps.tcl``
 writes into ``signoff/dobelet_a2a_power.toml``. The drop figures hold only
 for bumps at these places. The specification allows 3% per rail, of which the
 partitions take 1% and the top level 2%. The measured drops are in
@@ -370,28 +369,26 @@ chip's own timing of the block should therefore read the netlists and SPEF.
 =============
 
 The block is not signed off. The items below are open in ``signoff/pending``
-and the README's status table, each with its figure and run.
+and the README's status table, each with its figure, all from the release run
+``release-1`` (``make signoff`` from a clean checkout of commit c05d001).
 
-==================  ==============================================================  ==================
-Item                Figure                                                          Run
-==================  ==============================================================  ==================
-Switch setup        -14.8 ps at SS on 1 of 12,196 endpoints                         ``switch-route-1``
-Switch slew         33, 26 and 41 pins over 320 ps at SS, TT and FF, and four       ``switch-route-1``
-                    scan inputs without a buffer
-Switch mutants      25 of 30 caught, against 85%                                    ``switch-route-1``
-Top setup           -29.3 ps at SS on 8 endpoints, from the AXI4-Lite registers     ``top-route-2``
-                    to the register file
-Top hold            -13.8 ps at SS on one scan input, and -9.9 ps in ``shift`` at   ``top-route-2``
-                    FF on 27 endpoints
-Top slew            59, 50 and 84 pins over 320 ps at SS, TT and FF                 ``top-route-2``
-Top IR drop         2.31% on ``VDD`` and 2.04% on ``VSS``, against 2%               ``top-route-2``
-Flat timing         setup -34.4 ps at SS, hold -31.1 ps at SS and -11.9 ps at FF    ``top-route-2``
-Clock skew          147.3 ps at SS and 109.3 ps at TT, against 100 ps               ``top-route-2``
-Levels              the top stays open while ``a2a_switch`` has no passing run      ``top-route-2``
-Sign-off records    no recorded row for ``a2a_switch`` and ``dobelet_a2a``          both sign-offs
-==================  ==============================================================  ==================
+==================  ==============================================================
+Item                Figure
+==================  ==============================================================
+Switch hold         -1.3 ps at FF on one scan link
+Switch slew         52, 43 and 47 pins over 320 ps at SS, TT and FF (worst 365 ps)
+Switch mutants      25 of 30 caught, against 85%
+Top setup           -134.2 ps at SS on 3 ``ing*_ready`` outputs from the core reset
+                    synchronizer, and -14.2 ps on 14 endpoints from ``ring_in_valid``
+Top hold            -8.6 ps at FF and -1.8 ps at TT on 4 count ring scan links
+Top slew            2 pins over 320 ps (worst 448 ps, in a planned test input tree)
+Flat timing         setup -146.1 ps at SS, hold -8.6 ps at FF
+Clock skew          122.5 ps at SS, against 100 ps (99.5 ps at TT, 87.9 ps at FF)
+Levels              the top stays open while ``a2a_switch`` has no passing run
+Scan shift          not judged: the check stopped on the scan maps' format
+==================  ==============================================================
 
-Where the pending list names a fix in the flow, the fix came after the run
-named and has not been run yet. The ECO round (``make LEVEL-eco``) is outside
-the main flow, because its detailed route crashed at the top. The testbench
-runs the 943 ps period as 944 ps, within the 1% that the sign-off allows.
+The ECO round after detailed routing, which routes every net afresh, left
+the switch's slew and hold misses; wider margins for it are committed and have
+not been run. The testbench runs the 943 ps period as 944 ps, within the 1%
+that the sign-off allows.
