@@ -36,7 +36,7 @@ it has not been run through the flow.
 | Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 ps; switch +11.7 ps; top -134.2 ps (3 outputs `ing*_ready` from the core reset synchronizer), -14.2 ps inside (14 endpoints) | `signoff run` per level | bucket and switch met; top open |
 | Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.7 ps; switch -1.3 ps (1 scan link, FF); top -8.6 ps (4 ring scan links, FF) | `signoff run` per level | bucket met; open |
 | Slew, capacitance | Liberty and SDC limits | bucket met; switch 52 pins over 320 ps (worst 365 ps); top 2 pins (worst 448 ps) | `signoff` `electrical` | open |
-| Flat timing across the levels | slack not negative | setup -146.1 ps at SS, hold -8.6 ps at FF (func, bist) | `make flat-timing` | open |
+| Flat timing across the levels | slack not negative | setup -146.1 ps at SS (func, bist), hold -8.6 ps at FF (func, bist, shift) | `make flat-timing` | open |
 | Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | clk 450.8 ps, skew 122.5 ps at SS, 99.5 ps at TT, 87.9 ps at FF; axi_clk 460.7 ps, skew 84.9 ps | `make clock-tree` | skew open at SS |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.77%, switch 0.39%, top 1.74% (270 bump feed points a rail) | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
