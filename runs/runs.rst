@@ -12,7 +12,8 @@ tree and routing runs were made on the working tree before the changes that
 their records describe; a ``6_final`` row gives the sign-off command's worst
 setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
-in the file named.
+in the file named; excerpts of the release run's reports are in
+``release-1.txt``.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record

@@ -21,13 +21,21 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 The design is not signed off, and release 1.0 is not declared. The release
 run (`release-1`: `make signoff` from a clean checkout of commit c05d001,
-recorded in `runs/closure.rst`) gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF
+recorded in `runs/closure.rst`, with report excerpts in `runs/release-1.txt`) gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF
 FAIL at `a2a_switch` and `dobelet_a2a`. Every miss stands in
 `signoff/pending` with its figure. The figures below are those of
 `release-1` unless a run is named, and `runs/signoff.csv` holds its recorded
 figures. Commit df5f9fc, after the release run, widens the partitions' ECO
 margins against the misses that routing every net again left in the switch;
 it has not been run through the flow.
+
+Closed: IR drop, DRC and LVS, die area, coverage, BIST, throughput, the SRAM
+paths, utilization, SLVT share and the hand-off views, and the bucket
+partition as a whole. Open: setup, hold and slew at the switch and the top,
+the top's `levels`, flat timing, clock skew at SS, the switch's mutants and
+scan shift (not judged in the release run). This revision's documents and
+records were written after the release run; its flow differs from c05d001 in
+the ECO margins (df5f9fc) and the scan map columns (f1265e3) only.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
