@@ -35,7 +35,8 @@ partition as a whole. Open: setup, hold and slew at the switch and the top,
 the top's `levels`, flat timing, clock skew at SS, the switch's mutants and
 scan shift (not judged in the release run). This revision's documents and
 records were written after the release run; its flow differs from c05d001 in
-the ECO margins (df5f9fc) and the scan map columns (f1265e3) only.
+the ECO margins (df5f9fc) and the scan map columns (f1265e3), besides the
+IR map and floorplan figure targets and the CI tool check.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
