@@ -107,6 +107,7 @@ module dobelet_a2a
   logic axi_clk;
   logic test_enable;
   logic run;
+  logic [4:0] partition_run;
   logic rst;
   logic axi_run;
   logic axi_core_run;
@@ -121,18 +122,23 @@ module dobelet_a2a
     .axi_clk     (axi_clk)
   );
 
-  a2a_reset_sync u_core_reset (
+  // Each partition takes run from its own copy of the synchronizer's last
+  // stage, placed beside its pin, because a single output driven across the
+  // die missed the partitions' input budget.
+  a2a_reset_sync #(.COPIES(5)) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (run)
+    .rst_n_sync (run),
+    .rst_n_copy (partition_run)
   );
 
   a2a_reset_sync u_axi_reset (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (axi_run)
+    .rst_n_sync (axi_run),
+    .rst_n_copy ()
   );
 
   // The core reset again on axi_clk, so that the AXI4-Lite readies fall at
@@ -141,7 +147,8 @@ module dobelet_a2a
     .clk        (axi_clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (axi_core_run)
+    .rst_n_sync (axi_core_run),
+    .rst_n_copy ()
   );
 
   // First register of the reset pipeline to the partitions
@@ -210,7 +217,7 @@ module dobelet_a2a
   a2a_bucket u_bucket0 (
     .clk        (clk),
     .rst        (bkt_rst),
-    .run        (run),
+    .run        (partition_run[0]),
     .ing_valid  (ing0_valid),
     .ing_ready  (ing0_ready),
     .ing_head   (ing0_head),
@@ -252,7 +259,7 @@ module dobelet_a2a
   a2a_bucket u_bucket1 (
     .clk        (clk),
     .rst        (bkt_rst),
-    .run        (run),
+    .run        (partition_run[1]),
     .ing_valid  (ing1_valid),
     .ing_ready  (ing1_ready),
     .ing_head   (ing1_head),
@@ -294,7 +301,7 @@ module dobelet_a2a
   a2a_bucket u_bucket2 (
     .clk        (clk),
     .rst        (bkt_rst),
-    .run        (run),
+    .run        (partition_run[2]),
     .ing_valid  (ing2_valid),
     .ing_ready  (ing2_ready),
     .ing_head   (ing2_head),
@@ -336,7 +343,7 @@ module dobelet_a2a
   a2a_bucket u_bucket3 (
     .clk        (clk),
     .rst        (bkt_rst),
-    .run        (run),
+    .run        (partition_run[3]),
     .ing_valid  (ing3_valid),
     .ing_ready  (ing3_ready),
     .ing_head   (ing3_head),
@@ -378,7 +385,7 @@ module dobelet_a2a
   a2a_switch u_switch (
     .clk            (clk),
     .rst            (rst),
-    .run            (run),
+    .run            (partition_run[4]),
     .cluster        (cluster),
     .bkt_rst        (bkt_rst),
     .bkt_rd_en      (bkt_rd_en),
