@@ -154,6 +154,13 @@ export TREE_BUFFER        = BUFx4f_ASAP7_75t_L
 export TREE_FANOUT        = 24
 export TREE_SPAN          = 30
 export TREE_EDGE          = 60
+# Repeater paths that would cross a partition go round it on a grid of
+# PATH_GRID um over the free area (fanout_tree.tcl).
+export PATH_GRID          = 2.16
+
+# Each partition's copy of the run register, with its test-mode select,
+# stands beside the partition's run pin (fanout_tree.tcl).
+export PLACE_RUN_COPIES   = 1
 
 # ----------------------------------------------------------------------------
 # Clock tree
