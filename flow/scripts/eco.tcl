@@ -3,9 +3,10 @@
 # ============================================================================
 
 # Runs after detailed routing and fill, on what sign-off will read: the top's
-# partition clocks are balanced again, ports that reach logic without a
-# buffer get one, and slew, capacitance, setup and hold are repaired against
-# the extracted wires. Every signal net is then routed afresh.
+# partition clocks are balanced again against the extracted wires, ports that
+# reach logic without a buffer get one, every signal net is routed globally
+# afresh, and slew, capacitance, setup and hold are repaired against the
+# global routes' parasitics before the detailed route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -369,46 +370,24 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
 puts "eco: $added partition pin buffers"
 
 # ----------------------------------------------------------------------------
-# Repair
+# Global routing
 # ----------------------------------------------------------------------------
 
-# test_mode is held by case analysis in every mode, so its tree is repaired
-# here with the port set free, the state in which it switches.
-# Routing every net again also moves slew and hold: on the switch it left 52
-# pins up to 45 ps over the slew limit and one scan link 1.3 ps short of
-# hold after a repair with the flow's margins, so the round repairs both with
-# margins of its own (ECO_SLEW_MARGIN %, ECO_HOLD_MARGIN ps).
-foreach {name flow_name} {ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN ECO_HOLD_MARGIN HOLD_SLACK_MARGIN} {
-  if {[env_var_exists_and_non_empty $name]} {
-    set ::env($flow_name) $::env($name)
-  }
-}
-set test_mode [get_ports -quiet test_mode]
-if {[llength $test_mode]} {
-  unset_case_analysis $test_mode
-}
-repair_design_helper
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-if {[llength $test_mode]} {
-  set_case_analysis 0 $test_mode
-}
-# Routing every net afresh moved the top's worst setup path by 24 ps, so
-# setup is repaired here with ECO_SETUP_MARGIN ps to spare.
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
-  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-}
-repair_timing_helper -setup
-repair_timing_helper -hold
+# With the extracted wires loaded, a net that an edit touches loses its
+# parasitics, and the resizer then times it with wire-load models (EST-0027).
+# In release-1 that hid the top's run net to u_bucket3 behind the new pin
+# buffer: the round read +18 ps and the routed net gave -136 ps, and the
+# switch kept 52 slew pins. So the edits are legalized, every signal net is
+# routed globally afresh, and the repair reads the global routes'
+# parasitics, with global routing kept up to date around each legalization,
+# as in the flow's own global-route stage. An incremental global route
+# started on a database read from disk had left new pins without guides;
+# here it starts on the routing of this session.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# An incremental global route on a database read from disk left new pins
-# without guides at the top (and the detailed router then crashed), so every
-# signal net is routed afresh.
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -424,6 +403,56 @@ append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$access_args
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_state "global route before the repair"
+
+proc legalize_rerouted {label} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# test_mode is held by case analysis in every mode, so its tree is repaired
+# here with the port set free, the state in which it switches.
+# Detailed routing moves slew and hold from the global routes' figures, so
+# the round repairs both with margins of its own (ECO_SLEW_MARGIN %,
+# ECO_HOLD_MARGIN ps) where a level sets them.
+foreach {name flow_name} {ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN ECO_HOLD_MARGIN HOLD_SLACK_MARGIN} {
+  if {[env_var_exists_and_non_empty $name]} {
+    set ::env($flow_name) $::env($name)
+  }
+}
+set test_mode [get_ports -quiet test_mode]
+if {[llength $test_mode]} {
+  unset_case_analysis $test_mode
+}
+repair_design_helper
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[llength $test_mode]} {
+  set_case_analysis 0 $test_mode
+}
+legalize_rerouted design
+
+# Setup is repaired with ECO_SETUP_MARGIN ps to spare against the detailed
+# route.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+}
+repair_timing_helper -setup
+repair_timing_helper -hold
+legalize_rerouted timing
+check_placement -verbose
+report_state "global route after the repair"
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
