@@ -383,9 +383,19 @@ AXI4-Lite domain, both active low. Each is asserted asynchronously and released
 through a two-stage synchronizer on its own clock (``a2a_reset_sync``). All
 other flops have synchronous resets or none. The partitions receive a
 registered synchronous reset through a pipeline of four registers (top, switch
-input, switch output to the buckets, bucket input), and a signal ``run``
-taken straight from the synchronizer, which falls at the assertion of
-``rst_n``.
+input, switch output to the buckets, bucket input), and a signal ``run``,
+which falls at the assertion of ``rst_n``. Each partition takes ``run`` from
+a copy of the synchronizer's last stage, cleared by ``rst_n`` like the
+synchronizer and placed beside the partition's pin, so it rises one cycle
+after the synchronizer's output. The top's own units take ``run`` from the
+synchronizer.
+
+The copies were added after RTL freeze. In release-1 the single ``run``
+output reached ``u_bucket3`` and the switch from the west edge of the die
+through about 230 um of wire, and ``ing3_ready`` and ``egr0_valid`` missed
+setup by 134 ps at SS. A planned chain of buffers along the channels still
+left ``egr0_valid`` 52 ps short at global route, because the 200 ps input
+budget of ``run`` (section 12) cannot cover the die's width.
 
 No port accepts a transfer while the logic behind it is in reset. The ready and
 valid outputs of each interface are gated with its domain's synchronizer output
@@ -632,9 +642,12 @@ The SRAM clock pins are taken off the clock net before the tree is built,
 because the builder would give the macros a tree of their own, well ahead of
 the registers. After the tree, each macro gets a buffer of its own in the
 collar channel beside its clock pin. The buffer is fed from the tree net whose
-arrival lands the macro 60 ps ahead of the registers' mean at the slow corner
+arrival lands the macro 20 ps ahead of the registers' mean at the slow corner
 (``SRAM_CLOCK_LEAD``). The lead counts against the macro's 50 ps input hold and
-adds to the read path, which has the margin (section 4.1).
+adds to the read path, which has the margin (section 4.1). The lead was 60 ps
+until release-1, whose SRAM clock pins were the earliest sinks of ``clk``
+(328 ps at SS, against registers from 354 to 451 ps), so the skew over both
+levels came out at 122.5 ps.
 
 11.2 Top trunks and balance
 ---------------------------

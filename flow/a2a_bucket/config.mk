@@ -127,8 +127,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # bucket partition, against 300 ps with the stock choice).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 
-# The macros are clocked this many ps ahead of the registers' mean.
-export SRAM_CLOCK_LEAD        = 60
+# The macros are clocked this many ps ahead of the registers' mean. At 60 ps
+# the SRAM clock pins were the earliest sinks of clk (328 ps against registers
+# from 354 to 451 ps at SS), 23 ps beyond the skew limit.
+export SRAM_CLOCK_LEAD        = 20
 
 # ----------------------------------------------------------------------------
 # Routing

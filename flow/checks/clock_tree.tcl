@@ -68,6 +68,7 @@ set tree_pins      {}
 set arrivals       {}
 set untimed        {}
 set sram_latencies {}
+set register_latencies {}
 foreach pin $sinks {
   set name   [get_full_name $pin]
   set active [active_edge $pin]
@@ -105,6 +106,8 @@ foreach pin $sinks {
   dict lappend arrivals $branch [list $latency $name]
   if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
     lappend sram_latencies $latency
+  } else {
+    dict lappend register_latencies $branch $latency
   }
   foreach tree_pin $pins {
     dict set tree_pins $tree_pin $branch
@@ -133,6 +136,10 @@ dict for {branch limit} $limits {
     [format "%.1f ps, from %.1f ps at %s (limit %d)" [expr {$late - $early}] $early $early_pin $skew]
 }
 
+dict for {branch latencies} $register_latencies {
+  set latencies [lsort -real $latencies]
+  puts [format "clock_tree: %s register clock pins from %.1f to %.1f ps" $branch [lindex $latencies 0] [lindex $latencies end]]
+}
 if {[llength $sram_latencies]} {
   set sram_latencies [lsort -real $sram_latencies]
   puts [format "clock_tree: SRAM clock pins from %.1f to %.1f ps" [lindex $sram_latencies 0] [lindex $sram_latencies end]]
