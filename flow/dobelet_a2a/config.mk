@@ -86,6 +86,12 @@ export SETUP_SLACK_MARGIN = 0
 # so it repairs setup with a margin.
 export ECO_SETUP_MARGIN   = 30
 export HOLD_SLACK_MARGIN  = 10
+# Routing every net again left four of the count ring's scan links 8.6 ps
+# short of hold at FF in release-1, so the round keeps 15 ps of hold and 20%
+# of slew and capacitance.
+export ECO_HOLD_MARGIN    = 15
+export ECO_SLEW_MARGIN    = 20
+export ECO_CAP_MARGIN     = 20
 
 # Slew and capacitance are repaired with 10% to spare, because the routed
 # wires came out longer than global routing's and left pins over the FF

@@ -4,9 +4,8 @@
 
 # Runs after detailed routing and fill, on what sign-off will read: the top's
 # partition clocks are balanced again against the extracted wires, ports that
-# reach logic without a buffer get one, every signal net is routed globally
-# afresh, and slew, capacitance, setup and hold are repaired against the
-# global routes' parasitics before the detailed route.
+# reach logic without a buffer get one, slew, capacitance, setup and hold are
+# repaired, and every signal net is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 
@@ -370,89 +369,105 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
 puts "eco: $added partition pin buffers"
 
 # ----------------------------------------------------------------------------
-# Global routing
-# ----------------------------------------------------------------------------
-
-# With the extracted wires loaded, a net that an edit touches loses its
-# parasitics, and the resizer then times it with wire-load models (EST-0027).
-# In release-1 that hid the top's run net to u_bucket3 behind the new pin
-# buffer: the round read +18 ps and the routed net gave -136 ps, and the
-# switch kept 52 slew pins. So the edits are legalized, every signal net is
-# routed globally afresh, and the repair reads the global routes'
-# parasitics, with global routing kept up to date around each legalization,
-# as in the flow's own global-route stage. An incremental global route
-# started on a database read from disk had left new pins without guides;
-# here it starts on the routing of this session.
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
-  source $::env(FASTROUTE_TCL)
-}
-
-set access_args ""
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
-report_state "global route before the repair"
-
-proc legalize_rerouted {label} {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$label.rpt
-  estimate_parasitics -global_routing
-}
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# test_mode is held by case analysis in every mode, so its tree is repaired
-# here with the port set free, the state in which it switches.
-# Detailed routing moves slew and hold from the global routes' figures, so
-# the round repairs both with margins of its own (ECO_SLEW_MARGIN %,
-# ECO_HOLD_MARGIN ps) where a level sets them.
-foreach {name flow_name} {ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN ECO_HOLD_MARGIN HOLD_SLACK_MARGIN} {
+# The repair reads either the extracted wires (ECO_PARASITICS = extracted) or
+# a fresh global route of every signal net (global_route). With the
+# extracted wires loaded, a net that an edit touches loses its parasitics and
+# the resizer times it with wire-load models (EST-0027): in release-1 the
+# top's run net to u_bucket3, behind a new pin buffer, read +18 ps and routed
+# at -136 ps. Global routes see such nets, but on the switch they read setup
+# about 40 ps better and hold worse than the extracted wires, so its hold
+# repair took 1,840 endpoints and moved cells by up to 8 um.
+# Detailed routing moves slew and hold again, so the round repairs with
+# margins of its own (ECO_SLEW_MARGIN %, ECO_HOLD_MARGIN ps,
+# ECO_SETUP_MARGIN ps) where a level sets them.
+set parasitics [expr {[env_var_exists_and_non_empty ECO_PARASITICS] ? $::env(ECO_PARASITICS) : "extracted"}]
+if {$parasitics ni {extracted global_route}} {
+  utl::error FLW 975 "ECO_PARASITICS is $parasitics, not extracted or global_route."
+}
+foreach {name flow_name} {ECO_SLEW_MARGIN SLEW_MARGIN ECO_CAP_MARGIN CAP_MARGIN ECO_HOLD_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN SETUP_SLACK_MARGIN} {
   if {[env_var_exists_and_non_empty $name]} {
     set ::env($flow_name) $::env($name)
   }
 }
-set test_mode [get_ports -quiet test_mode]
-if {[llength $test_mode]} {
-  unset_case_analysis $test_mode
-}
-repair_design_helper
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-if {[llength $test_mode]} {
-  set_case_analysis 0 $test_mode
-}
-legalize_rerouted design
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-# Setup is repaired with ECO_SETUP_MARGIN ps to spare against the detailed
-# route.
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
-  set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+proc destroy_signal_wires {block} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
+
+proc route_globally {} {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  }
+  set access_args ""
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+proc legalize {} {
+  if {$::parasitics eq "global_route"} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    detailed_placement
+  }
+}
+
+# test_mode is held by case analysis in every mode, so its tree is repaired
+# with the port set free, the state in which it switches. Timing repair can
+# leave new slew misses, so design repair runs again after it.
+proc repair_design_free {} {
+  set test_mode [get_ports -quiet test_mode]
+  if {[llength $test_mode]} {
+    unset_case_analysis $test_mode
+  }
+  repair_design_helper
+  if {[llength $test_mode]} {
+    set_case_analysis 0 $test_mode
+  }
+}
+
+if {$parasitics eq "global_route"} {
+  detailed_placement
+  destroy_signal_wires $block
+  route_globally
+  estimate_parasitics -global_routing
+  report_state "global route before the repair"
+}
+repair_design_free
+legalize
 repair_timing_helper -setup
 repair_timing_helper -hold
-legalize_rerouted timing
+repair_design_free
+legalize
 check_placement -verbose
-report_state "global route after the repair"
+report_state "after the repair"
 
 # ----------------------------------------------------------------------------
-# Detailed routing
+# Routing
 # ----------------------------------------------------------------------------
+
+# An incremental global route on a database read from disk left new pins
+# without guides at the top (and the detailed router then crashed), so every
+# signal net is routed afresh.
+if {$parasitics eq "extracted"} {
+  destroy_signal_wires $block
+  route_globally
+}
 
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
