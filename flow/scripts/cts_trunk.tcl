@@ -122,6 +122,8 @@ foreach inst [$block getInsts] {
     lappend all_flops [$inst findITerm CLK]
   }
 }
+set gate_pad_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set ::gate_pad_index 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
@@ -157,8 +159,32 @@ foreach gate [$block getInsts] {
     }
     incr bypassed
   }
-  puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d tree levels bypassed" \
-    [$gate getName] [llength $gated] $late $bypassed]
+
+  # A gate that the builder put high in the tree clocks its registers early,
+  # and its enable then has that much less of the cycle (the ring's gates
+  # came 64 ps early, and their enables from ring_in_valid missed by 68 ps).
+  # Such a gate gets delay buffers ahead of its clock pin until its registers
+  # land within 10 ps of the others.
+  set padded 0
+  while {$late < -10.0 && $padded < 6} {
+    set clock_pin [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block $gate_pad_master "clock_gate_pad_$::gate_pad_index"]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clock_gate_pad_$::gate_pad_index\_net"]
+    $output setSigType CLOCK
+    set input [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $clock_pin connect $output
+    incr ::gate_pad_index
+    incr padded
+    refresh
+    set late [expr {[mean_of $gated] - [mean_of $others]}]
+  }
+  puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d tree levels bypassed, %d buffers added" \
+    [$gate getName] [llength $gated] $late $bypassed $padded]
 }
 
 # ----------------------------------------------------------------------------
