@@ -57,11 +57,11 @@ export SETUP_SLACK_MARGIN    = 0
 # The ECO round routes every net again, which moved setup by up to 24 ps,
 # so it repairs setup with a margin.
 export ECO_SETUP_MARGIN      = 20
-# Its slew and capacitance repair keeps 25% to spare and its hold repair
-# 15 ps, against the drift of routing every net again.
+# Its slew and capacitance repair keeps 25% to spare against the drift of
+# routing every net again. Hold keeps the flow's 10 ps, which release-1 held
+# through the new route (+9.7 ps at sign-off).
 export ECO_SLEW_MARGIN       = 25
 export ECO_CAP_MARGIN        = 25
-export ECO_HOLD_MARGIN       = 15
 export HOLD_SLACK_MARGIN     = 10
 
 # Slew and capacitance are repaired with 10% to spare, because the routed

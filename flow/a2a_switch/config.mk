@@ -54,10 +54,12 @@ export SETUP_SLACK_MARGIN    = 0
 # so it repairs setup with a margin.
 export ECO_SETUP_MARGIN      = 20
 # Its slew and capacitance repair keeps 25% to spare and its hold repair
-# 15 ps, against the drift of routing every net again.
+# 12 ps, against the drift of routing every net again: in release-1 the worst
+# scan link went from 10 ps before the new route to -1.3 ps after it. At
+# 15 ps the round buffered 1,596 endpoints, mostly links at 10 to 15 ps.
 export ECO_SLEW_MARGIN       = 25
 export ECO_CAP_MARGIN        = 25
-export ECO_HOLD_MARGIN       = 15
+export ECO_HOLD_MARGIN       = 12
 # Hold is repaired to 10 ps, above the 4 to 6 ps by which flat timing read
 # hold inside a block worse than the block alone. The scan chains follow the
 # clock leaves (scan_reorder.tcl), so the links no longer take thousands of
