@@ -166,6 +166,101 @@ Links between flops on different clock leaves fell from 1,175 to 209
 one leaf carries a hold buffer. The switch's port class grew by 594 buffers;
 its cause was not analysed here.
 
+After release-1
+===============
+
+The runs below started from release-1's databases, in scratch builds of their
+own, and each took one of its misses to its cause.
+
+ECO round on global routes (``eco-grt-1``)
+------------------------------------------
+
+The ECO round's log showed why its repair had missed what routing then
+showed: with the extracted wires loaded, every net an edit touched lost its
+parasitics, and the resizer fell back to wire-load models::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+So the round read the top's ``run`` net to ``u_bucket3``, behind a new pin
+buffer, at +18 ps (-11.7 ps against its 30 ps margin) and the routed net came
+out at -136 ps. ``eco-grt-1`` ran the round on release-1's routed top and
+switch with every signal net routed globally first and the repair on the
+global routes' parasitics (commit b4a9217, 6 and 8 threads).
+
+==================  ====================  ====================
+Figure              top                   switch
+==================  ====================  ====================
+Setup, extracted    -36.4 ps              -36.5 ps
+Setup, global route -247.2 ps             +6.2 ps
+Hold repair         157 endpoints         1,840 endpoints
+Setup after route   -121.8 ps             stopped
+Slew after route    2 pins (335.8 ps)     28 pins at global route (431.6 ps)
+==================  ====================  ====================
+
+Global routes read the top's long nets 100 ps worse than the routed wires,
+and the switch's dense logic about 40 ps better in setup and worse in hold.
+On the switch the hold repair added 3.8% of cell area, moved cells by up to
+8.2 um and grew the wire length by 4%, so the run was stopped in its detailed
+route. The round repairs on the extracted wires again by default
+(``ECO_PARASITICS``, commit b73bbdf), and runs design repair again after
+timing repair.
+
+run across the die (``top-trunk-1``, ``top-copies-1``)
+------------------------------------------------------
+
+``run`` left the core reset synchronizer at the west edge unregistered and
+reached the partitions' pins through about 230 um of wire, with 200 ps of the
+cycle for it (specification 12). ``top-trunk-1`` placed the top again on
+release-1's partitions with a chain of ``BUFx12f`` every 50 um along the
+channels to each pin. ``ing3_ready`` met at global route, but ``egr0_valid``
+stayed 51.9 ps short::
+
+   u_core_reset.stage[1]$_DFF_PN0_/CLK    398.8
+   _35176_/Y (INVx11)                     535.8
+   run_trunk_8/Y (5 chain buffers)        708.4
+   u_switch/egr0_valid                    863.8
+   slack                                  -55.4 (VIOLATED)
+
+310 ps from the clock to the switch's pin against a budget of 200 ps. The RTL
+now gives each partition a copy of the synchronizer's last stage, placed
+beside its pin (commit 4e34da8, specification 5.3). In ``top-copies-1``,
+from synthesis, no path through ``run`` was among the misses. The count
+ring's entry gates then came 32 to 64 ps ahead of the other registers, so
+their enables from ``ring_in_valid`` missed by up to 67.5 ps at global route.
+The tree step now pads such gates (commit 3962a65), and the run was stopped
+in its detailed route.
+
+Top with the run copies (``top-copies-2``)
+------------------------------------------
+
+``top-copies-2`` took ``top-copies-1``'s placement through the tree step with
+the gate padding, the ECO round on extracted wires with 15 ps of hold and 20%
+of slew to spare, and finishing, still on release-1's partitions (4 threads).
+The tree step padded the ring's gates by one to three buffers each, and its
+repair ended at -3.1 ps against -39.6 ps without them. ``signoff run`` of the
+timing, clock and layout items (``--only``, no DRC, mutants or IR) read::
+
+   fail setup/func/SS: -0.008533 ns (at least 0), ring_in_valid to u_count.exch_parity$_SDFFE_PP0P_/D; 1 of 8211 endpoints miss
+   fail output_setup/func/SS: -0.02191 ns (at least 0), u_ring.read_pointer[0]$_SDFF_PP0_/QN to ring_out_data[62]; 6 of 708 endpoints miss
+   fail hold/func/SS: -0.000369 ns (at least 0), scan_in[3] to u_ring.g_entry[3].stored[10]$_DFF_P_/SI; 1 of 8209 endpoints miss
+   fail slew/func/SS: 1 pins over; worst _35298_/A1 0.374 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.070723 ns (at most 0.04715), u_ring.read_pointer[1]$_SDFF_PP0_/CLK at 0.4793, mean 0.4086
+
+No path through ``run`` misses, and the paths from the reset synchronizer
+are gone from the list. The ring's read pointer registers hang at the end of
+a branch of the top's own tree with seven long-wire buffers on it, 513 ps
+after the clock edge at SS, and drive the 64 output multiplexers through one
+77 fF net. That late launch is the output miss and the port skew. The round's
+repair read those outputs at +30 ps, but it had resized that net's driver,
+so it timed the net without parasitics (the EST-0027 fall-back above).
+
+A last round of threshold-voltage swaps on the routed database, which would
+need no new routing, was tried on this run's ECO database with
+``repair_timing -sequence vt_swap``. openroad stopped with a segmentation
+fault in the global router's callback (``GlobalRouter::addDirtyNet`` from
+``dbInst::swapMaster``), with and without the nets' guides and after a
+detailed placement, so it is not in the flow.
+
 Before and after
 ================
 

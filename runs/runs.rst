@@ -44,6 +44,11 @@ top-eco-1              top        6_final   -31.5    --     0         0      2,5
 release-1 bucket       bucket     6_final   +32.3    0      0         0      1,530 um2    ``closure.rst``
 release-1 switch       switch     6_final   +11.7    0      0         0      4,619 um2    ``closure.rst``
 release-1 top          top        6_final   -134.2   --     0         0      2,531 um2    ``closure.rst``
+eco-grt-1 top          top        5_4_eco   -121.8   --     0         0      --           ``closure.rst``
+eco-grt-1 switch       switch     5_1_grt   -14.1    --     0         --     --           ``closure.rst``
+top-trunk-1            top        5_1_grt   -51.9    --     0         --     --           ``closure.rst``
+top-copies-1           top        5_1_grt   -51.8    -3592  0         --     --           ``closure.rst``
+top-copies-2           top        6_final   -21.9    --     0         0      2,588 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
