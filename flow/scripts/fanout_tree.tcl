@@ -260,6 +260,97 @@ proc tree_buffer {block input point} {
   return $output
 }
 
+# ----------------------------------------------------------------------------
+# Partition run copies
+# ----------------------------------------------------------------------------
+
+# Each partition's run pin has a register of its own (a copy of the core
+# reset synchronizer's last stage) with the test-mode select behind it. The
+# placer left such a driver where the synchronizer stands, a die's width
+# from some pins, so the register and the cells between it and the pin move
+# beside the pin. The walk goes back from the pin through cells that drive
+# nothing else, and stops after the register.
+proc reaches_register {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return 1
+    }
+    if {$depth > 1} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [reaches_register [$input getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+if {[env_var_equals PLACE_RUN_COPIES 1]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm run]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set spot [free_point [load_point $pin]]
+    set net  [$pin getNet]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      set loads  0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock]} {
+        break
+      }
+      $driver setLocation {*}[lmap value $spot {expr {int($value)}}]
+      $driver setPlacementStatus PLACED
+      incr moved
+      if {[$driver findITerm CLK] ne "NULL"} {
+        break
+      }
+      set next {}
+      foreach iterm [$driver getITerms] {
+        set input [$iterm getNet]
+        if {![$iterm isInputSignal] || $input eq "NULL"} {
+          continue
+        }
+        set single [expr {[llength [$input getBTerms]] == 0}]
+        foreach other [$input getITerms] {
+          if {$other ne $iterm && [$other isInputSignal]} {
+            set single 0
+          }
+        }
+        if {$single} {
+          lappend next $input
+        }
+      }
+      # With several such inputs (the select's own decode of test_mode and
+      # rst_n), the one that leads to a register within two cells is taken.
+      if {[llength $next] > 1} {
+        set next [lmap input $next {expr {[reaches_register $input 2] ? $input : [continue]}}]
+      }
+      if {[llength $next] != 1} {
+        break
+      }
+      set net [lindex $next 0]
+    }
+  }
+  puts "fanout_tree: $moved cells moved beside partition run pins"
+}
+
 # Roots
 # Each tree hangs from the port buffer, whose output net holds every load.
 foreach name {test_mode scan_en} {
@@ -316,68 +407,3 @@ foreach name {test_mode scan_en} {
   puts "fanout_tree: $name, [llength $loads] loads, $removed buffers taken out, $::tree_created buffers planned"
 }
 
-# ----------------------------------------------------------------------------
-# Partition run copies
-# ----------------------------------------------------------------------------
-
-# Each partition's run pin has a register of its own (a copy of the core
-# reset synchronizer's last stage) with the test-mode select behind it. The
-# placer left such a driver where the synchronizer stands, a die's width
-# from some pins, so the register and the cells between it and the pin move
-# beside the pin. The walk goes back from the pin through cells that drive
-# nothing else, and stops after the register.
-if {[env_var_equals PLACE_RUN_COPIES 1]} {
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set pin [$inst findITerm run]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-      continue
-    }
-    set spot [free_point [load_point $pin]]
-    set net  [$pin getNet]
-    for {set depth 0} {$depth < 4} {incr depth} {
-      set driver ""
-      set loads  0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-          incr loads
-        }
-      }
-      if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock]} {
-        break
-      }
-      $driver setLocation {*}[lmap value $spot {expr {int($value)}}]
-      $driver setPlacementStatus PLACED
-      incr moved
-      if {[$driver findITerm CLK] ne "NULL"} {
-        break
-      }
-      set next {}
-      foreach iterm [$driver getITerms] {
-        set input [$iterm getNet]
-        if {![$iterm isInputSignal] || $input eq "NULL"} {
-          continue
-        }
-        set single [expr {[llength [$input getBTerms]] == 0}]
-        foreach other [$input getITerms] {
-          if {$other ne $iterm && [$other isInputSignal]} {
-            set single 0
-          }
-        }
-        if {$single} {
-          lappend next $input
-        }
-      }
-      if {[llength $next] != 1} {
-        break
-      }
-      set net $next
-    }
-  }
-  puts "fanout_tree: $moved cells moved beside partition run pins"
-}
