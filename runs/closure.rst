@@ -261,6 +261,48 @@ fault in the global router's callback (``GlobalRouter::addDirtyNet`` from
 ``dbInst::swapMaster``), with and without the nets' guides and after a
 detailed placement, so it is not in the flow.
 
+Second release run (``release-2``)
+==================================
+
+``release-2`` is ``make -j3 signoff NUM_CORES=8 NUM_CORES_a2a_bucket=4
+NUM_CORES_a2a_switch=8 SIGNOFF_CORES=4 CHECK_JOBS=3 HANDOFF_JOBS=3`` from a
+clean checkout of commit bf7ecdc with an empty ``build/``, started at 14:03
+UTC. It carries the run copies, the paths around macros, the gate padding in
+the top's tree step, the ECO round on extracted wires with design repair after
+timing repair, the SRAM clock lead of 20 ps, and ECO hold margins of 10 ps
+(bucket), 12 ps (switch) and 15 ps (top). The switch's stages up to routing
+gave the same database as release-1's: its ECO round read the same -36.5 ps
+and -5.7 ps before the repair.
+
+The bucket gave SIGNOFF PASS (setup +53.9 ps, hold +9.5 ps, 39.2 mW). The
+switch met setup (+13.0 ps, ``u_sched.port_pending``), hold (+7.7 ps at FF,
+a scan link) and slew (worst 297 ps at ``scan_out_buffer_13/Y``) in every
+mode and corner, after its ECO round repaired 1,055 hold endpoints with 1,099
+buffers. Its verdict was SIGNOFF FAIL only because the pending rows for its
+slack and slew still stood, which sign-off fails when nothing fails under
+them::
+
+   fail pending/*: nothing fails under the pending row a2a_switch:slack: remove the row
+   fail pending/*: nothing fails under the pending row a2a_switch:electrical: remove the row
+
+and its mutants stayed open at 25 of 30. Both rows are removed since. The top
+met hold at every corner and lost the paths through ``run``; it failed on::
+
+   fail setup/func/SS: -0.024968 ns (at least 0), ring_in_valid to u_ring.g_entry[3].stored[22]$_DFF_P_/D; 64 of 8211 endpoints miss
+   fail slew/func/SS: 3 pins over; worst _35298_/A2 0.4283 ns (at most 0.32), _35298_/B 0.4116 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.059882 ns (at most 0.04715), u_count.rx_value[5]$_DFF_P_/CLK at 0.4616, mean 0.4017; 23 of 307 port registers over
+
+``_35298_`` is the test-mode select of ``u_bucket1``'s run copy. The
+placement moved the select beside the pin north of the switch but stopped
+there, because the select has three inputs that drive nothing else; the
+register and the select's ``test_mode`` and ``rst_n`` inputs stayed south of
+the switch. Commit a12105c follows the input that reaches the register and
+moves all three cells before the test trees are planned. The count
+registers' clock path crosses seven long-wire buffers in the top's own tree,
+which the tree builder did not balance: sign-off puts ``u_count.rx_value[5]``
+at 461.6 ps against a mean of 401.7 ps over the port registers, and an own
+report of the final database with its SPEF at 494.1 ps.
+
 Before and after
 ================
 

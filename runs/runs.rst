@@ -12,8 +12,8 @@ tree and routing runs were made on the working tree before the changes that
 their records describe; a ``6_final`` row gives the sign-off command's worst
 setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
-in the file named; excerpts of the release run's reports are in
-``release-1.txt``.
+in the file named; excerpts of the release runs' reports are in
+``release-1.txt`` and ``release-2.txt``.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -49,6 +49,8 @@ eco-grt-1 switch       switch     5_1_grt   -14.1    --     0         --     -- 
 top-trunk-1            top        5_1_grt   -51.9    --     0         --     --           ``closure.rst``
 top-copies-1           top        5_1_grt   -51.8    -3592  0         --     --           ``closure.rst``
 top-copies-2           top        6_final   -21.9    --     0         0      2,588 um2    ``closure.rst``
+release-2 bucket       bucket     6_final   +53.9    0      0         0      1,636 um2    ``closure.rst``
+release-2 switch       switch     6_final   +13.0    0      0         0      4,649 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

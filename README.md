@@ -19,58 +19,61 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The release
-run (`release-1`: `make signoff` from a clean checkout of commit c05d001,
-recorded in `runs/closure.rst`, with report excerpts in `runs/release-1.txt`) gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF
-FAIL at `a2a_switch` and `dobelet_a2a`. Every miss stands in
-`signoff/pending` with its figure. The figures below are those of
-`release-1` unless a run is named, and `runs/signoff.csv` holds its recorded
-figures. Commit df5f9fc, after the release run, widens the partitions' ECO
-margins against the misses that routing every net again left in the switch;
-it has not been run through the flow.
+The design is not signed off, and release 1.0 is not declared. The latest
+release run (`release-2`: `make signoff` from a clean checkout of commit
+bf7ecdc, recorded in `runs/closure.rst`, with report excerpts in
+`runs/release-2.txt` and its recorded figures in `runs/signoff.csv`) gave
+SIGNOFF PASS at `a2a_bucket` and SIGNOFF FAIL at `a2a_switch` and
+`dobelet_a2a`. The switch met every timing, slew and layout item; it failed
+only on its two pending rows for slack and slew, which sign-off fails once
+nothing fails under them (removed since), and its mutants stay open. Every
+other miss stands in `signoff/pending` with its figure. The figures below are
+those of `release-2` unless a run is named.
 
-Closed: IR drop, DRC and LVS, die area, coverage, BIST, throughput, the SRAM
-paths, utilization, SLVT share and the hand-off views, and the bucket
-partition as a whole. Open: setup, hold and slew at the switch and the top,
-the top's `levels`, flat timing, clock skew at SS, the switch's mutants and
-scan shift (not judged in the release run). This revision's documents and
-records were written after the release run; its flow differs from c05d001 in
-the ECO margins (df5f9fc) and the scan map columns (f1265e3), besides the
-IR map and floorplan figure targets and the CI tool check.
+Closed: the bucket partition as a whole, the switch's timing and slew, hold
+at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
+scan shift and the reset check. Open: the top's setup (-25.0 ps on the count
+ring's inputs), slew on the select of one `run` copy and port skew at SS, the
+top's `levels` (through the switch), the switch's mutants, and the own checks
+listed under the table where they failed. Commit a12105c, after the release
+run, moves each `run` copy's register with its select; it has not been run
+through the flow. The records and documents of this revision were written
+after the release run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
-| BIST of all macros | within 20,000 cycles | 5,172 cycles | `signoff` `bench` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +32.3 ps; switch +11.7 ps; top -134.2 ps (3 outputs `ing*_ready` from the core reset synchronizer), -14.2 ps inside (14 endpoints) | `signoff run` per level | bucket and switch met; top open |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.7 ps; switch -1.3 ps (1 scan link, FF); top -8.6 ps (4 ring scan links, FF) | `signoff run` per level | bucket met; open |
-| Slew, capacitance | Liberty and SDC limits | bucket met; switch 52 pins over 320 ps (worst 365 ps); top 2 pins (worst 448 ps) | `signoff` `electrical` | open |
-| Flat timing across the levels | slack not negative | setup -146.1 ps at SS (func, bist), hold -8.6 ps at FF (func, bist, shift) | `make flat-timing` | open |
-| Clock insertion and skew | 590 ps (710 ps axi_clk), skew 100 ps | clk 450.8 ps, skew 122.5 ps at SS, 99.5 ps at TT, 87.9 ps at FF; axi_clk 460.7 ps, skew 84.9 ps | `make clock-tree` | skew open at SS |
-| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.77%, switch 0.39%, top 1.74% (270 bump feed points a rail) | `signoff` `ir` | met |
+| BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top -25.0 ps (64 endpoints from `ring_in_valid` into the count ring) | `signoff run` per level | bucket and switch met; top open |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top 3 pins at SS (worst 428 ps, the select of `u_bucket1`'s `run` copy) | `signoff` `electrical` | top open |
+| Clock port skew | 5% of the period | bucket and switch met; top 59.9 ps at SS (23 of 307 port registers) | `signoff` `clocks` | top open |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.76%, switch 0.38%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
-| Mutants | 85% (70% control) | bucket and top pass; switch 25/30, no survivor changes a defined output | `signoff` `mutants` | switch open |
+| Mutants | 85% (70% control) | bucket and top pass (90%); switch 25/30, no survivor changes an output the bench may see | `signoff` `mutants` | switch open |
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
-| Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,453 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
+| Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
+| Power, workload at TT | reported | 171.7 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-The release run's `make signoff` printed these verdicts: `a2a_bucket` pass,
-`a2a_switch` FAIL, `dobelet_a2a` FAIL, `scan-shift` FAIL, `reset-x` pass,
-`netlist-bist` pass (32 of 32 macros, 5,182 cycles), `flat-timing` FAIL,
-`clock-tree` FAIL, `sram-paths` pass (+391 ps in, +637 ps out at the worst
-macro), `utilization` pass (channels 4.3 to 8.2 um), `vt-share` pass (SLVT
-11.1% of the block), `hold-buffers` pass and `handoff` pass (50 views).
-`scan-shift` did not judge the chains: the reordered scan maps carried a
-column that the check does not read, and it stopped on every map (fixed in
-commit f1265e3, not run since). The run took 152 minutes to the top's ECO
-round, where it was stopped by mistake, and 104 more after it was resumed in
-the same build.
+The release run's own checks printed, as far as it had gone when this
+revision was written: `scan-shift` pass (16, 16 and 56 chains, the first run
+that judged the reordered chains), `reset-x` pass, `netlist-bist` pass
+(5,182 cycles) and `flat-timing` FAIL (setup -32.7 ps at SS from a switch
+register to `scan_out[54]`, then the count ring's inputs; hold met in every
+mode, +2.8 ps at worst). `clock-tree`, `sram-paths`, `utilization`,
+`vt-share`, `hold-buffers` and `handoff` were still running and are not
+reported here. The first release run (`release-1`, commit c05d001) is recorded beside it.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One such change was made: each partition
+takes `run` from its own copy of the core reset synchronizer's last stage,
+because the single output missed setup by 134 ps across the die in
+release-1 (specification 5.3).
 
 Known weaknesses of the tests: the switch's five mutant survivors, which
-change no output that the specification defines (specification 4.5); the
+change no output that the bench may see with the test pins low (three
+attempts in `signoff/pending`); the
 bench's check of the allocation order covers the rotation step and not the
 fill-in step; the bench turns the 943 ps period into 944 ps (within the 1%
 that signoff allows); the new check that a layer's first egress flit follows
