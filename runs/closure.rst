@@ -303,25 +303,75 @@ which the tree builder did not balance: sign-off puts ``u_count.rx_value[5]``
 at 461.6 ps against a mean of 401.7 ps over the port registers, and an own
 report of the final database with its SPEF at 494.1 ps.
 
+The run ended at 18:24 UTC after 261 minutes, and printed::
+
+   a2a_bucket           pass
+   a2a_switch           FAIL
+   dobelet_a2a          FAIL
+   scan-shift           pass
+   reset-x              pass
+   netlist-bist         pass
+   flat-timing          FAIL
+   clock-tree           FAIL
+   sram-paths           pass
+   utilization          pass
+   vt-share             pass
+   hold-buffers         pass
+   handoff              pass
+
+``scan-shift`` judged the reordered chains for the first time and shifted all
+of them (16, 16 and 56). ``flat-timing`` met hold in every mode (+8.3 ps at FF
+in func, +2.8 ps in shift) and missed setup at SS by 32.7 ps on
+``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``, then on the count
+ring's inputs. ``clock-tree`` read ``clk`` registers from 367.2 to 516.3 ps at
+SS (149.1 ps of skew, 115.5 ps at TT, 98.4 ps at FF), a wider spread than
+release-1's 122.5 ps: the SRAM clock pins now lie inside the register range
+(373.4 to 425.1 ps), and the spread is the top's own tree, from
+``u_csr.error_enable[1]`` to ``u_count.offset3[102]``. Hold buffers by class:
+
+=================  ==============  ==============  ==============
+Class              a2a_bucket      a2a_switch      dobelet_a2a
+=================  ==============  ==============  ==============
+scan link          127             480             225
+port               454             2,524           827
+macro input        1,083           0               0
+other              1,460           41              318
+all                3,124           3,045           1,370
+=================  ==============  ==============  ==============
+
+The bucket's count rose from 1,711 to 3,124, 1,414 of the "other" class one
+gate ahead of an SRAM pin: with the SRAM clock lead cut from 60 to 20 ps, the
+macros' 50 ps input hold is met by buffers instead. ``handoff`` built 49
+views, one fewer than release-1; its log says which mode views it did not
+hand off because their arcs equal another mode's.
+
 Before and after
 ================
 
-The table compares the first full pass with the closure runs, from the
-sign-off reports of each run.
+The table compares the first full pass with the two release runs, from the
+sign-off reports of each run. release-2's switch verdict came from its two
+stale pending rows and its mutants alone.
 
-=============  ==================  ==================  ==================
-Figure         a2a_bucket          a2a_switch          dobelet_a2a
-=============  ==================  ==================  ==================
-Run before     bucket-route-2      switch-route-1      top-route-2
-Setup before   +41.4 ps            -14.8 ps            -29.3 ps
-Hold before    +8.6 ps             met                 -13.9 ps
-Run after      release-1           release-1           release-1
-Setup after    +32.3 ps            +11.7 ps            -134.2 ps
-Hold after     +9.7 ps             -1.3 ps             -8.6 ps
-Slew after     met                 52 pins             2 pins
-IR drop after  0.77%               0.39%               1.74% (VDD)
-Verdict        SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL
-=============  ==================  ==================  ==================
+===============  ==================  ==================  ==================
+Figure           a2a_bucket          a2a_switch          dobelet_a2a
+===============  ==================  ==================  ==================
+Run before       bucket-route-2      switch-route-1      top-route-2
+Setup before     +41.4 ps            -14.8 ps            -29.3 ps
+Hold before      +8.6 ps             met                 -13.9 ps
+Run              release-1           release-1           release-1
+Setup            +32.3 ps            +11.7 ps            -134.2 ps
+Hold             +9.7 ps             -1.3 ps             -8.6 ps
+Slew             met                 52 pins             2 pins
+IR drop          0.77%               0.39%               1.74% (VDD)
+Verdict          SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL
+Run              release-2           release-2           release-2
+Setup            +53.9 ps            +13.0 ps            -25.0 ps
+Hold             +9.5 ps             +7.7 ps             +2.8 ps
+Slew             met                 met                 3 pins
+Port skew        met                 met                 59.9 ps at SS
+IR drop          0.76%               0.38%               1.74%
+Verdict          SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL
+===============  ==================  ==================  ==================
 
 Hold buffers by class on the final databases of the first pass, from
 ``make hold-buffers``, were:

@@ -51,6 +51,7 @@ top-copies-1           top        5_1_grt   -51.8    -3592  0         --     -- 
 top-copies-2           top        6_final   -21.9    --     0         0      2,588 um2    ``closure.rst``
 release-2 bucket       bucket     6_final   +53.9    0      0         0      1,636 um2    ``closure.rst``
 release-2 switch       switch     6_final   +13.0    0      0         0      4,649 um2    ``closure.rst``
+release-2 top          top        6_final   -25.0    -638   0         0      2,629 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

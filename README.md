@@ -32,10 +32,11 @@ those of `release-2` unless a run is named.
 
 Closed: the bucket partition as a whole, the switch's timing and slew, hold
 at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
-scan shift and the reset check. Open: the top's setup (-25.0 ps on the count
+scan shift, the SRAM paths, utilization, SLVT share and the hand-off views.
+Open: the top's setup (-25.0 ps on the count
 ring's inputs), slew on the select of one `run` copy and port skew at SS, the
-top's `levels` (through the switch), the switch's mutants, and the own checks
-listed under the table where they failed. Commit a12105c, after the release
+top's `levels` (through the switch), the switch's mutants, flat timing and
+clock skew over both levels. Commit a12105c, after the release
 run, moves each `run` copy's register with its select; it has not been run
 through the flow. The records and documents of this revision were written
 after the release run.
@@ -56,14 +57,17 @@ after the release run.
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 171.7 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-The release run's own checks printed, as far as it had gone when this
-revision was written: `scan-shift` pass (16, 16 and 56 chains, the first run
-that judged the reordered chains), `reset-x` pass, `netlist-bist` pass
-(5,182 cycles) and `flat-timing` FAIL (setup -32.7 ps at SS from a switch
-register to `scan_out[54]`, then the count ring's inputs; hold met in every
-mode, +2.8 ps at worst). `clock-tree`, `sram-paths`, `utilization`,
-`vt-share`, `hold-buffers` and `handoff` were still running and are not
-reported here. The first release run (`release-1`, commit c05d001) is recorded beside it.
+The release run took 261 minutes and printed: `a2a_bucket` pass,
+`a2a_switch` FAIL, `dobelet_a2a` FAIL, `scan-shift` pass (16, 16 and 56
+chains, the first run that judged the reordered chains), `reset-x` pass,
+`netlist-bist` pass (5,182 cycles), `flat-timing` FAIL (setup -32.7 ps at SS
+from a switch register to `scan_out[54]`, then the count ring's inputs; hold
+met in every mode, +2.8 ps at worst), `clock-tree` FAIL (`clk` skew 149.1 ps
+at SS, 115.5 ps at TT, 98.4 ps at FF, from the spread of the top's own tree;
+insertion 516.3 ps; `axi_clk` skew 104.0 ps at SS), `sram-paths` pass
+(+368 ps in, +604 ps out at the worst macro), `utilization` pass, `vt-share`
+pass, `hold-buffers` pass (bucket 3,124, switch 3,045, top 1,370) and
+`handoff` pass (49 views). The first release run (`release-1`, commit c05d001) is recorded beside it.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. One such change was made: each partition
