@@ -67,7 +67,10 @@ at SS, 115.5 ps at TT, 98.4 ps at FF, from the spread of the top's own tree;
 insertion 516.3 ps; `axi_clk` skew 104.0 ps at SS), `sram-paths` pass
 (+368 ps in, +604 ps out at the worst macro), `utilization` pass, `vt-share`
 pass, `hold-buffers` pass (bucket 3,124, switch 3,045, top 1,370) and
-`handoff` pass (49 views). The first release run (`release-1`, commit c05d001) is recorded beside it.
+`handoff` pass (49 views). The layout pictures and the hand-off tables in
+`doc/handoff` were written from release-2's build (`make pictures`,
+`make handoff-tables`). The first release run (`release-1`, commit c05d001)
+is recorded beside it.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. One such change was made: each partition
