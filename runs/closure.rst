@@ -261,6 +261,23 @@ fault in the global router's callback (``GlobalRouter::addDirtyNet`` from
 ``dbInst::swapMaster``), with and without the nets' guides and after a
 detailed placement, so it is not in the flow.
 
+Switch ECO margins and the top's tree (``switch-eco-2``, ``top-cts-1``)
+---------------------------------------------------------------------
+
+``switch-eco-2`` ran the ECO round on extracted wires on release-1's routed
+switch with 25% of slew and 15 ps of hold to spare (6 threads). Its repair
+read setup +24.0 ps and hold +15.0 ps, but hold repair took 1,596 endpoints
+and 1,804 buffers, mostly scan links between 10 and 15 ps. It was stopped in
+its detailed route to free the cores for release-2, which keeps 12 ps in the
+switch (commit bf7ecdc).
+
+``top-cts-1`` built ``top-copies-2``'s tree again with
+``CTS_BUF_DISTANCE = 40`` (4 threads), to see whether the builder would
+buffer and balance the top's long legs itself. On placement estimates the
+top's registers spread from 378.8 to 555.9 ps with 32 long-wire buffers on
+clock nets, against 384.0 to 554.7 ps and 33 without the setting, so it
+changed nothing and was stopped after global routing.
+
 Second release run (``release-2``)
 ==================================
 

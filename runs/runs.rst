@@ -49,6 +49,8 @@ eco-grt-1 switch       switch     5_1_grt   -14.1    --     0         --     -- 
 top-trunk-1            top        5_1_grt   -51.9    --     0         --     --           ``closure.rst``
 top-copies-1           top        5_1_grt   -51.8    -3592  0         --     --           ``closure.rst``
 top-copies-2           top        6_final   -21.9    --     0         0      2,588 um2    ``closure.rst``
+switch-eco-2           switch     5_4_eco   +24.0    --     --        --     --           ``closure.rst``
+top-cts-1              top        4_cts     --       --     --        --     --           ``closure.rst``
 release-2 bucket       bucket     6_final   +53.9    0      0         0      1,636 um2    ``closure.rst``
 release-2 switch       switch     6_final   +13.0    0      0         0      4,649 um2    ``closure.rst``
 release-2 top          top        6_final   -25.0    -638   0         0      2,629 um2    ``closure.rst``
