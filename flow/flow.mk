@@ -65,7 +65,7 @@ $$($(2)_STAMPS)/cts.sha256: FORCE
 	  $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/constraints/flow_view.sdc)
 
 $$($(2)_STAMPS)/eco.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/scripts/eco.tcl)
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl))
 
 $$($(2)_STAMPS)/route.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_ROUTE)))

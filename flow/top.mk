@@ -76,7 +76,7 @@ $(TOP_STAMPS)/place.sha256: FORCE
 	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl fanout_tree.tcl place_repair.tcl))
 
 $(TOP_STAMPS)/cts.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_trunk.tcl scan_reorder.tcl) \
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_trunk.tcl clock_spine.tcl clock_balance.tcl scan_reorder.tcl) \
 	  $(FLOW_DIR)/constraints/dobelet_a2a.sdc $(FLOW_DIR)/constraints/flow_view.sdc)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEW_FILES) $(TOP_STAMPS)/floorplan.sha256
@@ -92,7 +92,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call ORFS,dobelet_a2a) do-grt
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(FLOW_DIR)/scripts/eco.tcl)
+	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell

@@ -183,12 +183,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # registers of every level share one arrival.
 export TRUNK_STEP             = 50
 
+# Above the builder's leaf buffers, the top's own tree is a binary tree along
+# its column, down to taps on bands of at most CLOCK_SPINE_BAND um, with a
+# repeater every CLOCK_SPINE_STEP um on its legs (clock_spine.tcl).
+export CLOCK_SPINE_BAND        = 25
+export CLOCK_SPINE_STEP        = 40
+
+# The top's own tree is then balanced from its registers up with delay buffers of
+# about CLOCK_BALANCE_STEP ps each, until no branch lands more than
+# CLOCK_BALANCE_TOLERANCE ps ahead of the latest on its net
+# (clock_balance.tcl), after the tree step on placement estimates and again
+# in the ECO round on the extracted wires.
+export CLOCK_BALANCE_STEP      = 21
+export CLOCK_BALANCE_TOLERANCE = 8
+
 # The ECO round measures the trunks again on the extracted wires and pads the
 # early branches (eco.tcl).
 export ECO_CLOCK_BALANCE      = 1
 
 # Partition input pins whose driver stands over 40 um away get a buffer of
-# their own in the ECO round, to keep the views' pin slew limit.
+# their own in the ECO round, to keep the views' pin slew limit, and so do
+# partition output pins with a load over 40 um away, which the partition's
+# own small output buffers drove slowly (eco.tcl).
 export ECO_PIN_DISTANCE       = 40
 export ECO_PIN_BUFFER         = BUFx4f_ASAP7_75t_L
 

@@ -63,6 +63,20 @@ proc refresh {} {
 repair_clock_nets -max_wire_length 40
 
 # ----------------------------------------------------------------------------
+# Upper tree
+# ----------------------------------------------------------------------------
+
+# The builder's tree above its leaf buffers is replaced by a binary tree
+# along the top's column (clock_spine.tcl). It comes after the long-wire
+# repair, which would otherwise buffer the spine's own nets unevenly, and
+# whose buffers above the leaves go with the builder's.
+if {[env_var_exists_and_non_empty CLOCK_SPINE_BAND]} {
+  source [file join [file dirname [info script]] clock_spine.tcl]
+  build_spines $block $master $::env(CLOCK_SPINE_BAND) $::env(CLOCK_SPINE_STEP)
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Gated branches
 # ----------------------------------------------------------------------------
 
@@ -186,6 +200,30 @@ foreach gate [$block getInsts] {
   puts [format "cts_trunk: %s, %d registers %.1f ps after the others, %d tree levels bypassed, %d buffers added" \
     [$gate getName] [llength $gated] $late $bypassed $padded]
 }
+
+# ----------------------------------------------------------------------------
+# The top's own tree
+# ----------------------------------------------------------------------------
+
+# Its long-wire buffers take the tree's buffer, and its branches are then
+# balanced from the registers up (clock_balance.tcl), in rounds until no
+# branch lands more than CLOCK_BALANCE_TOLERANCE ps ahead of the latest one
+# on its net. The partitions' clock pins are still off the net, and the
+# generated clocks still dropped.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set tree_root [[$block findBTerm clk] getNet]
+upsize_clock_repeaters $tree_root $master
+for {set round 0} {$round < 4} {incr round} {
+  refresh
+  puts [format "cts_trunk: top tree round %d, %d registers from %.1f to %.1f ps, mean %.1f ps" \
+    $round {*}[tree_arrivals $tree_root]]
+  if {[balance_tree $block $tree_root $master $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_STEP) clock_balance] == 0} {
+    break
+  }
+}
+refresh
+puts [format "cts_trunk: top tree balanced, %d registers from %.1f to %.1f ps, mean %.1f ps" \
+  {*}[tree_arrivals $tree_root]]
 
 # ----------------------------------------------------------------------------
 # Clocked constraints

@@ -178,6 +178,36 @@ if {[env_var_equals ECO_CLOCK_BALANCE 1]} {
   }
   puts "eco: the top's own tree starts at [[$top_head getInst] getName]"
 
+  # The top's own tree is balanced again from the registers up on the
+  # extracted wires (clock_balance.tcl). A clock gate that drives a generated
+  # clock (axi_clk) is left out with its registers: with two corners loaded,
+  # a divided clock's latency mixes them, and dropping the generated clock
+  # after the SDC's reference pins are set stopped openroad (ORD-2018).
+  if {[env_var_exists_and_non_empty CLOCK_BALANCE_STEP]} {
+    source [file join [file dirname [info script]] clock_balance.tcl]
+    foreach clock [all_clocks] {
+      if {[get_property $clock is_generated]} {
+        foreach source [get_property $clock sources] {
+          regsub {/[^/]*$} [string map {\\ {}} [get_full_name $source]] {} gate
+          lappend ::balance_skip $gate
+        }
+      }
+    }
+    puts "eco: the balance leaves out [join $::balance_skip {, }]"
+    set top_root [lindex [balance_branch_input $top_head] 1]
+    for {set round 0} {$round < 4} {incr round} {
+      sta::find_timing
+      puts [format "eco: top tree round %d, %d registers from %.1f to %.1f ps, mean %.1f ps" \
+        $round {*}[tree_arrivals $top_root]]
+      if {[balance_tree $block $top_root $master $::env(CLOCK_BALANCE_TOLERANCE) $::env(CLOCK_BALANCE_STEP) eco_balance] == 0} {
+        break
+      }
+    }
+    sta::find_timing
+    puts [format "eco: top tree balanced, %d registers from %.1f to %.1f ps, mean %.1f ps" \
+      {*}[tree_arrivals $top_root]]
+  }
+
   # The target stays that of the first round, because a padded branch can
   # overshoot it by up to half a buffer.
   for {set round 0} {$round < 12} {incr round} {
@@ -367,6 +397,61 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
   }
 }
 puts "eco: $added partition pin buffers"
+
+# Partition output pins
+# A partition drives its output pins with the cells that its own sign-off
+# sized for the load its SDC sets, and a long top-level net behind one is
+# slow: in release-2's flat timing, u_switch's scan_out_buffer_14 (BUFx3)
+# drove 58.5 fF to the scan_out[54] port with a 592 ps edge and 198 ps of
+# wire, 32.7 ps short of the test budget. An output pin whose farthest load
+# stands over ECO_PIN_DISTANCE um away gets a buffer of its own beside the
+# pin, and repair then sizes the net behind it.
+set added 0
+if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set far 0
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm || ![$other isInputSignal]} {
+          continue
+        }
+        lappend loads $other
+        set load [$other getBBox]
+        if {abs([$box xMin] - [$load xMin]) + abs([$box yMin] - [$load yMin]) > $reach} {
+          set far 1
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set load [$bterm getBBox]
+        if {abs([$box xMin] - [$load xMin]) + abs([$box yMin] - [$load yMin]) > $reach} {
+          set far 1
+        }
+      }
+      if {!$far} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $pin_master "eco_out_buffer_$added"]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set input [odb::dbNet_create $block "eco_out_net_$added"]
+      $iterm disconnect
+      $iterm connect $input
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      incr added
+    }
+  }
+}
+puts "eco: $added partition output buffers"
 
 # ----------------------------------------------------------------------------
 # Repair
