@@ -81,9 +81,9 @@ proc balance_branch_input {iterm} {
 }
 
 proc balance_plan {net tolerance step plan_var} {
-  # Latest arrival under net once its branches are padded, and whether a
-  # clock gate stands under it; adds the pads to the plan (input pin ->
-  # buffers)
+  # Latest arrival under net once its branches are padded, whether a clock
+  # gate stands under it, and how many registers; adds the pads to the plan
+  # (input pin -> buffers)
   upvar 1 $plan_var plan
   set branches {}
   foreach iterm [$net getITerms] {
@@ -98,23 +98,43 @@ proc balance_plan {net tolerance step plan_var} {
     if {$kind eq "register"} {
       set late  [rise_arrival [get_pins "[[$iterm getInst] getName]/CLK"]]
       set gated 0
+      set size  1
     } else {
       if {$object eq "NULL"} {
         continue
       }
-      lassign [balance_plan $object $tolerance $step plan] late gated
+      lassign [balance_plan $object $tolerance $step plan] late gated size
       if {$kind eq "gate"} {
         set gated 1
       }
     }
     if {$late ne ""} {
-      lappend branches [list $iterm $late $gated]
+      lappend branches [list $iterm $late $gated $size]
     }
   }
   if {![llength $branches]} {
-    return {"" 0}
+    return {"" 0 0}
   }
-  set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+
+  # The target is the latest branch that holds at least one percent of the
+  # net's registers: a lone far register whose routed leg came out late
+  # (run top-spine-2, 485 ps on the extracted wires against a mean of
+  # 390 ps) had the ECO round pad every other register of the top by 70 ps.
+  # Such a branch is left as it is.
+  set total 0
+  foreach branch $branches {
+    incr total [lindex $branch 3]
+  }
+  set target ""
+  foreach branch $branches {
+    lassign $branch iterm late gated size
+    if {100 * $size >= $total && ($target eq "" || $late > $target)} {
+      set target $late
+    }
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[lmap branch $branches {lindex $branch 1}]]
+  }
   if {$::balance_cap ne "" && $target > $::balance_cap} {
     set target $::balance_cap
   }
@@ -134,7 +154,7 @@ proc balance_plan {net tolerance step plan_var} {
       }
     }
   }
-  return [list $target $any_gated]
+  return [list $target $any_gated $total]
 }
 
 set ::balance_cap ""

@@ -31,8 +31,21 @@ proc spine_walk {net leaves_var uppers_var} {
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|HB)} $master]} {
-      # A register, a clock gate or any other load is a leaf
-      lappend leaves $iterm
+      # A dummy load of the builder's, whose output drives nothing, goes with
+      # the upper tree (one left on a leg stood 47 um from it, at 386 ps of
+      # edge in top-spine-2); a register, a clock gate or any other load is a
+      # leaf
+      set drives 0
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set drives 1
+        }
+      }
+      if {!$drives} {
+        lappend uppers $inst
+      } else {
+        lappend leaves $iterm
+      }
       continue
     }
     set output [[$inst findITerm Y] getNet]
@@ -75,20 +88,30 @@ proc spine_buffer {block master x y input} {
   return $net
 }
 
-proc spine_leg {block master x0 y0 x1 y1 step input} {
-  # Repeaters every step dbu from (x0, y0) to (x1, y1), x first; returns the
-  # net that reaches (x1, y1)
+proc spine_leg {block master x0 y0 x1 y1 step input {order xy}} {
+  # Repeaters every step dbu from (x0, y0) to (x1, y1), x first (or y first
+  # with order yx); returns the net that reaches (x1, y1)
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count  [expr {int(floor($length / double($step)))}]
   set net $input
   for {set i 1} {$i <= $count} {incr i} {
     set along [expr {$i * $length / double($count + 1)}]
-    if {$along <= abs($x1 - $x0)} {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-      set y $y0
+    if {$order eq "xy"} {
+      if {$along <= abs($x1 - $x0)} {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+        set y $y0
+      } else {
+        set x $x1
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+      }
     } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]
+      if {$along <= abs($y1 - $y0)} {
+        set x $x0
+        set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * $along}]
+      } else {
+        set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+        set y $y1
+      }
     }
     set net [spine_buffer $block $master $x $y $net]
   }
@@ -157,19 +180,26 @@ proc build_spine {block master root px py band_um step_um} {
   set middle [expr {($y0 + $y1) / 2.0}]
   set step [expr {$step_um * $dbu}]
   set feed [spine_leg $block $master $px $py $x $middle $step $root]
+  set root_net [spine_buffer $block $master $x $middle $feed]
   set taps {}
-  spine_node $block $master $x $y0 $y1 $middle $feed [expr {$band_um * $dbu}] $step taps
+  spine_node $block $master $x $y0 $y1 $middle $root_net [expr {$band_um * $dbu}] $step taps
 
-  # Each leaf on the tap of its band; a leaf more than two bands off the
+  # Each leaf on the tap of its band. A leaf more than two bands off the
   # column (a partition's run register, which stands beside the partition's
-  # pin) gets a leg of its own from the source, which the balance can pad,
-  # where a wire from the column's tap made it the latest leaf by 250 ps
+  # pin in a channel) gets a leg of its own from the tree's root, which the
+  # balance can pad, where a wire from the column's tap made it the latest
+  # leaf by 250 ps. The leg runs up or down the column first and then along
+  # the leaf's own row, so that its repeaters stand in the leaf's channel
+  # (run x first, legalization had moved them into another channel, and the
+  # last wire, 62 um across the switch, had 350 ps of edge), and it ends in a
+  # buffer beside the leaf.
   set far 0
   foreach iterm $leaves y $ys {
     set box [$iterm getBBox]
     set lx  [expr {([$box xMin] + [$box xMax]) / 2}]
     if {abs($lx - $x) > 2 * $band_um * $dbu} {
-      $iterm connect [spine_leg $block $master $px $py $lx $y $step $root]
+      set leg [spine_leg $block $master $x $middle $lx $y $step $root_net yx]
+      $iterm connect [spine_buffer $block $master $lx $y $leg]
       incr far
       continue
     }

@@ -292,6 +292,7 @@ proc reaches_register {net depth} {
 
 if {[env_var_equals PLACE_RUN_COPIES 1]} {
   set moved 0
+  set run_cells {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -318,6 +319,7 @@ if {[env_var_equals PLACE_RUN_COPIES 1]} {
       $driver setLocation {*}[lmap value $spot {expr {int($value)}}]
       $driver setPlacementStatus PLACED
       incr moved
+      lappend run_cells [list $driver $spot [$inst getName]]
       if {[$driver findITerm CLK] ne "NULL"} {
         break
       }
@@ -349,6 +351,88 @@ if {[env_var_equals PLACE_RUN_COPIES 1]} {
     }
   }
   puts "fanout_tree: $moved cells moved beside partition run pins"
+
+  # Inputs of the moved cells
+  # A tie cell of a moved register stayed where the synthesizer's register
+  # had been (a SETN pin at 431 ps in top-spine-2), so it moves with the
+  # register. The copies' selects share one decode of test_mode and rst_n
+  # (test_mode & !rst_n, merged by synthesis), which then drove all five
+  # from the column: 1,137 ps of edge in top-spine-2, held constant in func
+  # and so never repaired. A gate whose net reaches the moved cells of more
+  # than one partition gets a copy of its own beside each, with the same
+  # inputs; the copy's test_mode pin joins the planned tree below.
+  set owner [dict create]
+  foreach item $run_cells {
+    lassign $item cell spot partition
+    dict set owner [$cell getName] $partition
+  }
+  set reach [dict create]
+  foreach item $run_cells {
+    lassign $item cell spot partition
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict lappend reach [[$iterm getNet] getName] $partition
+      }
+    }
+  }
+  set ties   0
+  set clones 0
+  foreach item $run_cells {
+    lassign $item cell spot partition
+    foreach iterm [$cell getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [llength [$input getBTerms]]} {
+        continue
+      }
+      set source ""
+      foreach other [$input getITerms] {
+        if {[$other isOutputSignal]} {
+          set source [$other getInst]
+        }
+      }
+      set reached [expr {[dict exists $reach [$input getName]] ? [dict get $reach [$input getName]] : {}}]
+      if {$source eq "" || [dict exists $owner [$source getName]]} {
+        continue
+      }
+      set source_master [[$source getMaster] getName]
+      if {[string match TIE* $source_master]} {
+        if {[llength [$input getITerms]] == 2} {
+          $source setLocation {*}[lmap value $spot {expr {int($value)}}]
+          $source setPlacementStatus PLACED
+          incr ties
+        }
+        continue
+      }
+      if {[llength [lsort -unique $reached]] < 2 || [$source findITerm CLK] ne "NULL" \
+          || [regexp {^(BUF|INV|HB)} $source_master]} {
+        continue
+      }
+      set clone  [odb::dbInst_create $block [$source getMaster] "run_decode_$clones"]
+      set output [odb::dbNet_create $block "run_decode_$clones\_net"]
+      foreach source_iterm [$source getITerms] {
+        set source_net [$source_iterm getNet]
+        if {$source_net eq "NULL" || [$source_iterm isOutputSignal]} {
+          continue
+        }
+        if {[$source_net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        [$clone findITerm [[$source_iterm getMTerm] getName]] connect $source_net
+      }
+      foreach source_iterm [$source getITerms] {
+        if {[$source_iterm isOutputSignal]} {
+          [$clone findITerm [[$source_iterm getMTerm] getName]] connect $output
+        }
+      }
+      $iterm disconnect
+      $iterm connect $output
+      $clone setLocation {*}[lmap value $spot {expr {int($value)}}]
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+  }
+  global_connect
+  puts "fanout_tree: $ties tie cells moved with them, $clones shared gates copied beside them"
 }
 
 # Roots
