@@ -649,10 +649,41 @@ until release-1, whose SRAM clock pins were the earliest sinks of ``clk``
 (328 ps at SS, against registers from 354 to 451 ps), so the skew over both
 levels came out at 122.5 ps.
 
-11.2 Top trunks and balance
----------------------------
+11.2 Top tree, trunks and balance
+---------------------------------
 
-The top builds its tree for its own registers only. Each partition's clock pin
+The top builds its tree for its own registers only, and keeps the builder's
+leaf buffers and clock gates from it. Everything above them is replaced by a
+binary tree along the top column (``clock_spine.tcl``): a root buffer at the
+column's middle, fed from the ``clk`` port, and below it nodes that split
+their band in two, down to 16 taps on bands of at most 25 um
+(``CLOCK_SPINE_BAND``), with a repeater every 40 um (``CLOCK_SPINE_STEP``) on
+the legs. Both legs of a node are equally long and carry the same repeaters,
+so the tree is balanced by construction. Each leaf hangs on the tap of its
+band. A register more than two bands off the column (the partitions' run
+copies, beside their pins) gets a leg of its own from the root, up or down the
+column and then along its own channel, ending in a buffer beside it. The
+``axi_clk`` gate's own tree, whose leaves span 120 um of the column, is
+rebuilt the same way under the gate. The builder's dummy loads go with its
+upper tree.
+
+The branches are then padded from the registers up (``clock_balance.tcl``):
+on every net of the tree, each branch that lands more than 8 ps ahead of the
+target gets as many delay buffers (``BUFx12_ASAP7_75t_SL``, about 21 ps each)
+as the difference holds. The target is the latest branch that holds at least
+one percent of the net's registers, so a lone late register sets no target.
+A branch with a clock gate in it is padded up to the target or one buffer
+past it, because a gate's clock pin stands about 90 ps ahead of its
+registers and its enable is checked there.
+
+The builder's own tree had clocked the top's registers from 396 to 557 ps on
+placement estimates in release-2, 20 to 26 buffers deep in the 330 um
+column, and its long-wire buffers set the spread; balancing that tree to its
+latest branch put the registers at 607 ps, over the insertion limit
+(``top-balance-2``). With the binary tree the top's registers land from
+305 to 340 ps on estimates before the trunks are added (``top-spine-1``).
+
+Each partition's clock pin
 then gets a trunk of its own from the ``clk`` port: east through the top
 column to the west end of the switch strip, and along the channel beside the
 strip to the pin, with a buffer every 50 um (``TRUNK_STEP``). Each view session
@@ -671,7 +702,10 @@ the mean arrival of the top's registers, and each partition's pin arrival
 plus its recorded register mean. Every branch that lands more than half a
 buffer (10 ps) ahead of the latest gets one more buffer beside its partition's
 clock pin, or beside the head of the top's own tree, until all lie within
-that band. The target stays that of the first measure.
+that band. The target stays that of the first measure. Ahead of that, the
+round pads the top's own tree again from its registers up, as in 11.2, on
+the extracted wires. The ``axi_clk`` gate and its registers are left out
+there: with both corners loaded, a generated clock's latency mixes them.
 
 11.4 Scan order
 ---------------

@@ -187,15 +187,15 @@ out at -136 ps. ``eco-grt-1`` ran the round on release-1's routed top and
 switch with every signal net routed globally first and the repair on the
 global routes' parasitics (commit b4a9217, 6 and 8 threads).
 
-==================  ====================  ====================
-Figure              top                   switch
-==================  ====================  ====================
-Setup, extracted    -36.4 ps              -36.5 ps
-Setup, global route -247.2 ps             +6.2 ps
-Hold repair         157 endpoints         1,840 endpoints
-Setup after route   -121.8 ps             stopped
-Slew after route    2 pins (335.8 ps)     28 pins at global route (431.6 ps)
-==================  ====================  ====================
+===================  ====================  ====================================
+Figure               top                   switch
+===================  ====================  ====================================
+Setup, extracted     -36.4 ps              -36.5 ps
+Setup, global route  -247.2 ps             +6.2 ps
+Hold repair          157 endpoints         1,840 endpoints
+Setup after route    -121.8 ps             stopped
+Slew after route     2 pins (335.8 ps)     28 pins at global route (431.6 ps)
+===================  ====================  ====================================
 
 Global routes read the top's long nets 100 ps worse than the routed wires,
 and the switch's dense logic about 40 ps better in setup and worse in hold.
@@ -262,7 +262,7 @@ fault in the global router's callback (``GlobalRouter::addDirtyNet`` from
 detailed placement, so it is not in the flow.
 
 Switch ECO margins and the top's tree (``switch-eco-2``, ``top-cts-1``)
----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 ``switch-eco-2`` ran the ECO round on extracted wires on release-1's routed
 switch with 25% of slew and 15 ps of hold to spare (6 threads). Its repair
@@ -361,6 +361,187 @@ gate ahead of an SRAM pin: with the SRAM clock lead cut from 60 to 20 ps, the
 macros' 50 ps input hold is met by buffers instead. ``handoff`` built 49
 views, one fewer than release-1; its log says which mode views it did not
 hand off because their arcs equal another mode's.
+
+After release-2
+===============
+
+release-2's top missed setup by 25.0 ps on the count ring's inputs and port
+skew by 12.8 ps, and the clock tree check read 149.1 ps of skew, all from the
+top's own tree. An own report of release-2's top at the tree step, with the
+platform's stock clock wire estimate, read the top's 2,586 registers from
+396 to 557 ps, and the arrival followed the number of long-wire buffers on a
+register's clock path::
+
+   wirebufs 3  296 registers, mean 403.0 ps
+   wirebufs 6  490 registers, mean 487.5 ps
+   wirebufs 8  133 registers, mean 549.5 ps
+
+The registers stand in a column 25 um wide and 330 um tall, and the builder's
+tree over them was 20 to 26 buffers deep. The runs below are scratch builds on
+release-2's partitions (which release-2 had reproduced to the database), each
+at 8 threads unless said.
+
+Bottom-up balance (``top-balance-1``, ``top-balance-2``)
+--------------------------------------------------------
+
+``clock_balance.tcl`` pads a tree from its registers up: on each net, every
+branch more than 8 ps ahead of the net's latest gets as many 21 ps buffers as
+the difference holds. ``top-balance-1`` ran the tree step alone on release-2's
+placement four times:
+
+==============================================  ==================  ==========  =========
+Trial                                           Top registers       Setup       Hold
+==============================================  ==================  ==========  =========
+pads rounded, gates balanced below              507.8 to 557.5 ps   -24.6 ps    -10.7 ps
+pads rounded down, each gate one branch         380.6 to 510.3 ps   -34.2 ps    +9.9 ps
+gates balanced below, rounded up at the gate    454.7 to 510.3 ps   -34.2 ps    +4.7 ps
+gated branches rounded up at every level        mean 557.8 ps       -14.1 ps    -52.6 ps
+the same, first round's target as a cap         478.5 to 550.8 ps   -4.2 ps     -13.0 ps
+==============================================  ==================  ==========  =========
+
+(Setup and hold as the tree step's repair left them, on placement estimates.)
+With rounding, padded branches overshot and each round raised the latest.
+With gated branches left early, ``u_count``'s message gate stood 125 ps
+ahead of the port budgets' reference register, and ``ring_in_valid`` missed
+the gate's enable by 34 ps. The last trial's hold miss is a fast-corner
+capture of ``axi_clk`` through slow-corner latency (both corners in one
+session), which sign-off does not see.
+
+``top-balance-2`` ran the top from synthesis with that balance on the
+placement of commit 4546bb5's parent (the run copies moved with their
+selects). Its builder tree was deeper than release-2's: 367.5 to 559.7 ps
+before the balance, so the balanced top sat at 607 ps, over the 590 ps
+insertion limit, and the partitions' trunks were padded to 604.7 ps. The run
+was stopped in the ECO round.
+
+Binary tree along the column (``top-spine-1``, ``top-spine-2``)
+---------------------------------------------------------------
+
+``clock_spine.tcl`` keeps the builder's leaf buffers and gates and replaces
+the tree above them with a balanced binary tree along the column
+(specification 11.2). ``top-spine-1`` ran the tree step on
+``top-balance-2``'s placement (6 threads), and the trials showed, before any
+pad:
+
+========================================================  ======================
+Trial                                                     Top registers
+========================================================  ======================
+spine built before the long-wire repair                   269 to 579 ps
+spine after it, mixed leaf buffers split                  235 to 524 ps
+AXI4-Lite gate's tree rebuilt too, far registers on legs  114 to 334 ps
+========================================================  ======================
+
+The first left builder buffers that also drove a dummy load as leaves, with
+their long subtrees, and the long-wire repair buffered the spine's own nets
+unevenly. In the last, 2,490 of the 2,586 registers lay from 300 to 320 ps,
+and after the balance all from 304.8 to 340.2 ps (mean 322.6 ps, against
+release-2's 396 to 557 ps); the tree step's repair then left setup at
+-2.0 ps and hold at +9.9 ps (release-2 at that step: -14.8 and +10.0 ps), and
+the top's clock arrived at the partition trunks' target of 394.6 ps, set now
+by the east buckets instead of the top. Global routing met setup (+0.1 ps)
+and hold with no overflow.
+
+``top-spine-2`` took that tree through routing, the ECO round and GDS
+(commit 4546bb5), and sign-off (without the locked comparison, in scratch)
+gave:
+
+   fail slew/func/SS: 5 pins over; worst _35298_/B 0.4975 ns (at most 0.32), u_core_reset.g_copy.g_stage[1].copy$_DFF_PN0_/SETN 0.3844 ns (at most 0.32)
+   fail setup/func/SS: -0.010115 ns (at least 0), ring_in_data[61] to u_ring.g_entry[3].stored[7]$_DFF_P_/D; 9 of 8211 endpoints miss
+   fail hold/func/FF: -0.003075 ns (at least 0), u_core_reset.stage[1]$_DFF_PN0_/QN to u_core_reset.g_copy.g_stage[0].copy$_DFF_PN0_/D; 1 of 8209 endpoints miss
+   fail port_skew/func/FF/clk: 0.057882 ns (at most 0.04715), u_core_reset.g_copy.g_stage[1].copy$_DFF_PN0_/CLK at 0.3426, mean 0.2847; 1 of 307 port registers over
+
+Setup moved from -25.0 ps on 64 endpoints to -10.1 ps on 9, and port skew
+from 23 registers over to one. Every remaining miss sits on the partitions'
+run copies, which stand beside the partition pins far from the column:
+
+- The copies' selects share one decode of ``test_mode`` and ``rst_n``, which
+  synthesis had merged, and it drove all five from the column (1,137 ps of
+  edge before the ECO round, 498 ps after; held constant in func, so the
+  flow's repair never saw it). A copy's tie cell had stayed 32 um from it.
+- The far clock legs ran east first; legalization moved their repeaters into
+  another channel, and the last wire crossed the switch (350 ps of edge), and
+  a builder dummy load left on a leg had 386 ps.
+- On the extracted wires one far copy came out at 485 ps against a mean of
+  390 ps, and the ECO round's balance padded every other top register by
+  70 ps to meet it. Sign-off's 5% derates cost a path about a tenth of the
+  clock latency that launch and capture do not share, so the extra latency
+  cost the ring inputs about 10 ps.
+
+Commit cec07cf copies the shared decode beside each copy and moves its tie
+cells (placement with ``test_mode`` free then showed no slew miss but a
+partition view's 200 ps pin limit, 205 ps on ``u_switch/bkt_busy[3]``), runs
+the far legs along the leaf's channel into a buffer beside the leaf, sends
+dummy loads with the upper tree, and takes each net's target from branches
+that hold at least 1% of its registers.
+
+``top-spine-3`` ran the top with commit cec07cf from placement on the same
+partitions. At placement the run copies' inputs showed no slew miss with
+``test_mode`` free::
+
+   fanout_tree: 18 cells moved beside partition run pins
+   fanout_tree: 5 tie cells moved with them, 5 shared gates copied beside them
+
+The tree step left setup at +0.4 ps and hold at +10.0 ps, and on the
+extracted wires the ECO round read the top's registers from 382.5 to
+427.0 ps (mean 398.3 ps), against 364.2 to 485.0 ps in ``top-spine-2``; its
+balance added 5 clock buffers to the trunks and none to the root. After its
+routing the flow read setup +17.9 ps and hold +2.1 ps. Sign-off passed
+``slack`` and ``clocks`` whole, port skew included, so their pending rows
+failed as stale::
+
+   fail pending/*: nothing fails under the pending row dobelet_a2a:slack: remove the row
+   fail pending/*: nothing fails under the pending row dobelet_a2a:clocks: remove the row
+   fail slew/func/SS: 1 pins over; worst u_switch/bkt_busy[3] 0.2018 ns (at most 0.2)
+
+The one slew miss is the switch view's own 200 ps pin limit, on a net that
+``u_bucket3``'s ``busy`` pin drives straight into the switch; the ECO round's
+repair had reported it and left it. ``make clock-tree`` on this layout, with
+release-2's partitions, read:
+
+======  =================  =================  ========  ============
+Corner  clk registers      SRAM clock pins    clk skew  axi_clk skew
+======  =================  =================  ========  ============
+SS      371.7 to 454.5 ps  353.3 to 411.1 ps  101.2 ps  21.5 ps
+TT      281.9 to 343.6 ps  273.4 to 318.8 ps  70.2 ps   18.8 ps
+FF      233.7 to 290.7 ps  230.1 to 268.9 ps  60.6 ps   17.9 ps
+======  =================  =================  ========  ============
+
+(skew limit 100 ps) against 149.1 ps (``clk``) and 104.0 ps (``axi_clk``) at SS
+in release-2, with insertion 454.5 ps (was 516.3 ps). The latest sinks are the count ring's
+gated registers, which the balance rounds up past the target. ``make
+flat-timing`` met hold in every mode (+2.1 ps at FF) and setup everywhere but
+one endpoint, the same as in release-2::
+
+   FAIL  setup func SS                     worst -32.7 ps, 1 endpoints at or below zero
+
+``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``: inside the switch,
+its scan-out buffer ``scan_out_buffer_14`` (BUFx3) stands far from the
+switch's ``scan_out[14]`` pin and drives 58.9 fF to the top's output buffer,
+200 ps of wire; the top's net from the pin is 22 um. The switch's SDC gives
+its ``scan_out`` pins the whole test budget (40% of the period) that the
+top's SDC gives the ``scan_out`` ports, so nothing is left for the wire
+between them, and the views hide it (integration notes 9). Its fix is a
+switch budget that leaves the top's share, which means a new switch run; it
+has not been made.
+
+``top-spine-4`` ran the ECO round again on ``top-spine-3``'s routed database
+with one change: a partition input pin over 180 ps of edge on the extracted
+wires gets a buffer beside it (``ECO_PIN_SLEW``). The round found the four
+``bkt_busy`` pins of the switch, and after its routing read setup +17.4 ps,
+hold +0.9 ps and no slew miss.
+
+``top-spine-5`` ran the top from the tree step with gated branches rounded
+to the nearest step instead of up, for the ring registers that set the skew.
+
+release-3 and release-4
+-----------------------
+
+Two clean-checkout runs of ``make signoff`` were started and stopped before
+their top level, because the scratch runs above had already shown what their
+tops would miss: ``release-3`` (commit 4546bb5, 20:29 to 21:31 UTC) and
+``release-4`` (commit cec07cf, 21:16 to 22:31 UTC, bucket finished, switch
+in detailed routing). Neither decided anything and neither has a row of its
+own.
 
 Before and after
 ================

@@ -54,6 +54,10 @@ top-cts-1              top        4_cts     --       --     --        --     -- 
 release-2 bucket       bucket     6_final   +53.9    0      0         0      1,636 um2    ``closure.rst``
 release-2 switch       switch     6_final   +13.0    0      0         0      4,649 um2    ``closure.rst``
 release-2 top          top        6_final   -25.0    -638   0         0      2,629 um2    ``closure.rst``
+top-balance-1          top        4_cts     -4.2     --     --        --     --           ``closure.rst``
+top-balance-2          top        5_1_grt   -1.2     --     0         --     --           ``closure.rst``
+top-spine-1            top        5_1_grt   +0.1     0      0         --     --           ``closure.rst``
+top-spine-2            top        6_final   -10.1    -52    0         0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -206,6 +206,9 @@ export ECO_CLOCK_BALANCE      = 1
 # partition output pins with a load over 40 um away, which the partition's
 # own small output buffers drove slowly (eco.tcl).
 export ECO_PIN_DISTANCE       = 40
+# So do partition input pins over 180 ps of edge on the extracted wires, 90%
+# of the views' 200 ps pin limit.
+export ECO_PIN_SLEW           = 180
 export ECO_PIN_BUFFER         = BUFx4f_ASAP7_75t_L
 
 # SLVT buffers of one size keep the tree short (about 260 ps at SS in the

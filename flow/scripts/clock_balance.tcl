@@ -16,21 +16,24 @@
 # The balance walks the tree from its root down to the registers. At each
 # net, every branch (a buffer, a clock gate or a register's clock pin) is
 # given its latest arrival below, with the branches underneath already
-# planned; every branch that lands more than the tolerance ahead of the
-# latest branch of its net gets delay buffers ahead of it, as many as the
-# difference holds whole steps of what one buffer adds. A buffer high in the
-# tree so serves all the registers beneath it, and the few late legs set the
-# target. Buffers are only added, and never more than the difference holds,
-# so a round leaves a branch early but not late; the caller runs rounds
-# until none is added, and the first round's target caps the later ones.
+# planned; every branch that lands more than the tolerance ahead of its
+# net's target gets delay buffers ahead of it, as many as the difference
+# holds whole steps of what one buffer adds. The target is the latest branch
+# that holds at least one percent of the net's registers (see balance_plan).
+# A buffer high in the tree so serves all the registers beneath it. Buffers
+# are only added, and never more than the difference holds, so a round
+# leaves a branch early but not late; the caller runs rounds until none is
+# added, and the first round's target caps the later ones.
 #
-# A branch with a clock gate in it is the exception: it gets as many buffers
-# as cover the difference, so that the gated registers land on the target or
-# up to one step after it. A gate's clock pin stands ahead of its registers by the gate and
-# its own tree (about 90 ps), and its enable's setup check is made there: a
-# trial that left the gated branches early as well clocked u_count's message
-# gate 125 ps ahead of the port budgets' reference register, and
-# ring_in_valid missed that enable by 34 ps.
+# A branch with a clock gate in it is the exception: its count is rounded to
+# the nearest, so that the gated registers land within half a step of the
+# target rather than up to a step early. A gate's clock pin stands ahead of
+# its registers by the gate and its own tree (about 90 ps), and its enable's
+# setup check is made there: a trial that left the gated branches early
+# clocked u_count's message gate 125 ps ahead of the port budgets' reference
+# register, and ring_in_valid missed that enable by 34 ps. Rounded up
+# instead, the gated registers came out the latest of the top, and the skew
+# over both levels 101.2 ps at SS (top-spine-3).
 
 set ::balance_index 0
 
@@ -145,7 +148,7 @@ proc balance_plan {net tolerance step plan_var} {
     set early [expr {$target - $late}]
     if {$early > $tolerance} {
       if {$gated} {
-        set count [expr {int(ceil($early / $step))}]
+        set count [expr {int(round($early / $step))}]
       } else {
         set count [expr {int(floor($early / $step))}]
       }

@@ -354,11 +354,34 @@ puts "eco: $added port buffers"
 # A partition's timing view holds a slew limit on each input pin, and a long
 # top-level net (run, 100 um to u_bucket1) kept 245 ps there after repair. An
 # input pin whose driver stands over ECO_PIN_DISTANCE um away gets a buffer of
-# its own beside the pin, and repair then sizes the net ahead of it.
+# its own beside the pin, and repair then sizes the net ahead of it. So does
+# an input pin whose edge on the extracted wires exceeds ECO_PIN_SLEW ps,
+# however near its driver: u_switch/bkt_busy[3], driven straight from
+# u_bucket3's busy pin, kept 201.8 ps against the view's 200 ps limit in
+# top-spine-3, which repair left alone.
 set added 0
 if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
   set pin_master [[ord::get_db] findMaster $::env(ECO_PIN_BUFFER)]
   set reach      [expr {$::env(ECO_PIN_DISTANCE) * $dbu}]
+  set slow_pins  [dict create]
+  if {[env_var_exists_and_non_empty ECO_PIN_SLEW]} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set slew [get_property [iterm_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > $::env(ECO_PIN_SLEW)} {
+          dict set slow_pins "[$inst getName]/[[$iterm getMTerm] getName]" $slew
+        }
+      }
+    }
+    puts "eco: [dict size $slow_pins] partition input pins over $::env(ECO_PIN_SLEW) ps: [join [dict keys $slow_pins] {, }]"
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -381,7 +404,8 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
         continue
       }
       set box [$iterm getBBox]
-      if {abs([$box xMin] - [$source xMin]) + abs([$box yMin] - [$source yMin]) <= $reach} {
+      if {abs([$box xMin] - [$source xMin]) + abs([$box yMin] - [$source yMin]) <= $reach
+          && ![dict exists $slow_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
         continue
       }
       set buffer [odb::dbInst_create $block $pin_master "eco_pin_buffer_$added"]
