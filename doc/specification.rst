@@ -672,9 +672,9 @@ on every net of the tree, each branch that lands more than 8 ps ahead of the
 target gets as many delay buffers (``BUFx12_ASAP7_75t_SL``, about 21 ps each)
 as the difference holds. The target is the latest branch that holds at least
 one percent of the net's registers, so a lone late register sets no target.
-A branch with a clock gate in it is padded up to the target or one buffer
-past it, because a gate's clock pin stands about 90 ps ahead of its
-registers and its enable is checked there.
+A branch with a clock gate in it is padded to the nearest step instead, so
+that its registers are not left up to a step early: a gate's clock pin
+stands about 90 ps ahead of its registers, and its enable is checked there.
 
 The builder's own tree had clocked the top's registers from 396 to 557 ps on
 placement estimates in release-2, 20 to 26 buffers deep in the 330 um
@@ -749,7 +749,18 @@ sign-off (a ``BUFx4_ASAP7_75t_R`` at each port). Each input pin of a
 partition's timing view therefore carries a slew limit of 200 ps, which the
 top's repair and sign-off keep. The links between partitions, driven by the
 sending partition's own port buffer over a few um, reach up to 185 ps; a pin
-whose driver stands over 40 um away gets a buffer of its own beside it.
+whose driver stands over 40 um away gets a buffer of its own beside it, and
+so does a pin over 180 ps on the extracted wires (the four ``bkt_busy`` pins
+of the switch, driven from the buckets' ``busy`` pins, came out at up to
+201.8 ps in ``top-spine-3``). A partition output pin with a load over 40 um
+away gets a buffer beside it too.
+
+The switch's ``scan_out`` pins take the whole test budget (40% of the
+period), the same as the top's ``scan_out`` ports, so the budget leaves
+nothing for the top's wire between them. Flat timing reads the one long
+path there 32.7 ps short (``u_switch/u_sched.credit_count[7]`` to
+``scan_out[54]``, whose scan-out buffer stands far from its pin inside the
+switch); the partitions' views do not show it. This split is open.
 
 13 RTL freeze and outline
 =========================

@@ -486,8 +486,10 @@ extracted wires the ECO round read the top's registers from 382.5 to
 427.0 ps (mean 398.3 ps), against 364.2 to 485.0 ps in ``top-spine-2``; its
 balance added 5 clock buffers to the trunks and none to the root. After its
 routing the flow read setup +17.9 ps and hold +2.1 ps. Sign-off passed
-``slack`` and ``clocks`` whole, port skew included, so their pending rows
-failed as stale::
+``slack`` and ``clocks`` whole (setup +14.8 ps at SS, hold +2.1 ps at FF,
+port skew 35.5 ps against 47.15 ps), so their pending rows failed as stale,
+and ``record`` failed on the figures that moved from release-2's record
+(setup, and 1,180 endpoints under exceptions against 1,160)::
 
    fail pending/*: nothing fails under the pending row dobelet_a2a:slack: remove the row
    fail pending/*: nothing fails under the pending row dobelet_a2a:clocks: remove the row
@@ -528,7 +530,16 @@ has not been made.
 with one change: a partition input pin over 180 ps of edge on the extracted
 wires gets a buffer beside it (``ECO_PIN_SLEW``). The round found the four
 ``bkt_busy`` pins of the switch, and after its routing read setup +17.4 ps,
-hold +0.9 ps and no slew miss.
+hold +0.9 ps and no slew miss. Sign-off passed ``electrical``, ``slack`` and
+``clocks`` whole (setup +14.4 ps at SS, hold +0.9 ps at FF, port skew
+35.7 ps, IR drop 1.74%, 172.2 mW); each failed only on its stale pending
+row::
+
+   fail pending/*: nothing fails under the pending row dobelet_a2a:electrical: remove the row
+   fail pending/*: nothing fails under the pending row dobelet_a2a:slack: remove the row
+   fail pending/*: nothing fails under the pending row dobelet_a2a:clocks: remove the row
+
+The three rows are removed from ``signoff/pending`` since.
 
 ``top-spine-5`` ran the top from the tree step with gated branches rounded
 to the nearest step instead of up, for the ring registers that set the skew.

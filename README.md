@@ -19,36 +19,47 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The latest
-release run (`release-2`: `make signoff` from a clean checkout of commit
-bf7ecdc, recorded in `runs/closure.rst`, with report excerpts in
-`runs/release-2.txt` and its recorded figures in `runs/signoff.csv`) gave
-SIGNOFF PASS at `a2a_bucket` and SIGNOFF FAIL at `a2a_switch` and
-`dobelet_a2a`. The switch met every timing, slew and layout item; it failed
-only on its two pending rows for slack and slew, which sign-off fails once
-nothing fails under them (removed since), and its mutants stay open. Every
-other miss stands in `signoff/pending` with its figure. The figures below are
-those of `release-2` unless a run is named.
+The design is not signed off, and release 1.0 is not declared. The last
+complete release run is `release-2` (`make signoff` from a clean checkout of
+commit bf7ecdc, recorded in `runs/closure.rst`, with report excerpts in
+`runs/release-2.txt` and its recorded figures in `runs/signoff.csv`): SIGNOFF
+PASS at `a2a_bucket`, SIGNOFF FAIL at `a2a_switch` (only its mutants, once two
+stale pending rows are removed) and at `dobelet_a2a`.
+
+Since then the top's clock tree has been rebuilt as a balanced binary tree
+along its column and padded bottom-up (specification 11.2), the run copies'
+inputs are placed with them, and the ECO round buffers slow partition pins.
+These were run only in scratch builds of the top on release-2's partitions,
+which release-2 had reproduced to the database (`runs/closure.rst`, "After
+release-2"); no clean-checkout `make signoff` of the current commit has run.
+Two were started and stopped before their top level (`release-3`,
+`release-4`). The latest top, `top-spine-4` (commit 7edf6f9's flow, with the
+tree of `top-spine-3`), had sign-off pass `slack` (setup +14.4 ps at SS,
+hold +0.9 ps at FF), `electrical` and `clocks` whole; its only misses were
+the three pending rows that its fixes had made stale and `levels`. The rows
+are removed since. The figures below are those of `release-2` unless a run is
+named.
 
 Closed: the bucket partition as a whole, the switch's timing and slew, hold
 at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
-scan shift, the SRAM paths, utilization, SLVT share and the hand-off views.
-Open: the top's setup (-25.0 ps on the count
-ring's inputs), slew on the select of one `run` copy and port skew at SS, the
-top's `levels` (through the switch), the switch's mutants, flat timing and
-clock skew over both levels. Commit a12105c, after the release
-run, moves each `run` copy's register with its select; it has not been run
-through the flow. The records and documents of this revision were written
-after the release run.
+scan shift, the SRAM paths, utilization, SLVT share and the hand-off views;
+on the scratch top runs, the top's setup, slew and port skew.
+Open: a clean-checkout release run of the current commit; the top's `levels`
+(through the switch); the switch's mutants; flat timing (-32.7 ps at SS from
+a switch register to `scan_out[54]`, a budget split between the switch and
+the top); clock skew over both levels (101.2 ps at SS on `top-spine-3`
+against 100 ps, set by the count ring's gated registers, which the current
+commit rounds differently; see `runs/closure.rst` for `top-spine-5`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top -25.0 ps (64 endpoints from `ring_in_valid` into the count ring) | `signoff run` per level | bucket and switch met; top open |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top 3 pins at SS (worst 428 ps, the select of `u_bucket1`'s `run` copy) | `signoff` `electrical` | top open |
-| Clock port skew | 5% of the period | bucket and switch met; top 59.9 ps at SS (23 of 307 port registers) | `signoff` `clocks` | top open |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top +14.4 ps on `top-spine-4` (scratch; release-2: -25.0 ps on 64 endpoints into the count ring) | `signoff run` per level | bucket and switch met; top met in scratch, no release run |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps (+0.9 ps on `top-spine-4`) | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top met on `top-spine-4` (release-2: 3 pins at SS, worst 428 ps on a `run` copy's select) | `signoff` `electrical` | top met in scratch, no release run |
+| Clock port skew | 5% of the period | bucket and switch met; top met on `top-spine-3` and `top-spine-4` (release-2: 59.9 ps at SS, 23 of 307 port registers) | `signoff` `clocks` | top met in scratch, no release run |
+| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 101.2 ps at SS, 70.2 at TT, 60.6 at FF, insertion 454.5 ps; `axi_clk` 21.5 ps, 430.7 ps (`top-spine-3`; release-2: 149.1 ps, 516.3 ps) | `make clock-tree` | `clk` skew open |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.76%, switch 0.38%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
@@ -57,7 +68,7 @@ after the release run.
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 171.7 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-The release run took 261 minutes and printed: `a2a_bucket` pass,
+`release-2` took 261 minutes and printed: `a2a_bucket` pass,
 `a2a_switch` FAIL, `dobelet_a2a` FAIL, `scan-shift` pass (16, 16 and 56
 chains, the first run that judged the reordered chains), `reset-x` pass,
 `netlist-bist` pass (5,182 cycles), `flat-timing` FAIL (setup -32.7 ps at SS
