@@ -134,25 +134,32 @@ balanced to the specification's insertion of 590 ps from the ``clk`` pin to
 every flop and SRAM clock pin, and 710 ps behind the ``axi_clk`` gate, with a
 skew of at most 100 ps in every mode.
 
-The insertion measured by ``make clock-tree`` on the final layouts of
-``release-1`` is given below, over every sink of both levels (16,615 on
-``clk``, 90 on ``axi_clk``).
+The insertion measured by ``make clock-tree`` is given below, over every sink
+of both levels (16,620 registers and 32 SRAM clock pins on ``clk``, 90
+registers on ``axi_clk``), for ``release-1`` and for ``top-spine-5``, a
+scratch build of the current top flow on release-2's partitions (no release
+run has measured the current tree).
 
-======  =================  ================  =====================
-Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
-======  =================  ================  =====================
-SS      450.8 ps           122.5 ps          460.7 ps
-TT      353.4 ps           99.5 ps           349.7 ps
-FF      301.7 ps           87.9 ps           288.8 ps
-======  =================  ================  =====================
+=========  ======  =================  ================  =====================
+Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
+=========  ======  =================  ================  =====================
+release-1  SS      450.8 ps           122.5 ps          460.7 ps
+release-1  TT      353.4 ps           99.5 ps           349.7 ps
+release-1  FF      301.7 ps           87.9 ps           288.8 ps
+top-sp.-5  SS      431.0 ps           86.8 ps           405.9 ps
+top-sp.-5  TT      338.4 ps           74.0 ps           303.8 ps
+top-sp.-5  FF      288.6 ps           67.5 ps           248.5 ps
+=========  ======  =================  ================  =====================
 
-The skew at SS is above its limit (section 10). The port budgets of
+``top-sp.-5`` stands for ``top-spine-5``. release-1's skew at SS was above
+its limit (section 10); ``top-spine-5``'s meets it. The port budgets of
 section 3 count from the mean arrival at the top's registers, which the trunks
-balance with the partitions' registers. The sign-off of ``top-route-2``
-reports it as 383.5 ps for ``clk`` and 388.1 ps for ``axi_clk`` at SS (292.4
-and 294.6 ps at TT, 242.3 and 243.3 ps at FF). A neighbour whose registers
-are clocked 590 ps after the pin is 206.5 ps later than the block's registers
-at SS. Setup on the block's inputs and hold on its outputs lose that
+balance with the partitions' registers. The sign-off of ``top-spine-5``
+reports it as 374.1 ps for ``clk`` at SS; that of ``top-route-2`` read
+383.5 ps for ``clk`` and 388.1 ps for ``axi_clk`` at SS (292.4 and 294.6 ps
+at TT, 242.3 and 243.3 ps at FF). A neighbour whose registers are clocked
+590 ps after the pin is 215.9 ps later than the block's registers at SS on
+``top-spine-5``. Setup on the block's inputs and hold on its outputs lose that
 difference, so the chip's timing must count it, or the chip's tree can take
 the mean arrival as the latency of the block's clock pin.
 

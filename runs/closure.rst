@@ -542,7 +542,32 @@ row::
 The three rows are removed from ``signoff/pending`` since.
 
 ``top-spine-5`` ran the top from the tree step with gated branches rounded
-to the nearest step instead of up, for the ring registers that set the skew.
+to the nearest step instead of up, for the ring registers that set the skew
+(commit 7edf6f9's flow). On the extracted wires the ECO round read the top's
+registers from 380.5 to 408.0 ps (mean 395.7 ps) and padded them to 384.4 to
+406.0 ps with three buffers, and the partitions' branches to within 18 ps of
+the top's mean with two. Sign-off again failed only on the three stale
+pending rows (its scratch checkout still held them) and ``record``: setup
++2.0 ps at SS (``ring_in_data[62]`` into ``u_ring.g_entry[1]``, whose gated
+registers now land nearer the target), hold +1.3 ps at FF, port skew
+17.1 ps, IR drop 1.74%, 172.0 mW, DRC clean. ``make clock-tree`` passed in
+every session:
+
+======  =================  =================  ========  ============
+Corner  clk registers      SRAM clock pins    clk skew  axi_clk skew
+======  =================  =================  ========  ============
+SS      352.2 to 431.0 ps  344.1 to 403.1 ps  86.8 ps   21.1 ps
+TT      266.8 to 338.4 ps  264.5 to 314.6 ps  74.0 ps   18.3 ps
+FF      221.1 to 288.6 ps  221.4 to 266.7 ps  67.5 ps   17.2 ps
+======  =================  =================  ========  ============
+
+with insertion 431.0 ps (``clk``) and 405.9 ps (``axi_clk``) at SS. The skew
+meets the 100 ps limit but not the 80 ps plan at SS and TT: the earliest sinks
+are the buckets' SRAM clock pins, 20 ps ahead of their registers by design
+(specification 11.1), and the bucket and switch trees spread 41 and 65 ps of
+their own. ``make flat-timing`` failed on the one switch path to
+``scan_out[54]`` (-35.8 ps at SS) and met hold in every mode (+1.8 ps at
+worst, shift at SS).
 
 release-3 and release-4
 -----------------------
@@ -557,8 +582,8 @@ own.
 Before and after
 ================
 
-The table compares the first full pass with the two release runs, from the
-sign-off reports of each run. release-2's switch verdict came from its two
+The table compares the first full pass with the two release runs and the
+last scratch top run, from the sign-off reports of each run. release-2's switch verdict came from its two
 stale pending rows and its mutants alone.
 
 ===============  ==================  ==================  ==================
@@ -580,7 +605,17 @@ Slew             met                 met                 3 pins
 Port skew        met                 met                 59.9 ps at SS
 IR drop          0.76%               0.38%               1.74%
 Verdict          SIGNOFF PASS        SIGNOFF FAIL        SIGNOFF FAIL
+Run              --                  --                  top-spine-5
+Setup            --                  --                  +2.0 ps
+Hold             --                  --                  +1.3 ps
+Slew             --                  --                  met
+Port skew        --                  --                  17.1 ps at SS
+IR drop          --                  --                  1.74%
+Verdict          --                  --                  SIGNOFF FAIL
 ===============  ==================  ==================  ==================
+
+``top-spine-5`` is a scratch build of the top on release-2's partitions; its
+verdict came from three stale pending rows, ``record`` and ``levels``.
 
 Hold buffers by class on the final databases of the first pass, from
 ``make hold-buffers``, were:

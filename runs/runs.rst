@@ -60,6 +60,7 @@ top-spine-1            top        5_1_grt   +0.1     0      0         --     -- 
 top-spine-2            top        6_final   -10.1    -52    0         0      --           ``closure.rst``
 top-spine-3            top        6_final   +14.8    0      0         0      2,611 um2    ``closure.rst``
 top-spine-4            top        6_final   +14.4    0      0         0      2,612 um2    ``closure.rst``
+top-spine-5            top        6_final   +2.0     0      0         0      2,606 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -33,33 +33,38 @@ These were run only in scratch builds of the top on release-2's partitions,
 which release-2 had reproduced to the database (`runs/closure.rst`, "After
 release-2"); no clean-checkout `make signoff` of the current commit has run.
 Two were started and stopped before their top level (`release-3`,
-`release-4`). The latest top, `top-spine-4` (commit 7edf6f9's flow, with the
-tree of `top-spine-3`), had sign-off pass `slack` (setup +14.4 ps at SS,
-hold +0.9 ps at FF), `electrical` and `clocks` whole; its only misses were
-the three pending rows that its fixes had made stale and `levels`. The rows
-are removed since. The figures below are those of `release-2` unless a run is
-named.
+`release-4`). The latest top, `top-spine-5` (commit 7edf6f9's flow from the
+tree step), had sign-off pass `slack` (setup +2.0 ps at SS, hold +1.3 ps at
+FF), `electrical` and `clocks` whole (port skew 17.1 ps), and `make
+clock-tree` pass in every mode and corner; its only sign-off misses were the
+three pending rows that its fixes had made stale, `record` (figures moved
+from release-2's record) and `levels`. `top-spine-4` (the same ECO round on
+the previous tree) read setup +14.4 ps and hold +0.9 ps. The stale rows are
+removed since. The figures below are those of `release-2` unless a run is
+named; excerpts of the scratch runs' reports are in `runs/top-spine.txt`.
 
 Closed: the bucket partition as a whole, the switch's timing and slew, hold
 at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
 scan shift, the SRAM paths, utilization, SLVT share and the hand-off views;
-on the scratch top runs, the top's setup, slew and port skew.
+on the scratch top runs, the top's setup, slew, port skew and the clock skew
+over both levels.
 Open: a clean-checkout release run of the current commit; the top's `levels`
-(through the switch); the switch's mutants; flat timing (-32.7 ps at SS from
-a switch register to `scan_out[54]`, a budget split between the switch and
-the top); clock skew over both levels (101.2 ps at SS on `top-spine-3`
-against 100 ps, set by the count ring's gated registers, which the current
-commit rounds differently; see `runs/closure.rst` for `top-spine-5`).
+(through the switch); the switch's mutants; flat timing (-35.8 ps at SS on
+`top-spine-5`, -32.7 ps in release-2, from a switch register to
+`scan_out[54]`: the switch's and the top's `scan_out` budgets leave nothing
+for the wire between them, and the fix needs a new switch run). Clock skew
+over both levels met its 100 ps limit on `top-spine-5` (86.8 ps at SS), not
+the 80 ps plan.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top +14.4 ps on `top-spine-4` (scratch; release-2: -25.0 ps on 64 endpoints into the count ring) | `signoff run` per level | bucket and switch met; top met in scratch, no release run |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps (+0.9 ps on `top-spine-4`) | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top met on `top-spine-4` (release-2: 3 pins at SS, worst 428 ps on a `run` copy's select) | `signoff` `electrical` | top met in scratch, no release run |
-| Clock port skew | 5% of the period | bucket and switch met; top met on `top-spine-3` and `top-spine-4` (release-2: 59.9 ps at SS, 23 of 307 port registers) | `signoff` `clocks` | top met in scratch, no release run |
-| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 101.2 ps at SS, 70.2 at TT, 60.6 at FF, insertion 454.5 ps; `axi_clk` 21.5 ps, 430.7 ps (`top-spine-3`; release-2: 149.1 ps, 516.3 ps) | `make clock-tree` | `clk` skew open |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top +2.0 ps on `top-spine-5`, +14.4 ps on `top-spine-4` (scratch; release-2: -25.0 ps on 64 endpoints into the count ring) | `signoff run` per level | bucket and switch met; top met in scratch, no release run |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps (+1.3 ps on `top-spine-5`, +0.9 ps on `top-spine-4`) | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top met on `top-spine-4` and `top-spine-5` (release-2: 3 pins at SS, worst 428 ps on a `run` copy's select) | `signoff` `electrical` | top met in scratch, no release run |
+| Clock port skew | 5% of the period | bucket and switch met; top met on `top-spine-3` to `top-spine-5` (17.1 ps on `top-spine-5`; release-2: 59.9 ps at SS, 23 of 307 port registers) | `signoff` `clocks` | top met in scratch, no release run |
+| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 86.8 ps at SS, 74.0 at TT, 67.5 at FF, insertion 431.0 ps; `axi_clk` 21.1 ps, 405.9 ps (`top-spine-5`, scratch; release-2: 149.1 ps, 516.3 ps) | `make clock-tree` | met in scratch (not the 80 ps plan at SS), no release run |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.76%, switch 0.38%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
