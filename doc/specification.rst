@@ -985,28 +985,34 @@ builds one trunk per partition from the port with a ``BUFx12_ASAP7_75t_SL``
 every 50 um (``TRUNK_STEP``). The switch's trunk runs straight east to its
 pin. A bucket's trunk runs east through the top column to 3 um short of the
 strip, turns into the middle of the channel beside the strip, runs along it
-to the bucket's pin and turns up or down to the pin. The top's own tree hangs
-from a head buffer at the port, and every branch is then padded there until
-it lands on one arrival (section 11.2).
+to the bucket's pin and turns up or down to the pin. The top's own tree,
+rebuilt along the column and padded from its registers up (section 11.2),
+hangs from a head buffer at the port, and every branch is then padded there
+until it lands on one arrival.
 
-The branch arrivals at SS in ``top-route-2``, each partition's own latency
-included, are listed below as built and after the padding, against the fixed
-target of 385.2 ps.
+The branch arrivals at SS in ``top-spine-5`` (a scratch build of the top on
+release-2's partitions), each partition's own latency included, are listed
+below as built and after the padding, against the fixed target of 394.6 ps,
+with ``top-route-2``'s for comparison (target 385.2 ps).
 
-===============  ==============  ==============
-Branch           As built (ps)   Padded (ps)
-===============  ==============  ==============
-top registers    279.7           393.9
-``u_bucket0``    318.8           392.0
-``u_bucket1``    384.8           390.2
-``u_bucket2``    319.1           391.8
-``u_bucket3``    385.2           389.9
-``u_switch``     335.5           385.3
-===============  ==============  ==============
+===============  ==============  ==============  ==============  ==============
+Branch           As built (ps)   Padded (ps)     top-route-2     top-route-2
+                                                 as built        padded
+===============  ==============  ==============  ==============  ==============
+top registers    373.8           406.0           279.7           393.9
+``u_bucket0``    328.2           401.4           318.8           392.0
+``u_bucket1``    394.3           399.6           384.8           390.2
+``u_bucket2``    328.5           401.2           319.1           391.8
+``u_bucket3``    394.6           399.3           385.2           389.9
+``u_switch``     346.4           396.2           335.5           385.3
+===============  ==============  ==============  ==============  ==============
 
-The final database holds 27 trunk, head and padding buffers. The insertion and
-skew over both levels are measured on the final layouts (section 11.3 and
-the integration notes).
+``top-spine-5``'s final database holds 23 trunk, head and port padding
+buffers, 78 buffers of the top's own binary tree, 47 balance buffers from the
+tree step and 3 from the ECO round, and 2 partition clock pads from the ECO
+round (``top-route-2``: 27 trunk, head and padding buffers). The insertion
+and skew over both levels are measured on the final layouts (section 11.3
+and the integration notes).
 
 14.8 Power grid
 ---------------
