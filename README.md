@@ -54,7 +54,8 @@ Open: a clean-checkout release run of the current commit; the top's `levels`
 `scan_out[54]`: the switch's and the top's `scan_out` budgets leave nothing
 for the wire between them, and the fix needs a new switch run). Clock skew
 over both levels met its 100 ps limit on `top-spine-5` (86.8 ps at SS), not
-the 80 ps plan.
+the 80 ps plan, and that run's setup margin is thin (+2.0 ps at SS, from
+`ring_in_data` into the count ring's gated entries).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
