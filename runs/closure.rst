@@ -569,6 +569,12 @@ their own. ``make flat-timing`` failed on the one switch path to
 ``scan_out[54]`` (-35.8 ps at SS) and met hold in every mode (+1.8 ps at
 worst, shift at SS).
 
+The routed layouts of ``top-spine-2`` to ``top-spine-5`` are drawn in
+``doc/layout_block_top-spine-N.png`` (``flow/scripts/layout_picture.py``,
+the top's GDS merged with release-2's partitions). The top's added clock
+buffers are too small to tell apart at that scale; the pictures show the
+floorplan and routing unchanged from release-2.
+
 release-3 and release-4
 -----------------------
 
@@ -576,8 +582,8 @@ Two clean-checkout runs of ``make signoff`` were started and stopped before
 their top level, because the scratch runs above had already shown what their
 tops would miss: ``release-3`` (commit 4546bb5, 20:29 to 21:31 UTC) and
 ``release-4`` (commit cec07cf, 21:16 to 22:31 UTC, bucket finished, switch
-in detailed routing). Neither decided anything and neither has a row of its
-own.
+in detailed routing). Neither decided anything; each has a row marked
+"stopped" in ``runs.rst``.
 
 Before and after
 ================

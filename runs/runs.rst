@@ -13,7 +13,12 @@ their records describe; a ``6_final`` row gives the sign-off command's worst
 setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
 in the file named; excerpts of the release runs' reports are in
-``release-1.txt`` and ``release-2.txt``.
+``release-1.txt`` and ``release-2.txt``, and of the scratch top runs
+``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``. Their routed
+layouts, the top merged with release-2's partitions, are drawn in
+``doc/layout_block_top-spine-2.png`` to ``doc/layout_block_top-spine-5.png``
+by ``flow/scripts/layout_picture.py`` (layers BOUNDARY and M2 to M7, 1,000
+pixels wide, as ``make pictures`` draws ``layout_block.png``).
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -61,6 +66,8 @@ top-spine-2            top        6_final   -10.1    -52    0         0      -- 
 top-spine-3            top        6_final   +14.8    0      0         0      2,611 um2    ``closure.rst``
 top-spine-4            top        6_final   +14.4    0      0         0      2,612 um2    ``closure.rst``
 top-spine-5            top        6_final   +2.0     0      0         0      2,606 um2    ``closure.rst``
+release-3              all        stopped   --       --     --        --     --           ``closure.rst``
+release-4              all        stopped   --       --     --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -41,7 +41,9 @@ three pending rows that its fixes had made stale, `record` (figures moved
 from release-2's record) and `levels`. `top-spine-4` (the same ECO round on
 the previous tree) read setup +14.4 ps and hold +0.9 ps. The stale rows are
 removed since. The figures below are those of `release-2` unless a run is
-named; excerpts of the scratch runs' reports are in `runs/top-spine.txt`.
+named; excerpts of the scratch runs' reports are in `runs/top-spine.txt`,
+and their routed layouts in `doc/layout_block_top-spine-2.png` to
+`doc/layout_block_top-spine-5.png`. The picture above is release-2's.
 
 Closed: the bucket partition as a whole, the switch's timing and slew, hold
 at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
