@@ -205,7 +205,31 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
       [$inst findITerm SI] connect $source
       set source [[$inst findITerm QN] getNet]
     }
-    [$tail findITerm A] connect $source
+    # The port buffer stands beside its scan_out pin, as every port buffer
+    # does, and takes the new last flop straight: placement had left it by
+    # the last flop of the stitched order, and in release-2 the switch's
+    # scan_out_buffer_14 stood 211 um from its pin, so the wire behind the
+    # pin was 200 ps long in flat timing. The buffers between it and the
+    # old tail lose their loads and are swept below; routing's repair sizes
+    # the wire from the last flop.
+    set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
+    set port_buffer [net_driver $port_net]
+    if {$port_buffer ne $tail} {
+      set port_input [$port_buffer findITerm A]
+      lappend stale [[$port_input getNet] getName]
+      $port_input disconnect
+    }
+    [$port_buffer findITerm A] connect $source
+    set core [$block getCoreArea]
+    set pin  [[$block findBTerm "scan_out\[$c\]"] getBBox]
+    set width  [[$port_buffer getMaster] getWidth]
+    set height [[$port_buffer getMaster] getHeight]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+    set moved [expr {abs([lindex [$port_buffer getLocation] 0] - $x) + abs([lindex [$port_buffer getLocation] 1] - $y)}]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    puts [format "scan_reorder: chain %d, %s moved %.1f um to its pin" $c [$port_buffer getName] [expr {$moved / 1000.0}]]
     set first [string map {\\ ""} [[lindex $members 0] getName]]
     set last  [string map {\\ ""} [[lindex $members end] getName]]
     puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $first $last]
@@ -222,4 +246,10 @@ close $map
 puts "scan_reorder: $chains chains, links between leaves $links_before before and $links_after after"
 
 # The swept buffers leave stale wire estimates behind
+estimate_parasitics -placement
+
+# The last flops now drive the wire to the port buffers at the pins, so the
+# slew and capacitance of those nets are repaired before timing repair reads
+# them.
+repair_design_helper
 estimate_parasitics -placement
