@@ -718,6 +718,15 @@ the first chain's ``scan_in`` pin and the flops of a leaf likewise, and the
 order is cut into chains of the lengths they had. The ``axi_clk`` chain of the
 top is ordered apart.
 
+Each chain's new last flop drives its ``scan_out`` port buffer directly, and
+the port buffer is moved beside its pin, as every other port buffer stands;
+the buffers left between are removed, and slew and capacitance are repaired
+on the wires behind the pins before timing repair. Placement had left the
+port buffers by the last flops of the stitched order: on release-2's
+databases they stood up to 245 um from their pins in the switch, 148 um in
+the bucket and 139 um at the top, and the switch's ``scan_out_buffer_14``
+drove 200 ps of wire inside the switch to its pin.
+
 11.5 Limits
 -----------
 
@@ -755,12 +764,17 @@ of the switch, driven from the buckets' ``busy`` pins, came out at up to
 201.8 ps in ``top-spine-3``). A partition output pin with a load over 40 um
 away gets a buffer beside it too.
 
-The switch's ``scan_out`` pins take the whole test budget (40% of the
-period), the same as the top's ``scan_out`` ports, so the budget leaves
-nothing for the top's wire between them. Flat timing reads the one long
-path there 32.7 ps short (``u_switch/u_sched.credit_count[7]`` to
-``scan_out[54]``, whose scan-out buffer stands far from its pin inside the
-switch); the partitions' views do not show it. This split is open.
+The partitions' ``scan_out`` pins take the whole test budget (40% of the
+period), the same as the top's ``scan_out`` ports, against the rule above,
+which would give them 50 ps more. In release-2 and the scratch top runs on
+its partitions, flat timing read one path there 32.7 to 35.8 ps short
+(``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``). The top's part
+of that path is 15 um of wire and its port buffer; 204.8 ps of the path was
+the wire inside the switch from ``scan_out_buffer_14``, 211 um from its pin,
+which the partition's own sign-off, with its pin load of 4 fF, passed. The
+port buffers now stand at their pins (11.4). The budget split itself is not
+made: the SDCs still give the ``scan_out`` pins 40%, and flat timing judges
+the path over both levels.
 
 13 RTL freeze and outline
 =========================
