@@ -764,17 +764,17 @@ of the switch, driven from the buckets' ``busy`` pins, came out at up to
 201.8 ps in ``top-spine-3``). A partition output pin with a load over 40 um
 away gets a buffer beside it too.
 
-The partitions' ``scan_out`` pins take the whole test budget (40% of the
-period), the same as the top's ``scan_out`` ports, against the rule above,
-which would give them 50 ps more. In release-2 and the scratch top runs on
-its partitions, flat timing read one path there 32.7 to 35.8 ps short
-(``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``). The top's part
-of that path is 15 um of wire and its port buffer; 204.8 ps of the path was
-the wire inside the switch from ``scan_out_buffer_14``, 211 um from its pin,
-which the partition's own sign-off, with its pin load of 4 fF, passed. The
-port buffers now stand at their pins (11.4). The budget split itself is not
-made: the SDCs still give the ``scan_out`` pins 40%, and flat timing judges
-the path over both levels.
+The partitions' scan ports meet the top's scan ports, so in ``func`` and
+``bist`` they take the top's test budget (40% of the period, 377.2 ps) plus
+50 ps, by the rule above; in ``shift`` every port has 40% of the 10 ns
+period. Before, they took the top's whole budget, which left the top's wire
+nothing, and in release-2 and the scratch top runs on its partitions flat
+timing read one path there 32.7 to 35.8 ps short
+(``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``). The top's part of
+that path was 15 um of wire and its port buffer; 204.8 ps of it was the wire
+inside the switch from ``scan_out_buffer_14``, 211 um from its pin, which the
+partition's own sign-off, with its pin load of 4 fF, passed. The port buffers
+now stand at their pins (11.4).
 
 13 RTL freeze and outline
 =========================

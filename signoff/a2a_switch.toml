@@ -68,11 +68,13 @@ name      = ["run"]
 modes     = ["func", "bist"]
 input_ns  = [0.0, 0.200]
 
+# The scan ports meet the top's: its 40% test budget (377.2 ps) plus 50 ps
+# for the top's port buffer and band
 [[timing.port]]
-name       = ["scan_*"]
-modes      = ["func", "bist"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
+name      = ["scan_*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.4272]
+output_ns = [0.0, 0.4272]
 
 [[timing.port]]
 name       = ["*"]

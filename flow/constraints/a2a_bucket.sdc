@@ -134,9 +134,20 @@ set_input_delay {*}$core_clock -min 0           [get_ports run]
 # clk: test
 # ----------------------------------------------------------------------------
 
+# The scan ports meet the top's scan ports, so in func and bist they take the
+# top's test budget plus 50 ps for the top's port buffer and band, as every
+# port that meets a top-level pin does. They took the top's whole budget
+# before, which left the top's wire nothing: flat timing read the switch's
+# scan_out[14] to the top's scan_out[54] 32.7 to 35.8 ps short in release-2
+# and the scratch top runs on its partitions.
+if {$mode eq "shift"} {
+  set scan_budget $test_budget
+} else {
+  set scan_budget [expr {$test_budget + 50}]
+}
 set test_inputs  [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
-set_input_delay  {*}$core_clock -max $test_budget $test_inputs
+set_input_delay  {*}$core_clock -max $scan_budget $test_inputs
 set_input_delay  {*}$core_clock -min 0            $test_inputs
-set_output_delay {*}$core_clock -max $test_budget $test_outputs
+set_output_delay {*}$core_clock -max $scan_budget $test_outputs
 set_output_delay {*}$core_clock -min 0            $test_outputs
