@@ -206,12 +206,16 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
       set source [[$inst findITerm QN] getNet]
     }
     # The port buffer stands beside its scan_out pin, as every port buffer
-    # does, and takes the new last flop straight: placement had left it by
-    # the last flop of the stitched order, and in release-2 the switch's
-    # scan_out_buffer_14 stood 211 um from its pin, so the wire behind the
-    # pin was 200 ps long in flat timing. The buffers between it and the
-    # old tail lose their loads and are swept below; routing's repair sizes
-    # the wire from the last flop.
+    # does: placement had left it by the last flop of the stitched order,
+    # and in release-2 the switch's scan_out_buffer_14 stood 211 um from its
+    # pin, so the wire behind the pin was 200 ps long in flat timing. A tail
+    # buffer beside the new last flop drives the wire to it, so that the
+    # flop's functional load never shares a net with that wire: without it,
+    # the ECO round split the net of the bucket's write_data_q[92], timed the
+    # flop with the old long wire's parasitics, and the routed SRAM input
+    # behind it missed hold by 15.1 ps (release-5). The buffers
+    # between the port buffer and the old tail lose their loads and are
+    # swept below; routing's repair sizes the wire between the two buffers.
     set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
     set port_buffer [net_driver $port_net]
     if {$port_buffer ne $tail} {
@@ -219,7 +223,14 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
       lappend stale [[$port_input getNet] getName]
       $port_input disconnect
     }
-    [$port_buffer findITerm A] connect $source
+    set tail_buffer [odb::dbInst_create $block [$port_buffer getMaster] "scan_tail_buffer_$c"]
+    lassign [[lindex $members end] getLocation] tail_x tail_y
+    $tail_buffer setLocation $tail_x $tail_y
+    $tail_buffer setPlacementStatus PLACED
+    set tail_net [odb::dbNet_create $block "scan_tail_$c"]
+    [$tail_buffer findITerm A] connect $source
+    [$tail_buffer findITerm Y] connect $tail_net
+    [$port_buffer findITerm A] connect $tail_net
     set core [$block getCoreArea]
     set pin  [[$block findBTerm "scan_out\[$c\]"] getBBox]
     set width  [[$port_buffer getMaster] getWidth]
