@@ -585,10 +585,151 @@ tops would miss: ``release-3`` (commit 4546bb5, 20:29 to 21:31 UTC) and
 in detailed routing). Neither decided anything; each has a row marked
 "stopped" in ``runs.rst``.
 
+Release runs 5 and 6
+====================
+
+The scan-out wire (``scan-out-1``)
+----------------------------------
+
+Flat timing's one miss in release-2 and on the scratch tops,
+``u_switch/u_sched.credit_count[7]`` to ``scan_out[54]``, was read on
+release-2's databases. The top's part of the path was 15 um of wire from the
+switch's west edge to its port buffer. 204.8 ps of it was wire inside the
+switch: its ``scan_out_buffer_14`` stood at x = 211 um, by the last flop of
+the chain as stitched before the tree, and drove the whole strip to its pin
+at x = 0. The switch's own sign-off passed the path, with the pin's 4 fF load.
+Every partition's scan-out buffers stood away from their pins: up to 245 um
+in the switch, 148 um in the bucket and 139 um at the top. The scan reorder
+(specification 11.4) now moves each port buffer beside its pin. A tail buffer
+beside the new last flop drives the wire between them, and design repair
+follows. Commit b7b84e0 gives the partitions' scan ports the top's test
+budget plus 50 ps in ``func`` and ``bist``, as specification 12 asks of every
+port that meets a top-level pin. An early sign-off run of both partitions
+held their SDCs to the new budgets.
+
+release-5
+---------
+
+``release-5`` is ``make -j3 signoff NUM_CORES=8 NUM_CORES_a2a_bucket=4
+NUM_CORES_a2a_switch=8 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`` from a
+clean checkout of commit b7b84e0, started at 00:38 UTC. (A start of commit
+249ba69 at 00:36 UTC had been stopped during the bucket's placement, when
+b7b84e0 replaced it.) The bucket's sign-off failed one hold endpoint at FF::
+
+   fail hold/func/FF: -0.015116 ns (at least 0), g_bank[1].u_bank.write_data_q[92]$_DFF_P_/QN to g_bank[1].u_bank.u_sram_hi.u_macro/wd_in[28]; 1 of 4619 endpoints miss
+
+``write_data_q[92]`` was the last flop of chain 1. Its QN drove both the
+SRAM input and the wire to the port buffer at the pin. The ECO round split
+that net with a buffer, but timed the flop with the old net's extracted
+19.6 fF and read the SRAM input at +10 ps. After the new route the QN drove
+4.7 fF, and the input missed by 15.1 ps. The run was stopped at 01:25 UTC,
+with the switch in detailed routing. Commit 4924df3 adds the tail buffer,
+so no functional net carries the wire to a pin. Excerpts are in
+``release-5.txt``.
+
+release-6
+---------
+
+``release-6`` is ``make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4
+NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`` from a
+clean checkout of commit 4924df3 with an empty ``build/``. It ran from 01:26
+to 04:32 UTC (185 minutes); the switch and the top ran at 10 threads
+instead of 8, so that the run fitted the session. It printed::
+
+   a2a_bucket           pass
+   a2a_switch           pass      (SIGNOFF OPEN, which exits 0)
+   dobelet_a2a          FAIL (1)
+   scan-shift           pass
+   reset-x              pass
+   netlist-bist         pass
+   flat-timing          FAIL (2)
+   clock-tree           pass
+   sram-paths           pass
+   utilization          pass
+   vt-share             pass
+   hold-buffers         pass
+   handoff              pass
+
+==========  ===========  ========  ========  ========  ========  ========  ========
+Level       Verdict      Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+==========  ===========  ========  ========  ========  ========  ========  ========
+bucket      PASS         +68.1     +133.3    +160.6    +32.5     +18.8     +9.2
+switch      OPEN         +21.6     +96.6     +122.4    +5.2      +6.8      +5.4
+top         FAIL         -12.0     +105.1    +155.8    +27.2     +22.3     +13.8
+==========  ===========  ========  ========  ========  ========  ========  ========
+
+The figures are the worst over ``func`` and ``bist``, in ps; hold includes
+``shift``, which holds the worst hold of the top at FF (+13.8 ps, +14.2 ps in
+``func``). The bucket's ``bist`` reads +9.9 ps at FF. Setup in ``shift``
+is over 1.7 ns at every level. The switch's only open item is its mutants
+(25 of 30, as before). The top failed on:
+
+   fail setup/func/SS: -0.012042 ns (at least 0), ring_in_data[61] to u_ring.g_entry[3].stored[15]$_DFF_P_/D; 5 of 8216 endpoints miss
+   fail slew/func/SS: 22 pins over; worst _19873_/C 0.3419 ns (at most 0.32)
+
+and met the clocks item whole (port skew 17.2 ps at SS, 21.2 ps at FF), IR
+drop (1.74% VDD, 1.53% VSS), DRC and LVS. Its power read 171.9 mW, 164.1 mW
+of it the SRAM macros (an estimate, typical corner only).
+
+* The setup miss is the count ring's input path into entry 3's gated
+  registers, through a 29 ps hold buffer (``hold4500``) that the ECO round's
+  hold repair put on the register's D pin. Sign-off clocks the register at
+  355.7 ps on the early clock path and launches the input from the mean
+  register arrival of 402.9 ps on the late one, with its 5% clock derates.
+  An own report of the flow's timing graph reads the register's late
+  arrival at 408.7 ps, 5.9 ps after the mean, so the ECO round's gate check,
+  which compares late arrivals, left the gate as it was. The round read
+  +25.3 ps after its repair and -6.7 ps after its new route.
+* The slew miss is one net: ``place3728`` (``BUFx10``, a placement repair
+  buffer) drives 66 loads over 9 x 46 um. The ECO round repairs slew with
+  20% to spare, and the net came out of its new route at 342 ps.
+
+Both misses, like release-5's, were left by the ECO round's new route of
+every net, which nothing repairs after it.
+
+``flat-timing`` met hold in every mode (+7.0 ps at FF) and missed setup at SS
+by 14.4 ps on the same six ring entries. The scan-out path is fixed: an own
+report of the flat timing at SS reads ``scan_out[54]`` at +376.0 ps (-35.8 ps
+on ``top-spine-5``), and the worst ``scan_out`` port at +67.5 ps
+(``scan_out[18]``). ``clock-tree`` passed, and met the 80 ps plan at every
+corner for the first time:
+
+======  =================  =================  ========  ============
+Corner  clk registers      SRAM clock pins    clk skew  axi_clk skew
+======  =================  =================  ========  ============
+SS      370.9 to 448.8 ps  385.5 to 414.4 ps  77.9 ps   22.7 ps
+TT      280.5 to 353.7 ps  297.8 to 323.9 ps  73.2 ps   20.1 ps
+FF      230.8 to 302.4 ps  249.8 to 274.8 ps  71.6 ps   19.4 ps
+======  =================  =================  ========  ============
+
+with insertion 448.8 ps (``clk``) and 412.8 ps (``axi_clk``) at SS. The
+partitions' trees set the spread now: the earliest register is the switch's
+``u_select.bank_capture[8].data_q[106]`` and the latest a bucket collar
+register. Hold buffers by class on the final databases:
+
+=================  ==============  ==============  ==============
+Class              a2a_bucket      a2a_switch      dobelet_a2a
+=================  ==============  ==============  ==============
+scan link          136             460             97
+port               488             1,533           461
+macro input        975             0               0
+other              1,545           33              324
+all                3,144           2,026           882
+=================  ==============  ==============  ==============
+
+1,491 of the bucket's "other" buffers stand one gate ahead of an SRAM pin.
+The switch's count fell from 3,045 to 2,026 and the top's from 1,370 to 882.
+``handoff`` built 49 views. The layout pictures, the floorplan figure, the
+IR map and the hand-off tables in ``doc/`` are drawn from release-6's build
+(``make pictures``, ``make ir-map``, ``make floorplan-figure``, ``make
+handoff-tables``); ``make boundary-models`` on it failed as it should, with
+the models optimistic by more than 1 ps in 17 rows (integration notes 9.1).
+Excerpts are in ``release-6.txt``.
+
 Before and after
 ================
 
-The table compares the first full pass with the two release runs and the
+The table compares the first full pass with the release runs and the
 last scratch top run, from the sign-off reports of each run. release-2's switch verdict came from its two
 stale pending rows and its mutants alone.
 
@@ -618,6 +759,13 @@ Slew             --                  --                  met
 Port skew        --                  --                  17.1 ps at SS
 IR drop          --                  --                  1.74%
 Verdict          --                  --                  SIGNOFF FAIL
+Run              release-6           release-6           release-6
+Setup            +68.1 ps            +21.6 ps            -12.0 ps
+Hold             +9.2 ps             +5.2 ps             +13.8 ps
+Slew             met                 met                 22 pins
+Port skew        met                 met                 17.2 ps at SS
+IR drop          0.75%               0.30%               1.74%
+Verdict          SIGNOFF PASS        SIGNOFF OPEN        SIGNOFF FAIL
 ===============  ==================  ==================  ==================
 
 ``top-spine-5`` is a scratch build of the top on release-2's partitions; its

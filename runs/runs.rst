@@ -13,7 +13,7 @@ their records describe; a ``6_final`` row gives the sign-off command's worst
 setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
 in the file named; excerpts of the release runs' reports are in
-``release-1.txt`` and ``release-2.txt``, and of the scratch top runs
+``release-1.txt``, ``release-2.txt``, ``release-5.txt`` and ``release-6.txt``, and of the scratch top runs
 ``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``. Their routed
 layouts, the top merged with release-2's partitions, are drawn in
 ``doc/layout_block_top-spine-2.png`` to ``doc/layout_block_top-spine-5.png``
@@ -68,6 +68,10 @@ top-spine-4            top        6_final   +14.4    0      0         0      2,6
 top-spine-5            top        6_final   +2.0     0      0         0      2,606 um2    ``closure.rst``
 release-3              all        stopped   --       --     --        --     --           ``closure.rst``
 release-4              all        stopped   --       --     --        --     --           ``closure.rst``
+release-5              all        stopped   --       --     --        --     --           ``closure.rst``
+release-6 bucket       bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
+release-6 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
+release-6 top          top        6_final   -12.0    -22    0         0      2,607 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
