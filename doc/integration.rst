@@ -17,10 +17,11 @@ other port is timed against ``clk`` or against the ``axi_clk`` that the block
 divides from it. Function, registers and timing rules are in the
 specification and the interface document.
 
-The figures below come from the routed databases of the runs
-``bucket-route-2``, ``switch-route-1`` and ``top-route-2`` (``runs/``) and
-their sign-off reports under ``build/signoff/``. The block is not signed off,
-and the items that are still open are listed in section 10.
+The figures below come from the routed databases of the release run
+``release-6`` (``make signoff`` from a clean checkout of commit 4924df3,
+``runs/closure.rst``) and its sign-off reports under ``build/signoff/``,
+unless a section names another run. The block is not signed off, and the
+items that are still open are listed in section 10.
 
 2 Outline and pins
 ==================
@@ -43,8 +44,8 @@ Supply grid                     M1 to M9, pins on M9    ``flow/scripts/top_pdn.t
 ==============================  ======================  ==========================================
 
 The chip floorplan should reserve the frozen outline. The die of
-``top-route-2`` is 17.28 um lower. Its partitions were sized from the synthesized
-area, and their routed cells fill them to about 56% (bucket) and 55%
+``top-route-2`` and of ``release-6`` is 17.28 um lower. Its partitions were sized from the synthesized
+area, and their routed cells fill them to about 57% (bucket) and 55%
 (switch), so the frozen outline, which holds the routed area at the target
 utilization, is taller (specification 13). The floorplan inside the block is
 described in specification 14.
@@ -136,9 +137,8 @@ skew of at most 100 ps in every mode.
 
 The insertion measured by ``make clock-tree`` is given below, over every sink
 of both levels (16,620 registers and 32 SRAM clock pins on ``clk``, 90
-registers on ``axi_clk``), for ``release-1`` and for ``top-spine-5``, a
-scratch build of the current top flow on release-2's partitions (no release
-run has measured the current tree).
+registers on ``axi_clk``), for ``release-1`` and for ``release-6`` (commit
+4924df3), the last release run.
 
 =========  ======  =================  ================  =====================
 Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
@@ -146,20 +146,19 @@ Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
 release-1  SS      450.8 ps           122.5 ps          460.7 ps
 release-1  TT      353.4 ps           99.5 ps           349.7 ps
 release-1  FF      301.7 ps           87.9 ps           288.8 ps
-top-sp.-5  SS      431.0 ps           86.8 ps           405.9 ps
-top-sp.-5  TT      338.4 ps           74.0 ps           303.8 ps
-top-sp.-5  FF      288.6 ps           67.5 ps           248.5 ps
+release-6  SS      448.8 ps           77.9 ps           412.8 ps
+release-6  TT      353.7 ps           73.2 ps           309.8 ps
+release-6  FF      302.4 ps           71.6 ps           254.3 ps
 =========  ======  =================  ================  =====================
 
-``top-sp.-5`` stands for ``top-spine-5``. release-1's skew at SS was above
-its limit (section 10); ``top-spine-5``'s meets it. The port budgets of
+release-1's skew at SS was above its limit; release-6's meets it at every
+corner, with ``axi_clk`` skew of 22.7 ps at SS. The port budgets of
 section 3 count from the mean arrival at the top's registers, which the trunks
-balance with the partitions' registers. The sign-off of ``top-spine-5``
-reports it as 374.1 ps for ``clk`` at SS; that of ``top-route-2`` read
-383.5 ps for ``clk`` and 388.1 ps for ``axi_clk`` at SS (292.4 and 294.6 ps
-at TT, 242.3 and 243.3 ps at FF). A neighbour whose registers are clocked
-590 ps after the pin is 215.9 ps later than the block's registers at SS on
-``top-spine-5``. Setup on the block's inputs and hold on its outputs lose that
+balance with the partitions' registers. The sign-off of ``release-6``
+reports it as 378.0 ps for ``clk`` and for ``axi_clk`` at SS (286.2 and
+282.2 ps at TT, 236.5 and 230.3 ps at FF). A neighbour whose registers are
+clocked 590 ps after the pin is 212.0 ps later than the block's registers at
+SS. Setup on the block's inputs and hold on its outputs lose that
 difference, so the chip's timing must count it, or the chip's tree can take
 the mean arrival as the latency of the block's clock pin.
 
@@ -229,8 +228,8 @@ M9 strap under each pad, 270 per net, which ``flow/scripts/top_bumps.tcl``
 writes into ``signoff/dobelet_a2a_power.toml``. The drop figures hold only
 for bumps at these places. The specification allows 3% per rail, of which the
 partitions take 1% and the top level 2%. The measured drops are in
-specification 14.8 and the power in specification 15. The block draws 170.3 mW on the sustained workload at TT
-(an estimate), about 243 mA at 0.7 V.
+specification 14.8 and the power in specification 15. The block draws 171.9 mW on the sustained workload at TT
+(an estimate), about 246 mA at 0.7 V.
 
 7 Scan
 ======
@@ -338,64 +337,61 @@ input is missing. The tools are those of the README.
 
 ``make boundary-models`` times the top with the partitions' Liberty models and
 compares it with flat timing of the same databases, in ``func`` at SS and FF.
-Its figures on the routed levels of the first full pass (``bucket-route-2``,
-``switch-route-1``, ``top-route-2``) are given below, as worst slack in ps, and
-the difference is that of the models less flat timing, so a positive figure
-is optimistic.
+Its figures on ``release-6``'s databases are given below, as worst slack in
+ps, and the difference is that of the models less flat timing, so a positive
+figure is optimistic. The run failed, as it should, on the 17 rows in which
+the models are more than 1 ps optimistic; the first full pass (``bucket-route-2``,
+``switch-route-1``, ``top-route-2``) read up to +135.9 ps in setup between
+partitions.
 
 =======  ===============================  =======  =======  =======  =======  =======  =======
 Check    Class                            SS       SS       SS       FF       FF       FF
                                           model    flat     diff     model    flat     diff
 =======  ===============================  =======  =======  =======  =======  =======  =======
-setup    top register to partition        +147.4   +130.6   +16.8    +424.9   +413.3   +11.7
-setup    partition to top register        +266.4   +263.7   +2.7     +553.8   +551.0   +2.9
-setup    partition to partition           +256.6   +120.7   +135.9   +457.0   +371.8   +85.3
-setup    port to partition                +74.8    +100.1   -25.3    +283.5   +284.9   -1.3
-setup    partition to port                +117.2   +61.4    +55.8    +266.4   +204.4   +61.9
-setup    through a partition              +30.8    -34.4    +65.1    +177.8   +134.1   +43.8
-hold     top register to partition        +145.9   +133.5   +12.5    +54.2    +45.5    +8.7
-hold     partition to top register        +30.6    +19.5    +11.2    +12.5    +4.9     +7.6
-hold     partition to partition           +45.8    +30.6    +15.2    +10.9    +0.3     +10.6
-hold     port to partition                +46.1    +21.1    +25.0    +13.3    +0.1     +13.2
-hold     partition to port                +67.2    +65.1    +2.0     +31.4    +30.3    +1.1
-hold     through a partition              +303.9   +328.1   -24.1    +189.1   +202.1   -13.0
+setup    top register to partition        +310.8   +319.2   -8.5     +569.6   +589.9   -20.3
+setup    partition to top register        +195.4   +193.5   +1.9     +498.5   +497.3   +1.2
+setup    partition to partition           +224.9   +222.9   +2.0     +515.0   +512.5   +2.5
+setup    port to partition                +87.2    +87.6    -0.4     +269.0   +248.8   +20.3
+setup    partition to port                +67.3    +67.5    -0.1     +234.4   +241.2   -6.8
+setup    through a partition              +107.0   +107.0   -0.0     +257.5   +264.4   -6.9
+hold     top register to partition        +97.7    +87.6    +10.1    +26.3    +19.5    +6.7
+hold     partition to top register        +88.8    +78.1    +10.7    +46.6    +39.5    +7.1
+hold     partition to partition           +105.2   +80.2    +24.9    +31.9    +20.6    +11.3
+hold     port to partition                +57.5    +48.5    +9.0     +14.0    +12.7    +1.2
+hold     partition to port                +127.6   +108.6   +19.0    +68.5    +54.3    +14.2
+hold     through a partition              +252.2   +248.1   +4.1     +135.7   +129.2   +6.6
 =======  ===============================  =======  =======  =======  =======  =======  =======
 
-The models are optimistic where a partition input sees a slow edge, because
-their setup and hold arcs hold for the sharp edge of the partition's own
-sign-off: on that pass a top-level net brought a 750 ps edge to a bucket's
-BIST inputs, and flat timing took 155 ps more in the bucket's first buffer.
-The views now carry a 200 ps slew limit on every input pin (specification
-12), which the top keeps. The models also give one clock-to-output delay per
-arc, which makes hold on partition outputs about 5 ps better at FF, and the
-mean clock arrival that the port budgets count from differs by 17.6 ps at SS
-between the two analyses, because flat timing counts every register. The
-chip's own timing of the block should therefore read the netlists and SPEF.
+In setup the models now agree with flat timing within 2.5 ps at SS on every
+class, since the partition pins' edges are held to 200 ps (specification 12)
+and the scan-out port buffers stand at their pins; at FF they are 20.3 ps
+optimistic on the scan inputs. In hold they are optimistic on every class,
+by up to 24.9 ps between partitions at SS: the models give one
+clock-to-output delay and one clock arrival per arc, where flat timing
+follows each register's own clock path, and the mean clock arrival that the
+port budgets count from differs by 2.6 ps at SS and 7.0 ps at FF between the
+two analyses, because flat timing counts every register. The chip's own
+timing of the block should therefore read the netlists and SPEF.
 
 10 Open items
 =============
 
-The block is not signed off. The items below are open in ``signoff/pending``
-and the README's status table, each with its figure, all from the release run
-``release-1`` (``make signoff`` from a clean checkout of commit c05d001).
+The block is not signed off. The items below are open after the release run
+``release-6`` (commit 4924df3); the sign-off's own pending list is
+``signoff/pending``.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Switch hold         -1.3 ps at FF on one scan link
-Switch slew         52, 43 and 47 pins over 320 ps at SS, TT and FF (worst 365 ps)
+Top setup           -12.0 ps at SS in ``func`` and ``bist`` on 5 endpoints, from
+                    ``ring_in_data`` into the count ring's gated entry registers
+Top slew            22 pins over 320 ps at SS on one net (worst 341.9 ps; 352.4 ps
+                    at FF)
 Switch mutants      25 of 30 caught, against 85%
-Top setup           -134.2 ps at SS on 3 ``ing*_ready`` outputs from the core reset
-                    synchronizer, and -14.2 ps on 14 endpoints from ``ring_in_valid``
-Top hold            -8.6 ps at FF and -1.8 ps at TT on 4 count ring scan links
-Top slew            2 pins over 320 ps (worst 448 ps, in a planned test input tree)
-Flat timing         setup -146.1 ps at SS, hold -8.6 ps at FF
-Clock skew          122.5 ps at SS, against 100 ps (99.5 ps at TT, 87.9 ps at FF)
 Levels              the top stays open while ``a2a_switch`` has no passing run
-Scan shift          not judged: the check stopped on the scan maps' format
+Flat timing         setup -14.4 ps at SS on the same ring entries; hold met
 ==================  ==============================================================
 
-The ECO round after detailed routing, which routes every net afresh, left
-the switch's slew and hold misses; wider margins for it are committed and have
-not been run. The testbench runs the 943 ps period as 944 ps, within the 1%
-that the sign-off allows.
+Both of the top's misses were left by the ECO round, which routes every net
+afresh after its repair and repairs nothing after that route. The testbench
+runs the 943 ps period as 944 ps, within the 1% that the sign-off allows.

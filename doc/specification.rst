@@ -816,7 +816,7 @@ final databases and floorplan logs.
 .. figure:: floorplan.png
    :width: 60%
 
-   Routed top level of ``top-route-2``, M4 and M5 only, drawn by
+   Routed top level of ``release-6``, M4 and M5 only, drawn by
    ``flow/scripts/floorplan_figure.tcl``. Each partition is a labelled
    outline, and the diagonal in one of its corners marks its orientation
    (lower left for R0, upper left for MX). The top's own logic stands in the
@@ -1074,15 +1074,15 @@ with the same partition power.
 
 The static drop limit of 3% per rail is split between the levels, because
 their drops add. Each partition takes 1% and the top 2%. The sign-off figures
-of ``release-1`` at TT are listed below, each the worse of the two rails.
+of ``release-6`` at TT are listed below, each the worse of the two rails.
 They rest on the typical-only SRAM model and are estimates.
 
 ===============  =====  =================  ==========================================
 Level            Share  Static drop        Fed from
 ===============  =====  =================  ==========================================
-``a2a_bucket``   1%     0.766%             its 27 M6 pin shapes per net
-``a2a_switch``   1%     0.390%             its 7 M6 pin shapes per net
-``dobelet_a2a``  2%     1.736%             the 270 bump feed points per net
+``a2a_bucket``   1%     0.751%             its 27 M6 pin shapes per net
+``a2a_switch``   1%     0.303%             its 7 M6 pin shapes per net
+``dobelet_a2a``  2%     1.737%             the 270 bump feed points per net
 ===============  =====  =================  ==========================================
 
 The top's worst points lie at the east bucket partitions, which sit farthest
@@ -1100,21 +1100,20 @@ against 943 ps at sign-off, and the activity covers every pin. It comes from
 a simulation without cell delays, so glitches are left out. The bucket
 partition's activity is that of ``u_bucket0``, and the top counts each of its
 four bucket partitions and its switch with the figure of that partition's own
-run. The figures come from the sign-off runs on ``bucket-route-2``,
-``switch-route-1`` and ``top-route-2`` (``build/signoff/LEVEL/report.json``
-and ``power/``).
+run. The figures come from the sign-off runs of ``release-6`` (commit 4924df3;
+``build/signoff/LEVEL/report.json`` and ``power/``).
 
 The power of each level is listed below by group, in mW.
 
 ==================  ==============  ==============  =====================
 Group               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a`` own
 ==================  ==============  ==============  =====================
-Clock network       1.640           3.247           3.150
-Sequential          1.341           2.526           2.941
-Combinational       0.329           1.489           0.282
-SRAM macros         35.864          none            none
-Total               39.173          7.263           6.372
-Of it leakage       1.065           0.120           0.055
+Clock network       1.644           3.280           4.601
+Sequential          1.341           2.540           2.950
+Combinational       0.357           1.468           0.276
+SRAM macros         35.863          none            none
+Total               39.204          7.287           7.828
+Of it leakage       1.065           0.121           0.053
 ==================  ==============  ==============  =====================
 
 The SRAM figure is an estimate. ``fakeram_256x64`` has a typical view only,
@@ -1128,12 +1127,12 @@ The block total is listed below.
 ===================  ======  ==============  ==============
 Level                Copies  Per copy (mW)   In block (mW)
 ===================  ======  ==============  ==============
-``a2a_bucket``       4       39.173          156.691
-``a2a_switch``       1       7.263           7.263
-``dobelet_a2a`` own  1       6.372           6.372
-Block                                        170.326
+``a2a_bucket``       4       39.204          156.816
+``a2a_switch``       1       7.287           7.287
+``dobelet_a2a`` own  1       7.828           7.828
+Block                                        171.931
 ===================  ======  ==============  ==============
 
-The block total, 170.3 mW, is the top's sign-off figure and an estimate,
-since the SRAM macros give 143.5 mW of it (84%). The workload takes
-1,286.2 nJ.
+The block total, 171.9 mW, is the top's sign-off figure and an estimate,
+since the SRAM macros give 143.5 mW of it (83%). The workload takes
+1,298.3 nJ.

@@ -19,77 +19,66 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The last
-complete release run is `release-2` (`make signoff` from a clean checkout of
-commit bf7ecdc, recorded in `runs/closure.rst`, with report excerpts in
-`runs/release-2.txt` and its recorded figures in `runs/signoff.csv`): SIGNOFF
-PASS at `a2a_bucket`, SIGNOFF FAIL at `a2a_switch` (only its mutants, once two
-stale pending rows are removed) and at `dobelet_a2a`.
+The design is not signed off. The last release run is `release-6`: `make
+signoff` from a clean checkout of commit 4924df3, recorded in
+`runs/closure.rst` with report excerpts in `runs/release-6.txt` and its
+figures in `runs/signoff.csv`. The figures below are release-6's unless
+another run is named. It gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF OPEN
+at `a2a_switch`, whose only open item is its mutants. `dobelet_a2a` got
+SIGNOFF FAIL on two items:
 
-Since then the top's clock tree has been rebuilt as a balanced binary tree
-along its column and padded bottom-up (specification 11.2), the run copies'
-inputs are placed with them, and the ECO round buffers slow partition pins.
-These were run only in scratch builds of the top on release-2's partitions,
-which release-2 had reproduced to the database (`runs/closure.rst`, "After
-release-2"); no clean-checkout `make signoff` of the current commit has run.
-Two were started and stopped before their top level (`release-3`,
-`release-4`). The latest top, `top-spine-5` (commit 7edf6f9's flow from the
-tree step), had sign-off pass `slack` (setup +2.0 ps at SS, hold +1.3 ps at
-FF), `electrical` and `clocks` whole (port skew 17.1 ps), and `make
-clock-tree` pass in every mode and corner; its only sign-off misses were the
-three pending rows that its fixes had made stale, `record` (figures moved
-from release-2's record) and `levels`. `top-spine-4` (the same ECO round on
-the previous tree) read setup +14.4 ps and hold +0.9 ps. The stale rows are
-removed since. The figures below are those of `release-2` unless a run is
-named; excerpts of the scratch runs' reports are in `runs/top-spine.txt`,
-and their routed layouts in `doc/layout_block_top-spine-2.png` to
-`doc/layout_block_top-spine-5.png`. The picture above is release-2's.
+- setup, -12.0 ps at SS on 5 endpoints, from `ring_in_data` into the count
+  ring's gated entry registers;
+- slew, 22 pins over 320 ps on one net (worst 342 ps at SS).
 
-Closed: the bucket partition as a whole, the switch's timing and slew, hold
-at every level, IR drop, DRC and LVS, die area, coverage, BIST, throughput,
-scan shift, the SRAM paths, utilization, SLVT share and the hand-off views;
-on the scratch top runs, the top's setup, slew, port skew and the clock skew
-over both levels.
-Open: a clean-checkout release run of the current commit; the top's `levels`
-(through the switch); the switch's mutants; flat timing (-35.8 ps at SS on
-`top-spine-5`, -32.7 ps in release-2, from a switch register to
-`scan_out[54]`: the switch's and the top's `scan_out` budgets leave nothing
-for the wire between them, and the fix needs a new switch run). Clock skew
-over both levels met its 100 ps limit on `top-spine-5` (86.8 ps at SS), not
-the 80 ps plan, and that run's setup margin is thin (+2.0 ps at SS, from
-`ring_in_data` into the count ring's gated entries).
+Both misses were left by the ECO round's new route of every net, which
+nothing repairs after it. Release 1.0 is not declared, because the top
+fails.
+
+Closed: the bucket partition as a whole; the switch's timing, slew, IR drop,
+DRC and LVS; the top's hold, port skew, IR drop, DRC and LVS; clock skew and
+insertion over both levels (77.9 ps at SS, within the 80 ps plan at every
+corner); coverage, BIST, throughput, scan shift, the SRAM paths, utilization,
+SLVT share and the hand-off views.
+
+Open:
+
+- the top's setup and slew (above);
+- the switch's mutants (25 of 30, three attempts in `signoff/pending`), and
+  with them the top's `levels`;
+- flat timing, -14.4 ps at SS on the same ring entries. Its former miss,
+  `scan_out[54]`, reads +376.0 ps now that the partitions' scan-out port
+  buffers stand at their pins.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +53.9 ps; switch +13.0 ps; top +2.0 ps on `top-spine-5`, +14.4 ps on `top-spine-4` (scratch; release-2: -25.0 ps on 64 endpoints into the count ring) | `signoff run` per level | bucket and switch met; top met in scratch, no release run |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.5 ps; switch +7.7 ps; top +2.8 ps (+1.3 ps on `top-spine-5`, +0.9 ps on `top-spine-4`) | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | bucket and switch met (switch worst 297 ps); top met on `top-spine-4` and `top-spine-5` (release-2: 3 pins at SS, worst 428 ps on a `run` copy's select) | `signoff` `electrical` | top met in scratch, no release run |
-| Clock port skew | 5% of the period | bucket and switch met; top met on `top-spine-3` to `top-spine-5` (17.1 ps on `top-spine-5`; release-2: 59.9 ps at SS, 23 of 307 port registers) | `signoff` `clocks` | top met in scratch, no release run |
-| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 86.8 ps at SS, 74.0 at TT, 67.5 at FF, insertion 431.0 ps; `axi_clk` 21.1 ps, 405.9 ps (`top-spine-5`, scratch; release-2: 149.1 ps, 516.3 ps) | `make clock-tree` | met in scratch (not the 80 ps plan at SS), no release run |
-| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.76%, switch 0.38%, top 1.74% | `signoff` `ir` | met |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top -12.0 ps at SS on 5 endpoints (+105.1 ps at TT, +155.8 ps at FF) | `signoff run` per level | top open |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +13.8 ps | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | bucket and switch met; top 22 pins over at SS, one net (worst 341.9 ps, 352.4 ps at FF) | `signoff` `electrical` | top open |
+| Clock port skew | 5% of the period | met at every level; top 17.2 ps at SS, 21.2 ps at FF | `signoff` `clocks` | met |
+| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 77.9 ps at SS, 73.2 at TT, 71.6 at FF, insertion 448.8 ps; `axi_clk` 22.7 ps, 412.8 ps | `make clock-tree` | met |
+| Flat timing over both levels | slack not negative | setup -14.4 ps at SS on 6 ring entries; hold +7.0 ps | `make flat-timing` | open |
+| Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.75%, switch 0.30%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
 | Mutants | 85% (70% control) | bucket and top pass (90%); switch 25/30, no survivor changes an output the bench may see | `signoff` `mutants` | switch open |
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
-| Power, workload at TT | reported | 171.7 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
+| Power, workload at TT | reported | 171.9 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-`release-2` took 261 minutes and printed: `a2a_bucket` pass,
-`a2a_switch` FAIL, `dobelet_a2a` FAIL, `scan-shift` pass (16, 16 and 56
-chains, the first run that judged the reordered chains), `reset-x` pass,
-`netlist-bist` pass (5,182 cycles), `flat-timing` FAIL (setup -32.7 ps at SS
-from a switch register to `scan_out[54]`, then the count ring's inputs; hold
-met in every mode, +2.8 ps at worst), `clock-tree` FAIL (`clk` skew 149.1 ps
-at SS, 115.5 ps at TT, 98.4 ps at FF, from the spread of the top's own tree;
-insertion 516.3 ps; `axi_clk` skew 104.0 ps at SS), `sram-paths` pass
-(+368 ps in, +604 ps out at the worst macro), `utilization` pass, `vt-share`
-pass, `hold-buffers` pass (bucket 3,124, switch 3,045, top 1,370) and
-`handoff` pass (49 views). The layout pictures and the hand-off tables in
-`doc/handoff` were written from release-2's build (`make pictures`,
-`make handoff-tables`). The first release run (`release-1`, commit c05d001)
-is recorded beside it.
+`release-6` took 185 minutes and printed: `a2a_bucket` pass, `a2a_switch`
+pass (SIGNOFF OPEN exits 0), `dobelet_a2a` FAIL, `scan-shift` pass (8, 16
+and 56 chains), `reset-x` pass, `netlist-bist` pass (5,182 cycles),
+`flat-timing` FAIL, `clock-tree` pass, `sram-paths` pass, `utilization`
+pass, `vt-share` pass, `hold-buffers` pass (bucket 3,144, switch 2,026, top
+882) and `handoff` pass (49 views). The pictures (`make pictures`), the
+floorplan figure, the IR map and the hand-off tables in `doc/handoff` are
+drawn from release-6's build. The earlier release runs, `release-1`
+(c05d001) and `release-2` (bf7ecdc), are recorded beside it. `release-5`
+(b7b84e0) was stopped after its bucket failed one SRAM hold endpoint; commit
+4924df3 fixed the cause.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. One such change was made: each partition
@@ -137,7 +126,7 @@ then the top, the project's own checks (`scan-shift`, `reset-x`,
 `netlist-bist`, `flat-timing`, `clock-tree`, `sram-paths`, `utilization`,
 `vt-share`, `hold-buffers`) and `make handoff`, and prints a verdict for each.
 It takes hours and runs outside CI; the release run used
-`make -j3 signoff NUM_CORES=8 NUM_CORES_a2a_bucket=5 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=4`.
+`make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`.
 `make handoff` writes GDS, DEF, LEF, Liberty per corner and mode, netlists
 with and without physical cells, SPEF per corner and SDC per mode into
 `build/handoff/`, from the databases that sign-off judged. `make
