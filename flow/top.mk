@@ -92,15 +92,24 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call ORFS,dobelet_a2a) do-grt
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl))
+	$(call stamp,$(FLOW_DIR)/top.mk $(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell
 
 # The ECO round, with the partition clocks balanced on the extracted trunks,
-# is the last routing step.
+# is the last routing step. It routes every net again after its repair, and
+# nothing repaired what that route moved: in release-6 the top read setup
+# +25.3 ps after the repair and -6.7 ps after the route, and sign-off failed
+# it on setup (-12.0 ps) and on one net's slew (342 ps). A second round, on
+# the first one's extracted wires and without the clock balance, which the
+# first round has made, repairs those: on release-6's routed top it gave
+# setup +3.4 ps, hold +13.9 ps and slew met in sign-off (top-eco2-1).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
 	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_round1.odb
+	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 

@@ -6,8 +6,10 @@
 # partition clocks are balanced again against the extracted wires, ports that
 # reach logic without a buffer get one, slew, capacitance, setup and hold are
 # repaired, and every signal net is routed again.
+# ECO_INPUT names the database that a round starts from: 5_3_fillcell.odb
+# for the first round, the first round's result for a second one.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}] 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
