@@ -726,6 +726,28 @@ handoff-tables``); ``make boundary-models`` on it failed as it should, with
 the models optimistic by more than 1 ps in 17 rows (integration notes 9.1).
 Excerpts are in ``release-6.txt``.
 
+A second ECO round (``top-eco2-1``)
+-----------------------------------
+
+``top-eco2-1`` is a scratch run of ``eco.tcl`` once more on release-6's
+routed top, from the first round's result and without the clock balance, at
+8 threads, followed by the finishing and GDS steps and sign-off with
+``--only`` on its own output folder. On the first round's extracted wires
+the round found 4 slew violations (3 buffers), resized 30 cells, swapped
+pins on 9 and inserted 142 hold buffers (its margin is 15 ps), then routed
+every net again. It read setup -6.7 ps before, +23.0 ps after its repair and
++6.1 ps after its route. Sign-off passed ``slack`` (setup +3.4 ps at SS, hold
++13.9 ps), ``electrical`` and ``clocks``; a first ``--only drc,lvs`` run read
+the release's GDS by mistake, since the GDS step had not been run, and was
+stopped. ``make flat-timing`` on its netlist and SPEF met hold in every mode
+and missed setup at SS by 1.2 ps on six endpoints, ``ring_in_data[63]`` into
+``u_ring.g_entry[3]``, where the top's sign-off, timing the partitions by
+their views, reads +3.4 ps. Commit 7547e68 makes the second round a step of
+the top's ECO stage. It has not been through a release run, and the ring
+entries' input paths stay thin: the gated registers are clocked about 45 ps
+before the reference register on the early clock path, which the round's
+gate check, comparing late arrivals, does not see.
+
 Before and after
 ================
 

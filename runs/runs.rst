@@ -72,6 +72,7 @@ release-5              all        stopped   --       --     --        --     -- 
 release-6 bucket       bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-6 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-6 top          top        6_final   -12.0    -22    0         0      2,607 um2    ``closure.rst``
+top-eco2-1             top        6_final   +3.4     0      0         --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
