@@ -707,6 +707,12 @@ round pads the top's own tree again from its registers up, as in 11.2, on
 the extracted wires. The ``axi_clk`` gate and its registers are left out
 there: with both corners loaded, a generated clock's latency mixes them.
 
+The ECO round then repairs slew, capacitance, setup and hold on the
+extracted wires and routes every net again. At the top a second round
+follows on the first one's result, without the clock balance: in
+``release-6`` the new route moved the top's setup from +25.3 to -6.7 ps and
+left one net's slew at 342 ps, and nothing repaired them (``runs/closure.rst``).
+
 11.4 Scan order
 ---------------
 
