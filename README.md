@@ -36,9 +36,9 @@ nothing repairs after it. Release 1.0 is not declared, because the top
 fails. Since release-6, commit 7547e68 runs the top's ECO round a second
 time on the first one's result. Applied to release-6's routed top in a
 scratch run (`top-eco2-1`, `runs/closure.rst`), sign-off passed its setup
-(+3.4 ps at SS), hold (+13.9 ps) and slew; flat timing still missed by
-1.2 ps on the ring entries, and DRC and LVS of that run were still
-running when this was written. No release run has the second round yet.
+(+3.4 ps at SS), hold (+13.9 ps), slew, DRC and LVS; flat timing still
+missed by 1.2 ps on the ring entries. No release run has the second round
+yet.
 
 Closed: the bucket partition as a whole; the switch's timing, slew, IR drop,
 DRC and LVS; the top's hold, port skew, IR drop, DRC and LVS; clock skew and
