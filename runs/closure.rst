@@ -739,7 +739,10 @@ every net again. It read setup -6.7 ps before, +23.0 ps after its repair and
 +6.1 ps after its route. Sign-off passed ``slack`` (setup +3.4 ps at SS, hold
 +13.9 ps), ``electrical`` and ``clocks``. A first ``--only drc,lvs`` run read
 the release's GDS, since the GDS step had not been run yet, and was stopped;
-after the GDS step, ``--only drc,lvs`` passed both. ``make flat-timing`` on its netlist and SPEF met hold in every mode
+after the GDS step, ``--only drc,lvs`` passed both. Excerpts are in ``top-eco2-1.txt``,
+and its routed layout, merged with release-6's partitions, is drawn in
+``doc/layout_block_top-eco2-1.png`` (``flow/scripts/layout_picture.py``,
+layers BOUNDARY and M2 to M7). ``make flat-timing`` on its netlist and SPEF met hold in every mode
 and missed setup at SS by 1.2 ps on six endpoints, ``ring_in_data[63]`` into
 ``u_ring.g_entry[3]``, where the top's sign-off, timing the partitions by
 their views, reads +3.4 ps. Commit 7547e68 makes the second round a step of

@@ -14,7 +14,9 @@ setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
 in the file named; excerpts of the release runs' reports are in
 ``release-1.txt``, ``release-2.txt``, ``release-5.txt`` and ``release-6.txt``, and of the scratch top runs
-``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``. Their routed
+``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``, and of the scratch
+run ``top-eco2-1`` (a second ECO round on release-6's routed top) in
+``top-eco2-1.txt``, drawn in ``doc/layout_block_top-eco2-1.png``. Their routed
 layouts, the top merged with release-2's partitions, are drawn in
 ``doc/layout_block_top-spine-2.png`` to ``doc/layout_block_top-spine-5.png``
 by ``flow/scripts/layout_picture.py`` (layers BOUNDARY and M2 to M7, 1,000
@@ -72,7 +74,7 @@ release-5              all        stopped   --       --     --        --     -- 
 release-6 bucket       bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-6 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-6 top          top        6_final   -12.0    -22    0         0      2,607 um2    ``closure.rst``
-top-eco2-1             top        6_final   +3.4     0      0         --     --           ``closure.rst``
+top-eco2-1             top        6_final   +3.4     0      0         0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

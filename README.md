@@ -35,7 +35,8 @@ Both misses were left by the ECO round's new route of every net, which
 nothing repairs after it. Release 1.0 is not declared, because the top
 fails. Since release-6, commit 7547e68 runs the top's ECO round a second
 time on the first one's result. Applied to release-6's routed top in a
-scratch run (`top-eco2-1`, `runs/closure.rst`), sign-off passed its setup
+scratch run (`top-eco2-1`, `runs/closure.rst`, excerpts in
+`runs/top-eco2-1.txt`, layout in `doc/layout_block_top-eco2-1.png`), sign-off passed its setup
 (+3.4 ps at SS), hold (+13.9 ps), slew, DRC and LVS; flat timing still
 missed by 1.2 ps on the ring entries. No release run has the second round
 yet.
