@@ -14,13 +14,15 @@ setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
 in the file named; excerpts of the release runs' reports are in
 ``release-1.txt``, ``release-2.txt``, ``release-5.txt`` and ``release-6.txt``, and of the scratch top runs
-``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``, and of the scratch
-run ``top-eco2-1`` (a second ECO round on release-6's routed top) in
-``top-eco2-1.txt``, drawn in ``doc/layout_block_top-eco2-1.png``. Their routed
+``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``. Their routed
 layouts, the top merged with release-2's partitions, are drawn in
 ``doc/layout_block_top-spine-2.png`` to ``doc/layout_block_top-spine-5.png``
 by ``flow/scripts/layout_picture.py`` (layers BOUNDARY and M2 to M7, 1,000
 pixels wide, as ``make pictures`` draws ``layout_block.png``).
+Excerpts of the scratch run ``top-eco2-1`` (a second ECO round on
+release-6's routed top) are in ``top-eco2-1.txt``, and its layout, merged
+with release-6's partitions, is drawn the same way in
+``doc/layout_block_top-eco2-1.png``.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
