@@ -25,9 +25,22 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # ----------------------------------------------------------------------------
 
 # One extraction serves both corners, as sign-off reads one rule set.
+# With ECO_ESTIMATE_EDITS = 1, placement estimates are loaded after the
+# extraction and the extracted wires over them: the resizer then estimates
+# each net that an edit touches from its placement, while the others keep
+# their extracted wires. Without them, an edited net has no parasitics and
+# the resizer times it with wire-load models (EST-0027): on release-6's top,
+# the second ECO round repaired to +23.0 ps with such nets and read +6.1 ps
+# once routed and extracted (top-eco2-1). On that routed database, the
+# placement estimates read +7.2 ps worst setup where the extracted wires
+# read +6.1 ps. With this, the same round repaired to +26.2 ps and read
+# +27.5 ps routed (top-eco2-2).
 proc load_parasitics {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  if {[env_var_equals ECO_ESTIMATE_EDITS 1]} {
+    estimate_parasitics -placement
+  }
   read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
@@ -39,6 +52,13 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# The fillers go ahead of the placement estimates: removed after them, they
+# left the resizer in a state that it refuses (EST-0104). They hold no signal
+# wire: on release-6's top after its first round, the extraction read the
+# same worst slacks (-6.68 ps setup, +9.39 ps hold) with them and without.
+if {[env_var_equals ECO_ESTIMATE_EDITS 1]} {
+  remove_fillers
+}
 define_process_corner -ext_model_index 0 X
 load_parasitics 5_4_eco_before
 report_state "before the round"
