@@ -105,10 +105,16 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # the first one's extracted wires and without the clock balance, which the
 # first round has made, repairs those: on release-6's routed top it gave
 # setup +3.4 ps, hold +13.9 ps and slew met in sign-off (top-eco2-1).
+# The second round times the nets that it edits on placement estimates
+# (ECO_ESTIMATE_EDITS, see eco.tcl): on the same database it then read
+# +24.9 ps setup and +12.1 ps hold in sign-off, and flat timing passed
+# (top-eco2-2). The first round keeps wire-load models on its edited nets:
+# its clock pads and pin buffers, made ahead of the repair with the
+# estimates loaded, left the resizer in a state that it refuses (EST-0104).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
 	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_round1.odb
-	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 \
+	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 ECO_ESTIMATE_EDITS=1 \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_4_eco.odb $@

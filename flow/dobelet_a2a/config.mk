@@ -92,9 +92,6 @@ export HOLD_SLACK_MARGIN  = 10
 export ECO_HOLD_MARGIN    = 15
 export ECO_SLEW_MARGIN    = 20
 export ECO_CAP_MARGIN     = 20
-# Nets that the round edits are timed on placement estimates, not wire-load
-# models (see eco.tcl).
-export ECO_ESTIMATE_EDITS = 1
 
 # Slew and capacitance are repaired with 10% to spare, because the routed
 # wires came out longer than global routing's and left pins over the FF

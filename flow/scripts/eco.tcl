@@ -34,7 +34,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # once routed and extracted (top-eco2-1). On that routed database, the
 # placement estimates read +7.2 ps worst setup where the extracted wires
 # read +6.1 ps. With this, the same round repaired to +26.2 ps and read
-# +27.5 ps routed (top-eco2-2).
+# +27.5 ps routed (top-eco2-2). A round that edits the database ahead of
+# its repair (clock pads, pin buffers) can't use it: on release-6's top
+# before its first round, the repair then stopped on EST-0104.
 proc load_parasitics {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
