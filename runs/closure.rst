@@ -751,6 +751,63 @@ entries' input paths stay thin: the gated registers are clocked about 45 ps
 before the reference register on the early clock path, which the round's
 gate check, comparing late arrivals, does not see.
 
+Edited nets in the second round (``top-eco2-2``, ``top-eco2-3``)
+----------------------------------------------------------------
+
+``top-eco2-1``'s round read +23.0 ps after its repair and +6.1 ps after its
+route. Its log warns four times, at each repair command, that nets have no
+estimated parasitics and are timed by wire-load models (EST-0027): the
+round times on the extracted wires, and a net that an edit touches loses
+them. The ring entries' input path, the worst after the route, runs through
+such nets: an ``OR3x2`` that the round left at 86 ps with a 63 ps edge, and
+a ``BUFx3`` that drives 21.8 fF. An own query on ``top-eco2-1``'s routed
+database read the worst setup +6.05 ps on the extracted wires, +7.17 ps on
+placement estimates of every net, and +6.05 ps again with the extracted
+wires read over the estimates: the extracted wires replace the estimates
+where they exist, and the estimates stand where they don't.
+
+``ECO_ESTIMATE_EDITS=1`` makes the round load placement estimates between
+its extraction and the reading of the extracted wires, so the resizer
+estimates each net that it edits from its placement and keeps the
+extracted wires on the others. The fillers are removed ahead of the
+extraction, since removed after the estimates they stopped the repair on
+EST-0104 ("inconsistent parasitics state"); the extraction read the same
+worst slacks with them and without (-6.68 ps, +9.39 ps).
+
+``top-eco2-2`` ran the second round so (the code of commit 2f4bc6f) on the
+same database as ``top-eco2-1``, at 4 threads, then the finishing and GDS
+steps, sign-off with ``--only slack,electrical,clocks`` on its own output
+folder and ``make flat-timing``. The log holds no EST-0027 warning.
+
+=========================  ==============  ==============
+Figure                     top-eco2-1      top-eco2-2
+=========================  ==============  ==============
+Setup after the repair     +23.0 ps        +26.2 ps
+Setup after the route      +6.1 ps         +27.5 ps
+Hold after the route       +13.7 ps        +12.7 ps
+Hold buffers added         142             141
+Sign-off setup, SS         +3.4 ps         +24.9 ps
+Sign-off hold              +13.9 ps        +12.1 ps
+Sign-off slew              met             met
+Flat setup, SS             -1.2 ps         +21.3 ps
+Flat hold, FF              +7.0 ps         +7.0 ps
+=========================  ==============  ==============
+
+DRC and LVS were not run on ``top-eco2-2``. Excerpts are in
+``top-eco2-2.txt``.
+
+``top-eco2-3`` tried the same in the first round, on release-6's top ahead
+of its ECO rounds, at 2 threads. The round balanced the clocks (6 buffers)
+and put buffers at 42 partition input pins and 80 output pins, made with
+the estimates loaded, and its repair then stopped on EST-0104 (excerpts in
+``top-eco2-3.txt``). Commit 00e0f2a therefore sets ``ECO_ESTIMATE_EDITS``
+for the second round alone, which edits nothing ahead of its repair; the
+first round keeps wire-load models on its edited nets, and the second
+round repairs what they hide. Release run ``release-7`` (commit 01c6a87)
+was stopped after 77 minutes when ``top-eco2-2`` passed, and ``release-8``
+(commit 2f4bc6f, which set the flag for both rounds) after 6 minutes when
+``top-eco2-3`` stopped.
+
 Before and after
 ================
 

@@ -22,7 +22,9 @@ pixels wide, as ``make pictures`` draws ``layout_block.png``).
 Excerpts of the scratch run ``top-eco2-1`` (a second ECO round on
 release-6's routed top) are in ``top-eco2-1.txt``, and its layout, merged
 with release-6's partitions, is drawn the same way in
-``doc/layout_block_top-eco2-1.png``.
+``doc/layout_block_top-eco2-1.png``. Those of ``top-eco2-2`` and
+``top-eco2-3`` (the ECO rounds with edited nets on placement estimates) are
+in ``top-eco2-2.txt`` and ``top-eco2-3.txt``.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -77,6 +79,10 @@ release-6 bucket       bucket     6_final   +68.1    0      0         0      1,6
 release-6 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-6 top          top        6_final   -12.0    -22    0         0      2,607 um2    ``closure.rst``
 top-eco2-1             top        6_final   +3.4     0      0         0      --           ``closure.rst``
+release-7              all        stopped   --       --     --        --     --           ``closure.rst``
+top-eco2-2             top        6_final   +24.9    0      --        --     --           ``closure.rst``
+release-8              all        stopped   --       --     --        --     --           ``closure.rst``
+top-eco2-3             top        5_4_eco   --       --     --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
