@@ -800,7 +800,11 @@ DRC and LVS were not run on ``top-eco2-2``. Excerpts are in
 of its ECO rounds, at 2 threads. The round balanced the clocks (6 buffers)
 and put buffers at 42 partition input pins and 80 output pins, made with
 the estimates loaded, and its repair then stopped on EST-0104 (excerpts in
-``top-eco2-3.txt``). Commit 00e0f2a therefore sets ``ECO_ESTIMATE_EDITS``
+``top-eco2-3.txt``). A second trial on the same database loaded no
+estimates at the extraction and, after the edits, set the resizer's
+parasitics source to placement and estimated the nets of each new instance
+one by one (``est::estimate_parasitic_net``); openroad then crashed in that
+estimate (signal 11). Commit 00e0f2a therefore sets ``ECO_ESTIMATE_EDITS``
 for the second round alone, which edits nothing ahead of its repair; the
 first round keeps wire-load models on its edited nets, and the second
 round repairs what they hide. Release run ``release-7`` (commit 01c6a87)
