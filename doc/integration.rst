@@ -18,10 +18,10 @@ divides from it. Function, registers and timing rules are in the
 specification and the interface document.
 
 The figures below come from the routed databases of the release run
-``release-6`` (``make signoff`` from a clean checkout of commit 4924df3,
-``runs/closure.rst``) and its sign-off reports under ``build/signoff/``,
-unless a section names another run. The block is not signed off, and the
-items that are still open are listed in section 10.
+``release-9`` (``make signoff`` from a clean checkout of commit 00e0f2a,
+release 1.0, ``runs/closure.rst``) and its sign-off reports under
+``build/signoff/``, unless a section names another run. The block is not
+signed off, and the items that are still open are listed in section 10.
 
 2 Outline and pins
 ==================
@@ -44,7 +44,7 @@ Supply grid                     M1 to M9, pins on M9    ``flow/scripts/top_pdn.t
 ==============================  ======================  ==========================================
 
 The chip floorplan should reserve the frozen outline. The die of
-``top-route-2`` and of ``release-6`` is 17.28 um lower. Its partitions were sized from the synthesized
+``top-route-2`` and of the release runs since is 17.28 um lower. Its partitions were sized from the synthesized
 area, and their routed cells fill them to about 57% (bucket) and 55%
 (switch), so the frozen outline, which holds the routed area at the target
 utilization, is taller (specification 13). The floorplan inside the block is
@@ -137,8 +137,8 @@ skew of at most 100 ps in every mode.
 
 The insertion measured by ``make clock-tree`` is given below, over every sink
 of both levels (16,620 registers and 32 SRAM clock pins on ``clk``, 90
-registers on ``axi_clk``), for ``release-1`` and for ``release-6`` (commit
-4924df3), the last release run.
+registers on ``axi_clk``), for ``release-1`` and for ``release-9`` (commit
+00e0f2a), the release run of release 1.0.
 
 =========  ======  =================  ================  =====================
 Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
@@ -146,19 +146,19 @@ Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
 release-1  SS      450.8 ps           122.5 ps          460.7 ps
 release-1  TT      353.4 ps           99.5 ps           349.7 ps
 release-1  FF      301.7 ps           87.9 ps           288.8 ps
-release-6  SS      448.8 ps           77.9 ps           412.8 ps
-release-6  TT      353.7 ps           73.2 ps           309.8 ps
-release-6  FF      302.4 ps           71.6 ps           254.3 ps
+release-9  SS      448.9 ps           77.9 ps           407.6 ps
+release-9  TT      353.9 ps           73.4 ps           305.8 ps
+release-9  FF      302.6 ps           71.7 ps           250.8 ps
 =========  ======  =================  ================  =====================
 
-release-1's skew at SS was above its limit; release-6's meets it at every
-corner, with ``axi_clk`` skew of 22.7 ps at SS. The port budgets of
+release-1's skew at SS was above its limit; release-9's meets it at every
+corner, with ``axi_clk`` skew of 22.6 ps at SS. The port budgets of
 section 3 count from the mean arrival at the top's registers, which the trunks
-balance with the partitions' registers. The sign-off of ``release-6``
-reports it as 378.0 ps for ``clk`` and for ``axi_clk`` at SS (286.2 and
-282.2 ps at TT, 236.5 and 230.3 ps at FF). A neighbour whose registers are
-clocked 590 ps after the pin is 212.0 ps later than the block's registers at
-SS. Setup on the block's inputs and hold on its outputs lose that
+balance with the partitions' registers. The sign-off of ``release-9``
+reports it as 376.1 ps for ``clk`` and 372.7 ps for ``axi_clk`` at SS (284.7
+and 278.0 ps at TT, 235.0 and 226.7 ps at FF). A neighbour whose registers
+are clocked 590 ps after the pin is 213.9 ps later than the block's
+registers at SS. Setup on the block's inputs and hold on its outputs lose that
 difference, so the chip's timing must count it, or the chip's tree can take
 the mean arrival as the latency of the block's clock pin.
 
@@ -377,21 +377,19 @@ timing of the block should therefore read the netlists and SPEF.
 =============
 
 The block is not signed off. The items below are open after the release run
-``release-6`` (commit 4924df3); the sign-off's own pending list is
-``signoff/pending``.
+``release-9`` (commit 00e0f2a, release 1.0); the sign-off's own pending list
+is ``signoff/pending``.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Top setup           -12.0 ps at SS in ``func`` and ``bist`` on 5 endpoints, from
-                    ``ring_in_data`` into the count ring's gated entry registers
-Top slew            22 pins over 320 ps at SS on one net (worst 341.9 ps; 352.4 ps
-                    at FF)
-Switch mutants      25 of 30 caught, against 85%
+Switch mutants      25 of 30 caught, against 85%; the five survivors change no
+                    output that the testbench may see with the test pins low
 Levels              the top stays open while ``a2a_switch`` has no passing run
-Flat timing         setup -14.4 ps at SS on the same ring entries; hold met
 ==================  ==============================================================
 
-Both of the top's misses were left by the ECO round, which routes every net
-afresh after its repair and repairs nothing after that route. The testbench
+Every other sign-off item passed at every level, and so did every project
+check, flat timing among them (setup +21.3 ps at SS, hold +7.0 ps at FF).
+The partitions' Liberty models are optimistic against flat timing in hold
+(section 9.1). The testbench
 runs the 943 ps period as 944 ps, within the 1% that the sign-off allows.

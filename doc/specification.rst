@@ -712,6 +712,12 @@ extracted wires and routes every net again. At the top a second round
 follows on the first one's result, without the clock balance: in
 ``release-6`` the new route moved the top's setup from +25.3 to -6.7 ps and
 left one net's slew at 342 ps, and nothing repaired them (``runs/closure.rst``).
+The second round times the nets that it edits on placement estimates, and
+the others on their extracted wires; with wire-load models on them instead,
+it read +23.0 ps after its repair and +6.1 ps after its route, and with the
+estimates +26.2 and +27.5 ps (``release-9``). The first round keeps
+wire-load models on its edited nets, since its clock pads and pin buffers,
+made with the estimates loaded, stopped its repair.
 
 11.4 Scan order
 ---------------
@@ -822,7 +828,7 @@ final databases and floorplan logs.
 .. figure:: floorplan.png
    :width: 60%
 
-   Routed top level of ``release-6``, M4 and M5 only, drawn by
+   Routed top level of ``release-9``, M4 and M5 only, drawn by
    ``flow/scripts/floorplan_figure.tcl``. Each partition is a labelled
    outline, and the diagonal in one of its corners marks its orientation
    (lower left for R0, upper left for MX). The top's own logic stands in the
@@ -1080,7 +1086,7 @@ with the same partition power.
 
 The static drop limit of 3% per rail is split between the levels, because
 their drops add. Each partition takes 1% and the top 2%. The sign-off figures
-of ``release-6`` at TT are listed below, each the worse of the two rails.
+of ``release-9`` at TT are listed below, each the worse of the two rails.
 They rest on the typical-only SRAM model and are estimates.
 
 ===============  =====  =================  ==========================================
@@ -1106,7 +1112,7 @@ against 943 ps at sign-off, and the activity covers every pin. It comes from
 a simulation without cell delays, so glitches are left out. The bucket
 partition's activity is that of ``u_bucket0``, and the top counts each of its
 four bucket partitions and its switch with the figure of that partition's own
-run. The figures come from the sign-off runs of ``release-6`` (commit 4924df3;
+run. The figures come from the sign-off runs of ``release-9`` (commit 00e0f2a;
 ``build/signoff/LEVEL/report.json`` and ``power/``).
 
 The power of each level is listed below by group, in mW.
@@ -1114,12 +1120,12 @@ The power of each level is listed below by group, in mW.
 ==================  ==============  ==============  =====================
 Group               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a`` own
 ==================  ==============  ==============  =====================
-Clock network       1.644           3.280           4.601
+Clock network       1.644           3.280           4.596
 Sequential          1.341           2.540           2.950
-Combinational       0.357           1.468           0.276
+Combinational       0.357           1.468           0.288
 SRAM macros         35.863          none            none
-Total               39.204          7.287           7.828
-Of it leakage       1.065           0.121           0.053
+Total               39.204          7.287           7.834
+Of it leakage       1.065           0.121           0.054
 ==================  ==============  ==============  =====================
 
 The SRAM figure is an estimate. ``fakeram_256x64`` has a typical view only,
@@ -1135,10 +1141,35 @@ Level                Copies  Per copy (mW)   In block (mW)
 ===================  ======  ==============  ==============
 ``a2a_bucket``       4       39.204          156.816
 ``a2a_switch``       1       7.287           7.287
-``dobelet_a2a`` own  1       7.828           7.828
-Block                                        171.931
+``dobelet_a2a`` own  1       7.834           7.834
+Block                                        171.938
 ===================  ======  ==============  ==============
 
 The block total, 171.9 mW, is the top's sign-off figure and an estimate,
 since the SRAM macros give 143.5 mW of it (83%). The workload takes
 1,298.3 nJ.
+
+16 Release
+==========
+
+Release 1.0 is commit 00e0f2a. Its release run, ``release-9``, is ``make
+signoff`` from a clean checkout of that commit (``runs/closure.rst``, with
+excerpts in ``runs/release-9.txt``). The design is not signed off: the
+sign-off gave SIGNOFF PASS at ``a2a_bucket``, SIGNOFF OPEN at ``a2a_switch``
+on its mutants alone (25 of 30 caught, against 85%) and SIGNOFF OPEN at
+``dobelet_a2a`` on ``levels`` alone, which stays open while the switch has
+no passing run. Every project check passed, flat timing among them.
+
+===================  ==============  ==============  ==============
+Figure               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a``
+===================  ==============  ==============  ==============
+Setup, worst, SS     +68.1 ps        +21.6 ps        +24.9 ps
+Hold, worst          +9.2 ps         +5.2 ps         +12.1 ps
+Static IR drop       0.751%          0.303%          1.737%
+Die area             13,946 um2      9,600 um2       91,864 um2
+Placed cells         12,218          28,586          20,149
+Power at TT          39.204 mW       7.287 mW        171.938 mW (block)
+===================  ==============  ==============  ==============
+
+Over both levels, flat timing reads setup +21.3 ps at SS and hold +7.0 ps at
+FF, and ``clk`` has 77.9 ps of skew and 448.9 ps of insertion at SS.

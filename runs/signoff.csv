@@ -32,17 +32,17 @@ a2a_switch,wire_length_um,348506
 dobelet_a2a,bench_bist_cycles,5172
 dobelet_a2a,bench_cycles,7999
 dobelet_a2a,bench_egress_flits_per_cycle,3.988
-dobelet_a2a,cell_area_um2,2606.54
+dobelet_a2a,cell_area_um2,2617.81
 dobelet_a2a,core_area_um2,89221.2
 dobelet_a2a,die_area_um2,91863.8
 dobelet_a2a,excepted_endpoints,1180
 dobelet_a2a,exceptions,8
-dobelet_a2a,hold_slack_ns,0.013819
+dobelet_a2a,hold_slack_ns,0.012122
 dobelet_a2a,max_delays_ns,10.943
 dobelet_a2a,multicycles,3
 dobelet_a2a,period_ns,0.943
-dobelet_a2a,power_mw,171.931
-dobelet_a2a,setup_slack_ns,-0.012042
+dobelet_a2a,power_mw,171.938
+dobelet_a2a,setup_slack_ns,0.024879
 dobelet_a2a,synth_cells,19160
 dobelet_a2a,timed_endpoints,26798
-dobelet_a2a,wire_length_um,187780
+dobelet_a2a,wire_length_um,187819

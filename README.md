@@ -19,53 +19,47 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-The design is not signed off. The last release run is `release-6`: `make
-signoff` from a clean checkout of commit 4924df3, recorded in
-`runs/closure.rst` with report excerpts in `runs/release-6.txt` and its
-figures in `runs/signoff.csv`. The figures below are release-6's unless
-another run is named. It gave SIGNOFF PASS at `a2a_bucket` and SIGNOFF OPEN
-at `a2a_switch`, whose only open item is its mutants. `dobelet_a2a` got
-SIGNOFF FAIL on two items:
+**Release 1.0 is commit 00e0f2a. The design is not signed off**: the
+switch partition's mutant score is open, and with it the top's `levels`
+item. Everything else passes.
 
-- setup, -12.0 ps at SS on 5 endpoints, from `ring_in_data` into the count
-  ring's gated entry registers;
-- slew, 22 pins over 320 ps on one net (worst 342 ps at SS).
+The release run is `release-9`: `make signoff` from a clean checkout of
+commit 00e0f2a, recorded in `runs/closure.rst` with report excerpts in
+`runs/release-9.txt` and its figures in `runs/signoff.csv`. The figures
+below are release-9's. It gave:
 
-Both misses were left by the ECO round's new route of every net, which
-nothing repairs after it. Release 1.0 is not declared, because the top
-fails. Since release-6, commit 7547e68 runs the top's ECO round a second
-time on the first one's result. Applied to release-6's routed top in a
-scratch run (`top-eco2-1`, `runs/closure.rst`, excerpts in
-`runs/top-eco2-1.txt`, layout in `doc/layout_block_top-eco2-1.png`), sign-off passed its setup
-(+3.4 ps at SS), hold (+13.9 ps), slew, DRC and LVS; flat timing still
-missed by 1.2 ps on the ring entries. No release run has the second round
-yet.
+- `a2a_bucket`: SIGNOFF PASS;
+- `a2a_switch`: SIGNOFF OPEN, on its mutants alone (25 of 30 caught against
+  85%, three attempts in `signoff/pending`);
+- `dobelet_a2a`: SIGNOFF OPEN, on `levels` alone, which stays open while the
+  switch has no passing run;
+- every own check passed: `scan-shift`, `reset-x`, `netlist-bist`,
+  `flat-timing`, `clock-tree`, `sram-paths`, `utilization`, `vt-share`,
+  `hold-buffers` and `handoff` (49 views).
 
 Closed: the bucket partition as a whole; the switch's timing, slew, IR drop,
-DRC and LVS; the top's hold, port skew, IR drop, DRC and LVS; clock skew and
-insertion over both levels (77.9 ps at SS, within the 80 ps plan at every
-corner); coverage, BIST, throughput, scan shift, the SRAM paths, utilization,
-SLVT share and the hand-off views.
+DRC and LVS; the top's setup, hold, slew, port skew, IR drop, DRC and LVS;
+flat timing over both levels; clock skew and insertion over both levels
+(77.9 ps at SS, within the 80 ps plan at every corner); coverage, BIST,
+throughput, scan shift, the SRAM paths, utilization, SLVT share and the
+hand-off views.
 
 Open:
 
-- the top's setup and slew (above);
-- the switch's mutants (25 of 30, three attempts in `signoff/pending`), and
-  with them the top's `levels`;
-- flat timing, -14.4 ps at SS on the same ring entries. Its former miss,
-  `scan_out[54]`, reads +376.0 ps now that the partitions' scan-out port
-  buffers stand at their pins.
+- the switch's mutants (25 of 30; the five survivors change no output that
+  the bench may see with the test pins low), and with them the top's
+  `levels`.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top -12.0 ps at SS on 5 endpoints (+105.1 ps at TT, +155.8 ps at FF) | `signoff run` per level | top open |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +13.8 ps | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | bucket and switch met; top 22 pins over at SS, one net (worst 341.9 ps, 352.4 ps at FF) | `signoff` `electrical` | top open |
-| Clock port skew | 5% of the period | met at every level; top 17.2 ps at SS, 21.2 ps at FF | `signoff` `clocks` | met |
-| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 77.9 ps at SS, 73.2 at TT, 71.6 at FF, insertion 448.8 ps; `axi_clk` 22.7 ps, 412.8 ps | `make clock-tree` | met |
-| Flat timing over both levels | slack not negative | setup -14.4 ps at SS on 6 ring entries; hold +7.0 ps | `make flat-timing` | open |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top +24.9 ps (all at SS) | `signoff run` per level | met |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +12.1 ps | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | met at every level; top worst 318.5 ps at SS (limit 320) | `signoff` `electrical` | met |
+| Clock port skew | 5% of the period | met at every level; top 14.7 ps at SS, 18.9 ps at FF | `signoff` `clocks` | met |
+| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 77.9 ps at SS, 73.4 at TT, 71.7 at FF, insertion 448.9 ps; `axi_clk` 22.6 ps, 407.6 ps | `make clock-tree` | met |
+| Flat timing over both levels | slack not negative | setup +21.3 ps at SS; hold +7.0 ps at FF | `make flat-timing` | met |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.75%, switch 0.30%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
@@ -74,17 +68,20 @@ Open:
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 171.9 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-`release-6` took 185 minutes and printed: `a2a_bucket` pass, `a2a_switch`
-pass (SIGNOFF OPEN exits 0), `dobelet_a2a` FAIL, `scan-shift` pass (8, 16
-and 56 chains), `reset-x` pass, `netlist-bist` pass (5,182 cycles),
-`flat-timing` FAIL, `clock-tree` pass, `sram-paths` pass, `utilization`
-pass, `vt-share` pass, `hold-buffers` pass (bucket 3,144, switch 2,026, top
-882) and `handoff` pass (49 views). The pictures (`make pictures`), the
-floorplan figure, the IR map and the hand-off tables in `doc/handoff` are
-drawn from release-6's build. The earlier release runs, `release-1`
-(c05d001) and `release-2` (bf7ecdc), are recorded beside it. `release-5`
-(b7b84e0) was stopped after its bucket failed one SRAM hold endpoint; commit
-4924df3 fixed the cause.
+`release-9` took 214 minutes and printed: `a2a_bucket` pass, `a2a_switch`
+pass (SIGNOFF OPEN exits 0), `dobelet_a2a` pass (SIGNOFF OPEN), `scan-shift`
+pass (8, 16 and 56 chains), `reset-x` pass, `netlist-bist` pass (5,182
+cycles), `flat-timing` pass, `clock-tree` pass, `sram-paths` pass,
+`utilization` pass, `vt-share` pass, `hold-buffers` pass (bucket 3,144,
+switch 2,026, top 1,023) and `handoff` pass (49 views). The pictures (`make
+pictures`), the floorplan figure, the IR map and the hand-off tables in
+`doc/handoff` are drawn from release-9's build. The earlier release runs,
+`release-1` (c05d001), `release-2` (bf7ecdc) and `release-6` (4924df3),
+are recorded beside it; `release-5`, `release-7` and `release-8` were
+stopped (`runs/closure.rst`). Since release-6, the top's ECO stage runs a
+second round on the first one's result, and that round times the nets that
+it edits on placement estimates instead of wire-load models (specification
+11.3): this closed the top's setup and slew misses and flat timing.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. One such change was made: each partition
