@@ -337,7 +337,7 @@ input is missing. The tools are those of the README.
 
 ``make boundary-models`` times the top with the partitions' Liberty models and
 compares it with flat timing of the same databases, in ``func`` at SS and FF.
-Its figures on ``release-6``'s databases are given below, as worst slack in
+Its figures on ``release-9``'s databases are given below, as worst slack in
 ps, and the difference is that of the models less flat timing, so a positive
 figure is optimistic. The run failed, as it should, on the 17 rows in which
 the models are more than 1 ps optimistic; the first full pass (``bucket-route-2``,
@@ -348,30 +348,34 @@ partitions.
 Check    Class                            SS       SS       SS       FF       FF       FF
                                           model    flat     diff     model    flat     diff
 =======  ===============================  =======  =======  =======  =======  =======  =======
-setup    top register to partition        +310.8   +319.2   -8.5     +569.6   +589.9   -20.3
-setup    partition to top register        +195.4   +193.5   +1.9     +498.5   +497.3   +1.2
-setup    partition to partition           +224.9   +222.9   +2.0     +515.0   +512.5   +2.5
-setup    port to partition                +87.2    +87.6    -0.4     +269.0   +248.8   +20.3
-setup    partition to port                +67.3    +67.5    -0.1     +234.4   +241.2   -6.8
-setup    through a partition              +107.0   +107.0   -0.0     +257.5   +264.4   -6.9
-hold     top register to partition        +97.7    +87.6    +10.1    +26.3    +19.5    +6.7
-hold     partition to top register        +88.8    +78.1    +10.7    +46.6    +39.5    +7.1
-hold     partition to partition           +105.2   +80.2    +24.9    +31.9    +20.6    +11.3
-hold     port to partition                +57.5    +48.5    +9.0     +14.0    +12.7    +1.2
-hold     partition to port                +127.6   +108.6   +19.0    +68.5    +54.3    +14.2
-hold     through a partition              +252.2   +248.1   +4.1     +135.7   +129.2   +6.6
+setup    top register to partition        +307.8   +316.3   -8.5     +567.5   +587.8   -20.3
+setup    partition to top register        +180.4   +178.5   +1.9     +493.5   +492.2   +1.3
+setup    partition to partition           +225.0   +215.5   +9.5     +511.9   +497.0   +14.9
+setup    port to partition                +88.7    +91.3    -2.6     +297.0   +274.4   +22.6
+setup    partition to port                +64.1    +64.9    -0.9     +231.6   +239.5   -7.9
+setup    through a partition              +110.3   +111.0   -0.7     +260.4   +268.4   -8.0
+hold     top register to partition        +96.5    +87.3    +9.2     +25.6    +16.9    +8.8
+hold     partition to top register        +98.0    +87.3    +10.7    +53.5    +46.4    +7.1
+hold     partition to partition           +103.2   +80.2    +23.1    +31.8    +20.4    +11.3
+hold     port to partition                +59.0    +49.3    +9.7     +14.7    +14.3    +0.4
+hold     partition to port                +129.2   +109.2   +20.0    +70.3    +55.1    +15.2
+hold     through a partition              +249.4   +244.4   +5.0     +133.9   +126.4   +7.6
 =======  ===============================  =======  =======  =======  =======  =======  =======
 
-In setup the models now agree with flat timing within 2.5 ps at SS on every
-class, since the partition pins' edges are held to 200 ps (specification 12)
-and the scan-out port buffers stand at their pins; at FF they are 20.3 ps
-optimistic on the scan inputs. In hold they are optimistic on every class,
-by up to 24.9 ps between partitions at SS: the models give one
-clock-to-output delay and one clock arrival per arc, where flat timing
+In setup the models agree with flat timing within 2.6 ps at SS on every
+class but one: between partitions they are 9.5 ps optimistic at SS and
+14.9 ps at FF, on ``u_switch/u_relay.bkt_bist_addr[1]`` to ``u_bucket3``'s
+BIST address register (the class read +2.0 and +2.5 ps on release-6); at FF
+they
+are also 22.6 ps optimistic on the scan inputs. In hold they are optimistic
+on every class, by up to 23.1 ps between partitions at SS: the models give
+one clock-to-output delay and one clock arrival per arc, where flat timing
 follows each register's own clock path, and the mean clock arrival that the
-port budgets count from differs by 2.6 ps at SS and 7.0 ps at FF between the
-two analyses, because flat timing counts every register. The chip's own
-timing of the block should therefore read the netlists and SPEF.
+port budgets count from differs by 4.0 ps at SS and 8.0 ps at FF between
+the two analyses (``clk``; 375.7 against 379.7 ps at SS), because flat
+timing counts every register. The models' slew margin at FF is 40.4 ps
+better than flat timing's (+58.9 against +18.4 ps). The chip's own timing of
+the block should therefore read the netlists and SPEF.
 
 10 Open items
 =============
