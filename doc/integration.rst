@@ -365,9 +365,8 @@ hold     through a partition              +249.4   +244.4   +5.0     +133.9   +1
 In setup the models agree with flat timing within 2.6 ps at SS on every
 class but one: between partitions they are 9.5 ps optimistic at SS and
 14.9 ps at FF, on ``u_switch/u_relay.bkt_bist_addr[1]`` to ``u_bucket3``'s
-BIST address register (the class read +2.0 and +2.5 ps on release-6); at FF
-they
-are also 22.6 ps optimistic on the scan inputs. In hold they are optimistic
+BIST address register (the class read +2.0 and +2.5 ps on release-6); at
+FF they are also 22.6 ps optimistic on the scan inputs. In hold they are optimistic
 on every class, by up to 23.1 ps between partitions at SS: the models give
 one clock-to-output delay and one clock arrival per arc, where flat timing
 follows each register's own clock path, and the mean clock arrival that the

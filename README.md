@@ -21,7 +21,10 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 **Release 1.0 is commit 00e0f2a. The design is not signed off**: the
 switch partition's mutant score is open, and with it the top's `levels`
-item. Everything else passes.
+item. Every other sign-off item and every project check passes. `make
+boundary-models`, which compares the partitions' Liberty models with flat
+timing, fails on the models' optimism, mostly in hold (integration notes
+9.1), so the chip should time the block from its netlists and SPEF.
 
 The release run is `release-9`: `make signoff` from a clean checkout of
 commit 00e0f2a, recorded in `runs/closure.rst` with report excerpts in
