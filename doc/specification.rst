@@ -746,7 +746,21 @@ The insertion from ``clk`` to every flop and SRAM clock pin, over both levels,
 must be at most 590 ps (710 ps behind the ``axi_clk`` gate), with a skew of at
 most 100 ps within each clock, at every corner and in every mode. The SDCs set
 no slew limit on clock paths. ``make clock-tree`` measures both on the final
-layouts with extracted parasitics.
+layouts with extracted parasitics. On the layouts of release 1.0
+(``release-9``) it reads, in ``func`` (``bist`` and ``shift`` read the
+same):
+
+======  ==========  ==============  ============  ==================
+Corner  clk skew    clk insertion   axi_clk skew  axi_clk insertion
+======  ==========  ==============  ============  ==================
+SS      77.9 ps     448.9 ps        22.6 ps       407.6 ps
+TT      73.4 ps     353.9 ps        20.2 ps       305.8 ps
+FF      71.7 ps     302.6 ps        19.5 ps       250.8 ps
+======  ==========  ==============  ============  ==================
+
+The earliest ``clk`` register is in the switch's read-data selection and the
+latest in a bucket collar, so the partitions' own trees set the spread; the
+80 ps that the design plans for holds at every corner.
 
 12 Partition budgets
 ====================
