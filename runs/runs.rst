@@ -25,7 +25,11 @@ release-6's routed top) are in ``top-eco2-1.txt``, and its layout, merged
 with release-6's partitions, is drawn the same way in
 ``doc/layout_block_top-eco2-1.png``. Those of ``top-eco2-2`` and
 ``top-eco2-3`` (the ECO rounds with edited nets on placement estimates) are
-in ``top-eco2-2.txt`` and ``top-eco2-3.txt``.
+in ``top-eco2-2.txt`` and ``top-eco2-3.txt``. ``top-eco2-2``'s routed GDS, drawn
+the same way, gives a file byte for byte equal to ``doc/layout_block.png``
+(release-9, whose top came out the same), so that picture stands for both;
+``top-eco2-3`` stopped before routing and has no layout. ``release-7`` and
+``release-8`` were stopped before any level was routed.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
