@@ -28,8 +28,10 @@ with release-6's partitions, is drawn the same way in
 in ``top-eco2-2.txt`` and ``top-eco2-3.txt``. ``top-eco2-2``'s routed GDS, drawn
 the same way, gives a file byte for byte equal to ``doc/layout_block.png``
 (release-9, whose top came out the same), so that picture stands for both;
-``top-eco2-3`` stopped before routing and has no layout. ``release-7`` and
-``release-8`` were stopped before any level was routed.
+``top-eco2-3`` stopped before routing and has no layout. ``release-7`` was
+stopped in the switch's ECO round, after its bucket partition was routed;
+the next run cleared its build, and no picture of it was drawn.
+``release-8`` was stopped before any level was routed.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
