@@ -76,7 +76,7 @@ early-dobelet_a2a: top-synth
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test vectors-check ring-loop banks handshake handshake-selftest bench mutants coverage early bucket-check
+ci: model-test vectors-check ring-loop banks handshake handshake-selftest verdicts-selftest bench mutants coverage early bucket-check
 
 # ----------------------------------------------------------------------------
 # Own checks of the layouts and netlists
@@ -118,16 +118,49 @@ own-checks: signoff-dobelet_a2a
 	  $(MAKE) --no-print-directory $$check; echo $$? > $(VERDICTS)/$$check; \
 	done
 
-# The views read the sign-off runs, so they come after them.
+# The views read the sign-off runs, so they come after them, and the
+# boundary-model comparison reads the views. The last line says whether the
+# block is signed off: every level SIGNOFF PASS by its own report and every
+# own check passed. make exits 0 only then.
+SIGNOFF_CHECKS := $(OWN_CHECKS) handoff boundary-models
+
 signoff: own-checks
 	@$(MAKE) --no-print-directory handoff; echo $$? > $(VERDICTS)/handoff
-	@failed=0; \
-	for level in $(LEVELS) $(OWN_CHECKS) handoff; do \
-	  code=$$(cat $(VERDICTS)/$$level 2>/dev/null || echo missing); \
-	  printf '%-20s %s\n' $$level $$([ "$$code" = 0 ] && echo pass || echo "FAIL ($$code)"); \
-	  [ "$$code" = 0 ] || failed=1; \
+	@$(MAKE) --no-print-directory boundary-models; echo $$? > $(VERDICTS)/boundary-models
+	@python3 flow/scripts/verdicts.py $(VERDICTS) $(BUILD_DIR)/signoff --levels $(LEVELS) --checks $(SIGNOFF_CHECKS)
+
+# The verdict line on made-up runs: one of each outcome that must not read
+# as signed off, and one that must
+VERDICTS_SELFTEST := $(BUILD_DIR)/verdicts_selftest
+
+.PHONY: verdicts-selftest
+verdicts-selftest:
+	@rm -rf $(VERDICTS_SELFTEST) && mkdir -p $(VERDICTS_SELFTEST)
+	@cd $(VERDICTS_SELFTEST) && for case in pass open fail_report missing_report stale check_failed; do \
+	  mkdir -p $$case/verdicts $$case/signoff/a2a_bucket $$case/signoff/a2a_switch; \
+	  echo 0 > $$case/verdicts/a2a_bucket; echo 0 > $$case/verdicts/a2a_switch; echo 0 > $$case/verdicts/flat-timing; \
+	  echo '{"verdict": "PASS"}' > $$case/signoff/a2a_bucket/report.json; \
+	  echo '{"verdict": "PASS"}' > $$case/signoff/a2a_switch/report.json; \
 	done; \
-	exit $$failed
+	echo '{"verdict": "OPEN"}' > open/signoff/a2a_switch/report.json; \
+	echo '{"verdict": "FAIL"}' > fail_report/signoff/a2a_switch/report.json; \
+	rm missing_report/signoff/a2a_switch/report.json; \
+	echo 1 > stale/verdicts/a2a_switch; \
+	echo 2 > check_failed/verdicts/flat-timing
+	@failed=""; \
+	for case in pass:0:'is signed off' open:1:'a2a_switch OPEN' fail_report:1:'a2a_switch FAIL' \
+	            missing_report:1:'a2a_switch FAIL' stale:1:'a2a_switch FAIL' check_failed:1:'flat-timing failed'; do \
+	  name=$${case%%:*}; rest=$${case#*:}; status=$${rest%%:*}; line=$${rest#*:}; \
+	  python3 flow/scripts/verdicts.py $(VERDICTS_SELFTEST)/$$name/verdicts $(VERDICTS_SELFTEST)/$$name/signoff \
+	    --levels a2a_bucket a2a_switch --checks flat-timing > $(VERDICTS_SELFTEST)/$$name.log 2>&1; code=$$?; \
+	  if [ $$code = $$status ] && tail -n 1 $(VERDICTS_SELFTEST)/$$name.log | grep -q "$$line"; then \
+	    echo "verdicts $$name: exit $$code as it should: $$(tail -n 1 $(VERDICTS_SELFTEST)/$$name.log)"; \
+	  else \
+	    echo "verdicts $$name: exit $$code, but $$status with '$$line' was due"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "verdicts-selftest: FAIL in$$failed"; exit 1; fi; \
+	echo "verdicts-selftest: PASS, every case ended as it should"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
