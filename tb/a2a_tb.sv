@@ -24,6 +24,9 @@ module a2a_tb;
   // Sixteen report beats after a fill closes, then the first grant
   localparam int CLOSE_TO_EGRESS = 17 + GRANT_TO_EGRESS;
 
+  // Cycles by which the last fill of a layer trails the other three
+  localparam int LATE_CLOSE = 16;
+
   // Ingress beat control byte
   localparam int BEAT_END  = 135;
   localparam int BEAT_WAIT = 134;
@@ -94,6 +97,7 @@ module a2a_tb;
   int     seed           = 1;
   real    period_ns      = 0.943;
   longint period_ps      = 943;
+  longint period_fs      = 943000;
   longint watchdog_limit = 600000;
   bit     trace          = 1'b0;
 
@@ -105,17 +109,70 @@ module a2a_tb;
   logic aclken     = 1'b0;
   logic axi_edge   = 1'b0;
 
+  // Each edge is placed at the picosecond nearest to a whole number of half
+  // periods from time 0, in integer arithmetic, so a period of whole
+  // picoseconds (943) repeats exactly in every cycle with high and low times
+  // of 471 and 472 ps. The cast to longint rounds to the nearest femtosecond.
   initial begin
-    longint high_ps;
+    longint half_periods;
+    longint edge_ps;
+    longint placed_ps;
+
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
-    high_ps   = period_ps / 2;
+    period_fs    = longint'(period_ns * 1.0e6);
+    period_ps    = (period_fs + 500) / 1000;
+    half_periods = 0;
+    placed_ps    = 0;
     forever begin
-      #((period_ps - high_ps) * 1ps) clk = 1'b1;
-      #(high_ps * 1ps) clk = 1'b0;
+      half_periods++;
+      edge_ps = (half_periods * period_fs / 2 + 500) / 1000;
+      #((edge_ps - placed_ps) * 1ps) clk = ~clk;
+      placed_ps = edge_ps;
     end
   end
+
+  // Period as run
+  // Every rising edge must lie a whole number of the given periods after the
+  // first one, within half a picosecond.
+  localparam longint CLOCK_PERIODS_MIN = 1000;
+
+  real    ps_per_unit    = 1000.0;
+  real    first_rise_ps  = 0.0;
+  real    last_rise_ps   = 0.0;
+  longint clock_periods  = -1;
+  bit     clock_reported = 1'b0;
+
+  initial ps_per_unit = 1000.0 / real'(1ns);
+
+  always @(posedge clk) begin
+    real now_ps;
+    real error_ps;
+
+    // $realtime is read into a variable first, because Verilator truncates
+    // it to the time unit inside a larger expression.
+    now_ps = $realtime;
+    now_ps = now_ps * ps_per_unit;
+    clock_periods++;
+    if (clock_periods == 0)
+      first_rise_ps = now_ps;
+    last_rise_ps = now_ps;
+    error_ps = now_ps - first_rise_ps - real'(clock_periods) * period_ns * 1000.0;
+    if (!clock_reported && (error_ps > 0.5 || error_ps < -0.5)) begin
+      fail($sformatf("clock: rising edge %0d at %0.1f ps is %0.1f ps off %0d periods of %0.3f ps", clock_periods,
+                     now_ps, error_ps, clock_periods, period_ns * 1000.0));
+      clock_reported = 1'b1;
+    end
+  end
+
+  task automatic clock_summary();
+    if (clock_periods < CLOCK_PERIODS_MIN) begin
+      fail($sformatf("clock: %0d periods measured, fewer than %0d", clock_periods, CLOCK_PERIODS_MIN));
+      return;
+    end
+    $display("clock: %0d periods measured, %0.3f ps each, %0.3f ps asked", clock_periods,
+             (last_rise_ps - first_rise_ps) / real'(clock_periods), period_ns * 1000.0);
+  endtask
 
   // aclken is high in every other core cycle, and axi_clk rises on the core
   // edge after each one, so axi_edge marks the edges of the AXI4-Lite master.
@@ -334,10 +391,14 @@ module a2a_tb;
   int     port_last_dest  [PORTS];
   int     port_last_layer [PORTS];
 
-  // Rotation step of the allocator
+  // Allocation order, with the slot of each stream's next flit
   int     rotation_phase  = -1;
   longint rotation_flits  = 0;
   longint rotation_checks = 0;
+  longint fill_in_checks  = 0;
+  longint fill_in_blocked = 0;
+  int     stream_base  [STREAMS];
+  int     stream_taken [STREAMS];
 
   // Credit-starved latency check
   bit     starved_check = 1'b0;
@@ -362,6 +423,7 @@ module a2a_tb;
   longint      close_cycle   [SOURCES];
   longint      layer_close   [MAX_LAYERS][SOURCES];
   longint      close_gap_least = 1000000;
+  int          closed_last   [SOURCES] = '{default: 0};
   logic [31:0] tile_random   [SOURCES];
 
   // Count ring
@@ -479,8 +541,11 @@ module a2a_tb;
     layer_count     = 0;
     layers_released = 0;
     egress_layer    = 0;
-    for (int k = 0; k < STREAMS; k++)
+    for (int k = 0; k < STREAMS; k++) begin
       stream[k].delete();
+      stream_base[k]  = 0;
+      stream_taken[k] = 0;
+    end
     for (int l = 0; l < MAX_LAYERS; l++) begin
       layer_flits[l]    = 0;
       received_flits[l] = 0;
@@ -814,7 +879,6 @@ module a2a_tb;
       return;
     end
 
-    rotation_check(p, layer, dest, src);
     key = stream_key(layer, dest, src);
     if (stream[key].size() == 0) begin
       fail($sformatf("egress %0d: layer %0d has no flit left from src %0d for dest %0d (data %h)",
@@ -824,6 +888,7 @@ module a2a_tb;
         fail($sformatf("egress %0d: layer %0d dest %0d src %0d flit %0d is %h, expected %h", p, layer, dest, src,
                        dest_received[layer][dest], egr_data[p], stream[key][0]));
       void'(stream[key].pop_front());
+      stream_taken[key]++;
     end
 
     received_flits[layer]++;
@@ -847,6 +912,26 @@ module a2a_tb;
   // only after all four, so no flit of a layer leaves before every tile's
   // fill of that layer has closed and reported.
   task automatic drain_after_reports(input int p, input int layer);
+    int last;
+    bit closed;
+
+    // Order of the closes, as the tile drivers set it
+    last   = 0;
+    closed = 1'b1;
+    for (int n = 0; n < SOURCES; n++) begin
+      if (layer_close[layer][n] < 0)
+        closed = 1'b0;
+      if (layer_close[layer][n] > layer_close[layer][last])
+        last = n;
+    end
+    if (closed) begin
+      closed_last[last]++;
+      if (last != late_tile(layer))
+        fail($sformatf("layer %0d: tile %0d closed its fill last, the drivers held back tile %0d", layer, last,
+                       late_tile(layer)));
+    end
+
+    // Gap from each close
     for (int n = 0; n < SOURCES; n++) begin
       if (layer_close[layer][n] < 0)
         fail($sformatf("egress %0d: first flit of layer %0d in cycle %0d, before tile %0d closed its fill",
@@ -859,43 +944,126 @@ module a2a_tb;
     end
   endtask
 
-  // Rotation step of the allocator
+  // Allocation order
   // A flit of cycle t was granted in g = t - 7, when port p first asked
   // source (p + r) mod 4 with r = (g + phase) mod 4. A port whose
-  // destination still has flits from every source is granted by that step
-  // whatever r is, so the first such flit gives the phase. It is held until
-  // the next core reset, since the counter's reset value is not specified.
-  task automatic rotation_check(input int p, input int layer, input int dest, input int src);
+  // destination still has flits from every source is granted by the rotation
+  // step whatever r is, so the first such flit gives the phase. It is held
+  // until the next core reset, since the counter's reset value is not
+  // specified.
+  //
+  // A granted port held a credit, so every source of its destination with
+  // flits left was a valid request. A port granted from its rotation source
+  // is a rotation grant, and every valid rotation request is granted, so the
+  // flits of one cycle give all the banks that the rotation step took. The
+  // fill-in step is then replayed in the port order r to r + 3 over the banks
+  // of the next flits, each port against the rotation grants and the fill-in
+  // grants seen ahead of it.
+  function automatic int flits_left(input int layer, input int dest, input int src);
+    return stream[stream_key(layer, dest, src)].size();
+  endfunction
+
+  function automatic int next_bank(input int layer, input int dest, input int src);
+    int key;
+    key = stream_key(layer, dest, src);
+    return (stream_base[key] + stream_taken[key]) % BANKS;
+  endfunction
+
+  task automatic allocation_check();
     longint grant;
+    int     layer;
     int     rotation;
     int     asked;
-    int     left;
-    bit     all_left;
+    int     expected;
+    bit     blocked;
+    bit     granted [PORTS];
+    int     dest    [PORTS];
+    int     src     [PORTS];
+    bit     taken   [SOURCES][BANKS];
 
+    // Flits of this cycle
     grant = cycle - GRANT_TO_EGRESS;
-    rotation_flits++;
-    if (rotation_phase < 0) begin
-      all_left = 1'b1;
-      for (int s = 0; s < SOURCES; s++)
-        if (stream[stream_key(layer, dest, s)].size() == 0)
-          all_left = 1'b0;
-      if (!all_left)
+    layer = egress_layer;
+    while (layer < layer_count && received_flits[layer] >= layer_flits[layer])
+      layer++;
+    if (layer >= layer_count)
+      return;
+    for (int p = 0; p < PORTS; p++) begin
+      granted[p] = (egr_valid[p] === 1'b1);
+      dest[p]    = int'(egr_dest[p]);
+      src[p]     = int'(egr_src[p]);
+      if (!granted[p])
+        continue;
+      rotation_flits++;
+
+      // An unexpected flit fails in egress_flit, and its cycle is not replayed
+      if (flits_left(layer, dest[p], src[p]) == 0)
         return;
-      rotation_phase = int'(((longint'(src - p) - grant) % 4 + 4) % 4);
-      $display("rotation phase %0d from port %0d, src %0d, dest %0d, granted in cycle %0d", rotation_phase, p,
-               src, dest, grant);
     end
 
-    // Valid rotation request, which nothing can refuse
-    rotation = int'((grant + longint'(rotation_phase)) % 4);
-    asked    = (p + rotation) % SOURCES;
-    left     = stream[stream_key(layer, dest, asked)].size();
-    if (left == 0)
+    // Phase
+    for (int p = 0; p < PORTS && rotation_phase < 0; p++) begin
+      bit all_left;
+      if (!granted[p])
+        continue;
+      all_left = 1'b1;
+      for (int s = 0; s < SOURCES; s++)
+        if (flits_left(layer, dest[p], s) == 0)
+          all_left = 1'b0;
+      if (!all_left)
+        continue;
+      rotation_phase = int'(((longint'(src[p] - p) - grant) % 4 + 4) % 4);
+      $display("rotation phase %0d from port %0d, src %0d, dest %0d, granted in cycle %0d", rotation_phase, p,
+               src[p], dest[p], grant);
+    end
+    if (rotation_phase < 0)
       return;
-    rotation_checks++;
-    if (src != asked)
-      fail($sformatf("egress %0d: src %0d for dest %0d granted in cycle %0d, where r = %0d asks src %0d with %0d left",
-                     p, src, dest, grant, rotation, asked, left));
+    rotation = int'((grant + longint'(rotation_phase)) % 4);
+
+    // Rotation step: a valid rotation request, which nothing can refuse
+    for (int s = 0; s < SOURCES; s++)
+      for (int b = 0; b < BANKS; b++)
+        taken[s][b] = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!granted[p])
+        continue;
+      asked = (p + rotation) % SOURCES;
+      if (flits_left(layer, dest[p], asked) == 0)
+        continue;
+      rotation_checks++;
+      if (src[p] != asked)
+        fail($sformatf("egress %0d: src %0d for dest %0d granted in cycle %0d, where r = %0d asks src %0d with %0d left",
+                       p, src[p], dest[p], grant, rotation, asked, flits_left(layer, dest[p], asked)));
+      else
+        taken[src[p]][next_bank(layer, dest[p], src[p])] = 1'b1;
+    end
+
+    // Fill-in step, ports in the order r, r + 1, r + 2, r + 3
+    for (int turn = 0; turn < PORTS; turn++) begin
+      int p;
+      p = (rotation + turn) % PORTS;
+      if (!granted[p] || flits_left(layer, dest[p], (p + rotation) % SOURCES) > 0)
+        continue;
+      expected = -1;
+      blocked  = 1'b0;
+      for (int k = 1; k < SOURCES && expected < 0; k++) begin
+        int s;
+        s = (p + rotation + k) % SOURCES;
+        if (flits_left(layer, dest[p], s) == 0)
+          continue;
+        if (taken[s][next_bank(layer, dest[p], s)])
+          blocked = 1'b1;
+        else
+          expected = s;
+      end
+      fill_in_checks++;
+      if (blocked)
+        fill_in_blocked++;
+      if (src[p] != expected)
+        fail($sformatf("egress %0d: src %0d for dest %0d granted in cycle %0d, where the fill-in step (r = %0d) gives src %0d",
+                       p, src[p], dest[p], grant, rotation, expected));
+      taken[src[p]][next_bank(layer, dest[p], src[p])] = 1'b1;
+    end
   endtask
 
   // Exact latency under starved credits
@@ -934,6 +1102,8 @@ module a2a_tb;
   endtask
 
   task automatic egress_monitor();
+    if (judge && rst_n)
+      allocation_check();
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n) begin
         rotation_phase     = -1;
@@ -969,10 +1139,54 @@ module a2a_tb;
     end
   endtask
 
+  // Last fill to close
+  // In every layer one tile, given by the layer and the seed, holds the beat
+  // that would close its fill until the other three have closed theirs and
+  // LATE_CLOSE cycles have passed. Each tile then closes last in some layer,
+  // and the drain start is checked against each tile's report.
+  function automatic int late_tile(input int layer);
+    return (layer + seed) % SOURCES;
+  endfunction
+
+  function automatic bit closes_fill(input int n, input logic [135:0] beat);
+    case (fill_state[n])
+      FILL_OPEN:                 return beat[BEAT_HEAD] || fill_left[n] == 1;
+      FILL_HEADER, FILL_PENDING: return beat[BEAT_HEAD] && header_total(header_first[n], beat[127:0]) == 0;
+      default:                   return 1'b0;
+    endcase
+  endfunction
+
+  function automatic bit close_held(input int n, input logic [135:0] beat);
+    int layer;
+    layer = fills_closed[n];
+    if (layer >= MAX_LAYERS || n != late_tile(layer) || !closes_fill(n, beat))
+      return 1'b0;
+    for (int m = 0; m < SOURCES; m++)
+      if (m != n && (layer_close[layer][m] < 0 || cycle < layer_close[layer][m] + LATE_CLOSE))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Cycle in which each tile's fill of a layer closed
   function automatic void record_close(input int n);
     if (fills_closed[n] >= 1 && fills_closed[n] <= MAX_LAYERS)
       layer_close[fills_closed[n] - 1][n] = cycle;
+  endfunction
+
+  // Bucket bases of a fill, the exclusive prefix sum of its header's counts,
+  // all 0 for a header total above CAPACITY
+  function automatic void record_bases(input int n, input logic [127:0] first, input logic [127:0] second);
+    int base;
+    int layer;
+    layer = fills_closed[n];
+    if (layer >= MAX_LAYERS)
+      return;
+    base = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      stream_base[stream_key(layer, d, n)] = base;
+      if (header_total(first, second) <= CAPACITY)
+        base += (d < 8) ? int'(first[16*d +: 16]) : int'(second[16*(d-8) +: 16]);
+    end
   endfunction
 
   // Ingress model of one tile, at each accepted beat
@@ -1000,6 +1214,7 @@ module a2a_tb;
                          n, beat_index[n], cycle, close_cycle[n], fills_closed[n] - 1));
         if (head) begin
           total = header_total(header_first[n], beat[127:0]);
+          record_bases(n, header_first[n], beat[127:0]);
           if (total == 0) begin
             fills_closed[n]++;
             fill_state[n]  = FILL_CLOSED;
@@ -1068,7 +1283,8 @@ module a2a_tb;
       beat = tile_beat[n][beat_index[n]];
       held = (hold_layer[n] > layers_released)
           || (beat[BEAT_WAIT] && beat_index[n] > 0 && fills_closed[n] > layers_released)
-          || (beat[BEAT_GATE] && gate_open[n] <= gate_used[n]);
+          || (beat[BEAT_GATE] && gate_open[n] <= gate_used[n])
+          || close_held(n, beat);
       if (held) begin
         ing_valid[n]  <= 1'b0;
         tile_quiet[n]  = 1'b1;
@@ -2060,13 +2276,16 @@ module a2a_tb;
     endcase
 
     wait_cycles(32);
+    clock_summary();
     if (rotation_flits > 0 && rotation_checks == 0)
       fail($sformatf("%0d egress flits seen, none of them checked against the rotation step", rotation_flits));
-    $display("SUMMARY test=%s seed=%0d banks=%0d layers=%0d flits=%0d rotation_checks=%0d ring_messages=%0d forwards=%0d reads=%0d cycles=%0d",
-             test_name, seed, BANKS, layers_checked_total, flits_seen, rotation_checks, ring_messages,
-             ring_forwards, registers_read, cycle);
+    $display("SUMMARY test=%s seed=%0d banks=%0d layers=%0d flits=%0d rotation_checks=%0d fill_in_checks=%0d fill_in_blocked=%0d ring_messages=%0d forwards=%0d reads=%0d cycles=%0d",
+             test_name, seed, BANKS, layers_checked_total, flits_seen, rotation_checks, fill_in_checks,
+             fill_in_blocked, ring_messages, ring_forwards, registers_read, cycle);
     if (close_gap_least < 1000000)
       $display("least gap from a fill's close to its layer's first egress flit: %0d cycles", close_gap_least);
+    $display("layers whose last fill to close was tile 0, 1, 2, 3: %0d %0d %0d %0d", closed_last[0],
+             closed_last[1], closed_last[2], closed_last[3]);
     $display("FIGURE cycles %0d", cycle);
     if (failures == 0)
       $display("BENCH PASS");
