@@ -40,18 +40,22 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
 # clock-to-output, which hides hold misses at the top. The partition configs
 # name no typical libraries, so the session names them.
 # Every input pin of a view gets a slew limit (ps), so that the top drives
-# the partitions with about the edge they were signed off with.
-TYP_VIEW_LIBS      = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
-PARTITION_PIN_SLEW = 200
-view_session       = $(call ORFS,$(1)) run WORK_HOME=$(BUILD_DIR)/dobelet_a2a \
-                     RUN_SCRIPT=$(FLOW_DIR)/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=views_$(3) \
-                     ABSTRACT_DATABASE=$(2) VIEWS_DIR=$(TOP_VIEWS) CORNERS=$(3) \
-                     PARTITION_PIN_SLEW=$(PARTITION_PIN_SLEW)
+# the partitions with about the edge they were signed off with. The clock
+# arcs are measured through the buffer that the top's ECO places at each
+# partition clock pin (partition_model.tcl).
+TYP_VIEW_LIBS          = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
+PARTITION_PIN_SLEW     = 200
+PARTITION_CLOCK_DRIVER = $(shell sed -n 's/^export CTS_BUF_LIST *= *//p' $(FLOW_DIR)/dobelet_a2a/config.mk)
+VIEW_SCRIPTS           = $(addprefix $(FLOW_DIR)/scripts/,top_abstract.tcl partition_model.tcl partition_drive.tcl)
+view_session           = $(call ORFS,$(1)) run WORK_HOME=$(BUILD_DIR)/dobelet_a2a \
+                         RUN_SCRIPT=$(FLOW_DIR)/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=views_$(3) \
+                         ABSTRACT_DATABASE=$(2) VIEWS_DIR=$(TOP_VIEWS) CORNERS=$(3) \
+                         PARTITION_PIN_SLEW=$(PARTITION_PIN_SLEW) PARTITION_CLOCK_DRIVER=$(PARTITION_CLOCK_DRIVER)
 
 define views
 $$(TOP_STAMPS)/views_$(1).sha256: $$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb FORCE
 	$$(call stamp,$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/$(1)/config.mk \
-	  $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/scripts/top_abstract.tcl $(FLOW_DIR)/top.mk)
+	  $(FLOW_DIR)/constraints/$(1).sdc $(VIEW_SCRIPTS) $(FLOW_DIR)/top.mk $(FLOW_DIR)/dobelet_a2a/config.mk)
 
 $$(TOP_VIEWS)/$(1).lef: $$(TOP_STAMPS)/views_$(1).sha256
 	@mkdir -p $$(TOP_VIEWS)

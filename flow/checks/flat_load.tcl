@@ -92,7 +92,11 @@ set_propagated_clock [all_clocks]
 
 # The SDC asked for arrivals while choosing its reference pins, and the
 # timer keeps the reduced nets of that moment, which miss the later
-# set_load. Reading the parasitics again rebuilds them.
+# set_load. Reading the parasitics again rebuilds them. A second read of a
+# partition's SPEF adds to nets that the timer has not reduced yet, and
+# doubled their capacitance under constraints that ask for no arrival, so
+# the timer is updated first.
+sta::worst_slack_cmd max
 read_flat_parasitics
 
 if {$spef_top ne "" || $spef_bucket ne "" || $spef_switch ne ""} {

@@ -19,9 +19,11 @@ HANDOFF_LEVELS   := a2a_bucket a2a_switch dobelet_a2a
 HANDOFF_MODES    := func bist shift
 HANDOFF_CORNERS  := SS TT FF
 
-BOUNDARY_OUT     ?= $(HANDOFF_WORK)/boundary
-BOUNDARY_CORNERS := SS FF
-BOUNDARY_MARGIN  ?= 1.0
+BOUNDARY_OUT        ?= $(HANDOFF_WORK)/boundary
+BOUNDARY_MODES      := func bist shift
+BOUNDARY_CORNERS    := SS FF
+BOUNDARY_MARGIN     ?= 1.0
+BOUNDARY_PESSIMISM  ?= 25.0
 
 .PHONY: handoff handoff-views boundary-models handoff-selftest
 
@@ -140,13 +142,14 @@ $(eval $(call handoff_level,dobelet_a2a,))
 # model of every corner is handed off, another mode's where it differs.
 define handoff_models
 $(HANDOFF_WORK)/model/$(1)_%.lib: $(HANDOFF_WORK)/$(1).sha256 $(HANDOFF_SCRIPTS)/views_model.tcl $(CHECKS_DIR)/common.tcl \
+                                  $(FLOW_DIR)/scripts/partition_model.tcl $(FLOW_DIR)/scripts/partition_drive.tcl \
                                   $(FLOW_DIR)/constraints/$(1).sdc $(SEQ_LIBS)
 	@mkdir -p $$(dir $$@)
 	@echo "handoff: $(1) model $$*"
 	@HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	  HANDOFF_DATABASE=$(call handoff_results,$(1))/6_final.odb \
 	  HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/CORNER.spef \
-	  HANDOFF_SDC=$(FLOW_DIR)/constraints/$(1).sdc HANDOFF_LIBERTY=$$@ \
+	  HANDOFF_SDC=$(FLOW_DIR)/constraints/$(1).sdc HANDOFF_LIBERTY=$$@ HANDOFF_CLOCK_DRIVER=$(PARTITION_CLOCK_DRIVER) \
 	  timeout $(CHECK_TIMEOUT) $(OPENROAD_RUN) $(HANDOFF_SCRIPTS)/views_model.tcl > $(HANDOFF_WORK)/model/$(1)_$$*.log 2>&1 || \
 	  { rm -f $$@; tail -n 5 $(HANDOFF_WORK)/model/$(1)_$$*.log; echo "handoff: no model $(1)_$$* (see $(HANDOFF_WORK)/model/$(1)_$$*.log)"; exit 1; }
 
@@ -161,6 +164,31 @@ endef
 
 $(eval $(call handoff_models,a2a_bucket))
 $(eval $(call handoff_models,a2a_switch))
+
+# The whole block's view, from a flat session of every level. Its clock is
+# driven as the block's SDC drives its inputs, and its resets, bounded by
+# path delays, get no arc.
+BLOCK_CLOCK_DRIVER := BUFx4_ASAP7_75t_R
+BLOCK_ASYNCHRONOUS := rst_n axi_rst_n
+
+$(HANDOFF_WORK)/model/dobelet_a2a_%.lib: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level).sha256) \
+                                         $(HANDOFF_SCRIPTS)/views_block.tcl $(CHECKS_DIR)/common.tcl $(CHECKS_DIR)/flat_load.tcl \
+                                         $(CHECKS_DIR)/flat.sdc $(FLOW_DIR)/scripts/partition_model.tcl \
+                                         $(FLOW_DIR)/scripts/partition_drive.tcl $(FLOW_DIR)/constraints/dobelet_a2a.sdc $(SEQ_LIBS)
+	@mkdir -p $(dir $@)
+	@echo "handoff: dobelet_a2a model $*"
+	@HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_LIBERTY=$@ \
+	  HANDOFF_CLOCK_DRIVER=$(BLOCK_CLOCK_DRIVER) HANDOFF_ASYNCHRONOUS="$(BLOCK_ASYNCHRONOUS)" \
+	  timeout $(CHECK_TIMEOUT) $(STA_RUN) $(HANDOFF_SCRIPTS)/views_block.tcl > $(HANDOFF_WORK)/model/dobelet_a2a_$*.log 2>&1 || \
+	  { rm -f $@; tail -n 5 $(HANDOFF_WORK)/model/dobelet_a2a_$*.log; echo "handoff: no model dobelet_a2a_$* (see $(HANDOFF_WORK)/model/dobelet_a2a_$*.log)"; exit 1; }
+
+dobelet_a2a_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model/dobelet_a2a_$(mode)_$(corner).lib))
+
+$(HANDOFF_DIR)/dobelet_a2a/dobelet_a2a_modes.rpt: $(dobelet_a2a_MODELS) $(HANDOFF_SCRIPTS)/views_modes.tcl
+	@tclsh $(HANDOFF_SCRIPTS)/views_modes.tcl dobelet_a2a $(HANDOFF_WORK)/model $(HANDOFF_DIR)/dobelet_a2a \
+	  "$(HANDOFF_MODES)" "$(HANDOFF_CORNERS)" || { echo "handoff: models of dobelet_a2a not compared"; exit 1; }
+
+dobelet_a2a_VIEWS += $(HANDOFF_DIR)/dobelet_a2a/dobelet_a2a_modes.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -179,43 +207,71 @@ handoff:
 	      printf '%12d  %s\n' $$(stat -c %s $(HANDOFF_DIR)/$$level/$$file) $$level/$$file; \
 	    done; \
 	  done; } | tee $(HANDOFF_DIR)/contents.txt
-	@for level in a2a_bucket a2a_switch; do echo "== $$level models"; cat $(HANDOFF_DIR)/$$level/$${level}_modes.rpt; done
+	@for level in $(HANDOFF_LEVELS); do echo "== $$level models"; cat $(HANDOFF_DIR)/$$level/$${level}_modes.rpt; done
 	@echo "handoff: $$(( $$(wc -l < $(HANDOFF_DIR)/contents.txt) - 1 )) views in $(HANDOFF_DIR)"
 
 # ----------------------------------------------------------------------------
 # Boundary models against flat timing
 # ----------------------------------------------------------------------------
 
-# The top timed with the partitions' func models, and flat as the flat timing
-# check loads it, at SS and FF on the same databases. Each session runs
-# afresh and leaves its status beside its log.
-BOUNDARY_RUNS := $(foreach analysis,model flat,$(foreach corner,$(BOUNDARY_CORNERS),$(BOUNDARY_OUT)/$(analysis)_$(corner).log))
+# The top timed with the partitions' models, and flat as the flat timing
+# check loads it, in each mode at SS and FF on the same databases and under
+# the constraints that the top's sign-off wrote out. The block's own model
+# is timed at its ports against flat timing in the same way, under port
+# constraints that its flat session writes. Sessions are named
+# ANALYSIS_MODE_CORNER; each runs afresh and leaves its status beside its log.
+BOUNDARY_SESSIONS  := $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(mode)_$(corner)))
+PARTITION_RUNS     := $(foreach analysis,model flat,$(foreach session,$(BOUNDARY_SESSIONS),$(BOUNDARY_OUT)/partitions/$(analysis)_$(session).log))
+BLOCK_RUNS         := $(foreach analysis,model flat,$(foreach session,$(BOUNDARY_SESSIONS),$(BOUNDARY_OUT)/block/$(analysis)_$(session).log))
+BOUNDARY_RUNS      := $(PARTITION_RUNS) $(BLOCK_RUNS)
+boundary_sdc        = $(HANDOFF_SIGNOFF)/dobelet_a2a/timing/$(word 1,$(subst _, ,$(1)))/$(word 2,$(subst _, ,$(1)))/effective.sdc
+boundary_session    = BOUNDARY_ANALYSIS=$(1) BOUNDARY_MODE=$(word 1,$(subst _, ,$(2))) BOUNDARY_CORNER=$(word 2,$(subst _, ,$(2)))
 
-$(BOUNDARY_OUT)/model_%.log: $(HANDOFF_WORK)/model/a2a_bucket_func_%.lib $(HANDOFF_WORK)/model/a2a_switch_func_%.lib \
-                             $(SEQ_LIBS) FORCE | handoff-inputs-dobelet_a2a
+$(BOUNDARY_OUT)/partitions/model_%.log: $(HANDOFF_WORK)/model/a2a_bucket_%.lib $(HANDOFF_WORK)/model/a2a_switch_%.lib \
+                                        $(SEQ_LIBS) FORCE | handoff-inputs-dobelet_a2a
 	@mkdir -p $(dir $@)
-	@echo "boundary-models: model $* started"
-	@BOUNDARY_ANALYSIS=model BOUNDARY_CORNER=$* CHECK_REPORT_DIR=$(BOUNDARY_OUT) \
-	  BOUNDARY_LIBERTY="$(HANDOFF_WORK)/model/a2a_bucket_func_$*.lib $(HANDOFF_WORK)/model/a2a_switch_func_$*.lib" \
+	@echo "boundary-models: partitions model $* started"
+	@$(call boundary_session,model,$*) BOUNDARY_SDC=$(call boundary_sdc,$*) CHECK_REPORT_DIR=$(dir $@) \
+	  BOUNDARY_LIBERTY="$(HANDOFF_WORK)/model/a2a_bucket_$*.lib $(HANDOFF_WORK)/model/a2a_switch_$*.lib" \
 	  timeout $(CHECK_TIMEOUT) $(STA_RUN) $(HANDOFF_SCRIPTS)/views_boundary.tcl > $@ 2>&1; echo $$? > $(basename $@).status
 
-$(BOUNDARY_OUT)/flat_%.log: $(SEQ_LIBS) FORCE | $(addprefix handoff-inputs-,$(HANDOFF_LEVELS))
+$(BOUNDARY_OUT)/partitions/flat_%.log: $(SEQ_LIBS) FORCE | $(addprefix handoff-inputs-,$(HANDOFF_LEVELS))
 	@mkdir -p $(dir $@)
-	@echo "boundary-models: flat $* started"
-	@BOUNDARY_ANALYSIS=flat BOUNDARY_CORNER=$* CHECK_REPORT_DIR=$(BOUNDARY_OUT) \
+	@echo "boundary-models: partitions flat $* started"
+	@$(call boundary_session,flat,$*) BOUNDARY_SDC=$(call boundary_sdc,$*) CHECK_REPORT_DIR=$(dir $@) \
 	  timeout $(CHECK_TIMEOUT) $(STA_RUN) $(HANDOFF_SCRIPTS)/views_boundary.tcl > $@ 2>&1; echo $$? > $(basename $@).status
+
+# The model session reads the port constraints that the flat one wrote.
+$(BOUNDARY_OUT)/block/model_%.log: $(HANDOFF_WORK)/model/dobelet_a2a_%.lib $(BOUNDARY_OUT)/block/flat_%.log $(SEQ_LIBS) FORCE
+	@mkdir -p $(dir $@)
+	@echo "boundary-models: block model $* started"
+	@$(call boundary_session,model,$*) BOUNDARY_LIBERTY=$(HANDOFF_WORK)/model/dobelet_a2a_$*.lib CHECK_REPORT_DIR=$(dir $@) \
+	  HANDOFF_ASYNCHRONOUS="$(BLOCK_ASYNCHRONOUS)" \
+	  timeout $(CHECK_TIMEOUT) $(STA_RUN) $(HANDOFF_SCRIPTS)/views_block_boundary.tcl > $@ 2>&1; echo $$? > $(basename $@).status
+
+$(BOUNDARY_OUT)/block/flat_%.log: $(SEQ_LIBS) FORCE | $(addprefix handoff-inputs-,$(HANDOFF_LEVELS))
+	@mkdir -p $(dir $@)
+	@echo "boundary-models: block flat $* started"
+	@$(call boundary_session,flat,$*) CHECK_REPORT_DIR=$(dir $@) HANDOFF_ASYNCHRONOUS="$(BLOCK_ASYNCHRONOUS)" \
+	  timeout $(CHECK_TIMEOUT) $(STA_RUN) $(HANDOFF_SCRIPTS)/views_block_boundary.tcl > $@ 2>&1; echo $$? > $(basename $@).status
 
 boundary-models: $(SEQ_LIBS)
-	@rm -f $(BOUNDARY_OUT)/*.status $(BOUNDARY_OUT)/*.tsv
+	@rm -f $(BOUNDARY_OUT)/*/*.status $(BOUNDARY_OUT)/*/*.tsv
 	@$(MAKE) --no-print-directory -f $(HANDOFF_MAKEFILE) -j$(HANDOFF_JOBS) $(BOUNDARY_RUNS)
 	@failed=""; \
 	for log in $(BOUNDARY_RUNS); do \
 	  grep -E '^(PASS|FAIL)  ' $$log || true; \
-	  [ "$$(cat $${log%.log}.status 2>/dev/null)" = 0 ] || { tail -n 3 $$log; failed="$$failed $$(basename $$log .log)"; }; \
+	  [ "$$(cat $${log%.log}.status 2>/dev/null)" = 0 ] || { tail -n 3 $$log; failed="$$failed $$log"; }; \
 	done; \
-	if [ -n "$$failed" ]; then echo "boundary-models: FAIL, no result from$$failed (logs in $(BOUNDARY_OUT))"; exit 1; fi
-	@grep -h '^boundary: mean' $(BOUNDARY_RUNS)
-	@tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(BOUNDARY_OUT) "$(BOUNDARY_CORNERS)" $(BOUNDARY_MARGIN)
+	if [ -n "$$failed" ]; then echo "boundary-models: FAIL, no result from$$failed"; exit 1; fi
+	@status=0; \
+	echo "== partitions' views in the top"; \
+	tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(BOUNDARY_OUT)/partitions "$(BOUNDARY_MODES)" "$(BOUNDARY_CORNERS)" \
+	  $(BOUNDARY_MARGIN) $(BOUNDARY_PESSIMISM) partitions || status=1; \
+	echo "== the block's view at its ports"; \
+	tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(BOUNDARY_OUT)/block "$(BOUNDARY_MODES)" "$(BOUNDARY_CORNERS)" \
+	  $(BOUNDARY_MARGIN) $(BOUNDARY_PESSIMISM) block || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -250,21 +306,21 @@ handoff-selftest-inputs:
 	@cp $(HANDOFF_DIR)/a2a_bucket/a2a_bucket_func_SS.lib $(HANDOFF_SELFTEST)/models/a2a_bucket_func_SS.lib
 	@cp $(HANDOFF_DIR)/a2a_bucket/a2a_bucket_func_SS.lib $(HANDOFF_SELFTEST)/models/a2a_bucket_bist_SS.lib
 	@sed '/values(/d' $(HANDOFF_DIR)/a2a_bucket/a2a_bucket_func_SS.lib > $(HANDOFF_SELFTEST)/models/a2a_bucket_shift_SS.lib
-	@for variant in equal optimistic one_sided unparsed; do mkdir -p $(SELFTEST_TABLES)/$$variant; done
 	@for analysis in flat model; do \
-	  { printf 'analysis\tcorner\tclass\tcheck\tslack\tviolations\tstartpoint\tendpoint\n'; \
+	  { printf 'analysis\tmode\tcorner\tclass\tcheck\tslack\tviolations\tstartpoint\tendpoint\n'; \
 	    for check in setup hold; do for class in $(BOUNDARY_CLASSES); do \
-	      printf '%s\tSS\t%s\t%s\t50.00\t0\tstart\tend\n' $$analysis $$class $$check; done; done; \
-	    printf '%s\tSS\tmax_slew\tslew\t-10.00\t3\t-\tpin\n' $$analysis; } > $(SELFTEST_TABLES)/$$analysis.tsv; \
+	      printf '%s\tfunc\tSS\t%s\t%s\t50.00\t0\tstart\tend\n' $$analysis $$class $$check; done; done; \
+	    printf '%s\tfunc\tSS\tmax_slew\tslew\t-10.00\t3\t-\tpin\n' $$analysis; } > $(SELFTEST_TABLES)/$$analysis.tsv; \
 	done
-	@for variant in equal optimistic one_sided unparsed; do cp $(SELFTEST_TABLES)/flat.tsv $(SELFTEST_TABLES)/$$variant/flat_SS.tsv; done
-	@cp $(SELFTEST_TABLES)/model.tsv $(SELFTEST_TABLES)/equal/model_SS.tsv
-	@sed '/partition_to_partition\thold/s/\t50.00\t/\t55.00\t/' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/optimistic/model_SS.tsv
-	@sed '/port_to_partition\tsetup/s/\t50.00\t0\tstart\tend/\tnone\t0\t-\t-/' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/one_sided/model_SS.tsv
-	@sed '/through_partition\thold/s/\tstart\tend$$//' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/unparsed/model_SS.tsv
+	@for variant in equal optimistic pessimistic one_sided unparsed; do mkdir -p $(SELFTEST_TABLES)/$$variant; cp $(SELFTEST_TABLES)/flat.tsv $(SELFTEST_TABLES)/$$variant/flat_func_SS.tsv; done
+	@cp $(SELFTEST_TABLES)/model.tsv $(SELFTEST_TABLES)/equal/model_func_SS.tsv
+	@sed '/partition_to_partition\thold/s/\t50.00\t/\t55.00\t/' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/optimistic/model_func_SS.tsv
+	@sed '/top_to_partition\tsetup/s/\t50.00\t/\t20.00\t/' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/pessimistic/model_func_SS.tsv
+	@sed '/port_to_partition\tsetup/s/\t50.00\t0\tstart\tend/\tnone\t0\t-\t-/' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/one_sided/model_func_SS.tsv
+	@sed '/through_partition\thold/s/\tstart\tend$$//' $(SELFTEST_TABLES)/model.tsv > $(SELFTEST_TABLES)/unparsed/model_func_SS.tsv
 
 # Commands and expected lines of the cases
-SELFTEST_VIEW_ENV := HANDOFF_DESIGN=a2a_bucket HANDOFF_MODE=func HANDOFF_CORNER=SS \
+SELFTEST_VIEW_ENV := HANDOFF_DESIGN=a2a_bucket HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_CLOCK_DRIVER=$(PARTITION_CLOCK_DRIVER) \
                      HANDOFF_DATABASE=$(call handoff_results,a2a_bucket)/6_final.odb \
                      HANDOFF_SDC=$(FLOW_DIR)/constraints/a2a_bucket.sdc HANDOFF_LIBERTY=$(HANDOFF_SELFTEST)/model.lib
 
@@ -287,16 +343,18 @@ line_modes_same        = ^bist +SS +as func
 case_modes_empty       = tclsh $(HANDOFF_SCRIPTS)/views_modes.tcl a2a_bucket $(HANDOFF_SELFTEST)/models \
                          $(HANDOFF_SELFTEST)/modes_empty "func shift" SS
 line_modes_empty       = a2a_bucket_shift_SS.lib holds no timing table
-case_table_equal       = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/equal SS 1.0
+case_table_equal       = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/equal func SS 1.0 25.0 partitions
 line_table_equal       = ^boundary_models: PASS
-case_table_optimistic  = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/optimistic SS 1.0
-line_table_optimistic  = ^SS +hold +partition_to_partition +\+55.0 +\+50.0 +\+5.0 .* OPTIMISTIC$$
-case_table_one_sided   = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/one_sided SS 1.0
-line_table_one_sided   = ^SS +setup +port_to_partition +none .*FAIL, in one analysis alone
-case_table_unparsed    = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/unparsed SS 1.0
-line_table_unparsed    = model_SS.tsv: unparsed line: model.SS.through_partition.hold
-case_table_missing     = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES) SS 1.0
-line_table_missing     = model_SS.tsv is missing
+case_table_optimistic  = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/optimistic func SS 1.0 25.0 partitions
+line_table_optimistic  = ^func +SS +hold +partition_to_partition +\+55.0 +\+50.0 +\+5.0 .* OPTIMISTIC$$
+case_table_pessimistic = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/pessimistic func SS 1.0 25.0 partitions
+line_table_pessimistic = ^func +SS +setup +top_to_partition +\+20.0 +\+50.0 +-30.0 .* PESSIMISTIC$$
+case_table_one_sided   = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/one_sided func SS 1.0 25.0 partitions
+line_table_one_sided   = ^func +SS +setup +port_to_partition +none .*FAIL, in one analysis alone
+case_table_unparsed    = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES)/unparsed func SS 1.0 25.0 partitions
+line_table_unparsed    = model_func_SS.tsv: unparsed line: model.func.SS.through_partition.hold
+case_table_missing     = tclsh $(HANDOFF_SCRIPTS)/views_boundary_table.tcl $(SELFTEST_TABLES) func SS 1.0 25.0 partitions
+line_table_missing     = model_func_SS.tsv is missing
 
 # $(1) case, $(2) pass or fail
 define handoff_case
@@ -311,7 +369,7 @@ $(HANDOFF_SELFTEST)/$(1).result:
 endef
 
 HANDOFF_CASES := gds_cleared:fail model_no_spef:fail inputs_missing:fail other_database:fail modes_same:pass \
-                 modes_empty:fail table_equal:pass table_optimistic:fail table_one_sided:fail table_unparsed:fail \
+                 modes_empty:fail table_equal:pass table_optimistic:fail table_pessimistic:fail table_one_sided:fail table_unparsed:fail \
                  table_missing:fail
 $(foreach case,$(HANDOFF_CASES),$(eval $(call handoff_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))))))
 

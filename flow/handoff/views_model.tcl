@@ -4,6 +4,7 @@
 
 set checks_dir [file normalize [file dirname [info script]]/../checks]
 source $checks_dir/common.tcl
+source [file normalize [file dirname [info script]]/../scripts/partition_model.tcl]
 
 set design [setting HANDOFF_DESIGN]
 set mode   [setting HANDOFF_MODE]
@@ -22,18 +23,13 @@ if {$spef eq ""} {
 }
 read_parasitics $spef
 
-# Constraints of the mode, without port drivers
-# write_timing_model counts the clock port's driving cell into every arc
-# (25 ps on this kit), so set_driving_cell is set aside while the SDC is read.
-# The inputs then switch with a sharp edge, and the setup and hold arcs are
-# scalars for that edge alone (see views_boundary.tcl for what it leaves out).
+# Constraints of the mode, without port delays, drivers or loads, which the
+# model's own measurement sets
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built  1
-rename ::set_driving_cell ::sdc_set_driving_cell
-proc ::set_driving_cell {args} {}
-source [input_file [setting HANDOFF_SDC]]
-rename ::set_driving_cell {}
-rename ::sdc_set_driving_cell ::set_driving_cell
+partition_model::without_ports {
+  source [input_file [setting HANDOFF_SDC]]
+}
 set_propagated_clock [all_clocks]
 
 # The SDC asked for arrivals before its set_load, so the reduced nets are
@@ -41,7 +37,7 @@ set_propagated_clock [all_clocks]
 read_parasitics $spef
 check_annotation
 
-# write_timing_model adds the source latency to every arc.
+# Arcs count from the clock port's own edge.
 set_clock_latency -source 0 [all_clocks]
 
 # ============================================================================
@@ -50,7 +46,9 @@ set_clock_latency -source 0 [all_clocks]
 
 set liberty [setting HANDOFF_LIBERTY]
 file mkdir [file dirname $liberty]
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $liberty.new
+set counts [partition_model::write $design ${design}_${mode}_$corner $liberty.new \
+  [setting HANDOFF_CLOCK_DRIVER] [corner_libraries $corner]]
+puts "views_model: [dict get $counts checks] constraint, [dict get $counts delays] clock-to-output and [dict get $counts through] through arcs"
 
 # An empty model would pass the top's timing unseen.
 set channel [open $liberty.new]

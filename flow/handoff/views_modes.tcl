@@ -13,22 +13,35 @@ if {[llength $argv] != 5} {
 # by 0.01 ps or more. Smaller steps are rounding between two timer runs.
 set resolution 0.01
 
-# Arcs and table values of a model, in file order
+# Arcs and table values of a model, in file order. A table's rows may run
+# over several lines.
 proc tables {file} {
   if {![file isfile $file] || [file size $file] == 0} {
     error "$file is missing or empty"
   }
   set channel [open $file]
-  set pin  ""
-  set arc  ""
-  set kind ""
-  set found {}
+  set pin    ""
+  set arc    ""
+  set kind   ""
+  set values ""
+  set open   0
+  set found  {}
   while {[gets $channel line] >= 0} {
     regexp {pin\("([^"]+)"\)} $line -> pin
     regexp {timing_type\s*:\s*(\w+)} $line -> arc
-    regexp {^\s*(\w+)\((?:template_\d+|scalar)\)} $line -> kind
-    if {[regexp {values\("([^"]+)"\)} $line -> values]} {
-      lappend found [list $pin $arc $kind] [split [string map {" " ""} $values] ,]
+    regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> kind
+    if {[regexp {values\((.*)$} $line -> rest]} {
+      set open 1
+      set values ""
+      set line $rest
+    }
+    if {$open} {
+      append values $line
+      if {[string first ");" $line] >= 0} {
+        set open 0
+        set numbers [regexp -all -inline {[-+0-9.eE]+} [string map {"\\" ""} [lindex [split $values ")"] 0]]]
+        lappend found [list $pin $arc $kind] $numbers
+      }
     }
   }
   close $channel

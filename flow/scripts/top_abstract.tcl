@@ -13,14 +13,12 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(ABSTRACT_DATABASE)
 
-# Constraints without port drivers
-# write_timing_model counts the clock port's driving cell into every arc
-# (25 ps on this kit), so the SDC is read with set_driving_cell set aside.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {}
-read_sdc $::env(CONSTRAINTS)
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+# Constraints without port delays, drivers or loads, which the view's own
+# measurement sets
+source [file join [file dirname [info script]] partition_model.tcl]
+partition_model::without_ports {
+  read_sdc $::env(CONSTRAINTS)
+}
 
 # Parasitics and clocks of the database's stage
 # A routed database brings its SPEF; a placed one gets estimated wires.
@@ -74,7 +72,9 @@ close $latency
 # Views
 # The LEF is the same in every session. It is written last, so that its date
 # marks the end of the typical session for make.
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
+set counts [partition_model::write $design ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib \
+  $::env(PARTITION_CLOCK_DRIVER) $::env([string toupper $corner]_LIB_FILES)]
+puts "top_abstract: [dict get $counts checks] constraint, [dict get $counts delays] clock-to-output and [dict get $counts through] through arcs"
 
 # Input slew limit
 # The model's arcs hold for the sharp edge that the partition was signed off

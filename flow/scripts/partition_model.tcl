@@ -1,0 +1,450 @@
+# ============================================================================
+# partition_model.tcl : Liberty view with early and late arcs
+# ============================================================================
+
+# Sourced by a view session that has linked the level, read its SPEF and
+# its SDC without port delays, drivers or loads, and propagated its clocks
+# from a source latency of 0. partition_model::write then writes the view.
+#
+# write_timing_model alone gives one clock-to-output delay per arc, the
+# latest, and setup and hold constraints without derates, so a top timed by
+# it was up to 23 ps optimistic in hold against flat timing. Its file is
+# kept for the pins, buses, capacitances, clock-tree arcs and the load
+# dependence of each delay, and the rest is measured here:
+#   - setup and hold constraints with the SDC's derates, as tables of data
+#     slew, since the top derates no constraint;
+#   - the earliest and latest clock-to-output and through delays without
+#     derates, since the top derates them.
+# Liberty holds one delay per arc, so each delay arc is written twice, under
+# complementary conditions on the clock pin. The timer takes the earlier arc
+# for hold and the later one for setup.
+#
+# Delays are measured with no load on the outputs and shifted onto the
+# timer's own load tables. The timer keeps the reduced output nets of its
+# first update, so a later set_load on a port with parasitics was partly
+# ignored, and reading the SPEF again doubled the nets.
+#
+# The top drives each partition clock pin from a buffer beside it, which
+# sees the pin's wire as a lumped capacitance in the model and as an RC
+# network in flat timing, 3.4 ps slower at SS in the model. The clock arcs
+# are therefore measured through that buffer as the port's driving cell,
+# less the delay that the buffer has into the model's lumped pin. Its input
+# slew of 15 ps is about what the top's clock spine gives it (11 ps at SS,
+# 8 ps at FF), and moved the arcs by less than 0.1 ps between 5 and 15 ps.
+
+namespace eval partition_model {
+  variable scripts      [file dirname [file normalize [info script]]]
+  variable driver_slew  15.0
+  variable data_slews   {10.0 50.0 100.0 200.0}
+  variable infinite     1e20
+}
+
+# Port delays, drivers and loads of the SDC are left out while it is read.
+proc partition_model::without_ports {script {commands {set_input_delay set_output_delay set_driving_cell set_load}}} {
+  foreach command $commands {
+    rename ::$command ::partition_model::sdc_$command
+    proc ::$command {args} {}
+  }
+  set failed [catch {uplevel 1 $script} message options]
+  foreach command $commands {
+    rename ::$command {}
+    rename ::partition_model::sdc_$command ::$command
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+
+# Rising delay of the clock driver into a lumped load, from a session of its
+# own. The driver's delay at no load is left out, as the timer leaves it out
+# of a port's driving cell.
+proc partition_model::drive {cell libraries load} {
+  variable driver_slew
+  variable scripts
+  set folder [file join [pwd] partition_drive_[pid]]
+  file mkdir $folder
+  set ::env(DRIVE_FOLDER)    $folder
+  set ::env(DRIVE_CELL)      $cell
+  set ::env(DRIVE_LIBRARIES) $libraries
+  set ::env(DRIVE_LOAD)      $load
+  set ::env(DRIVE_SLEWS)     $driver_slew
+  set failed [catch {exec sta -no_splash -exit $scripts/partition_drive.tcl 2>@1} output]
+  file delete -force $folder
+  foreach line [split $output \n] {
+    if {[regexp {^drive \S+ rise (\S+) \S+$} $line -> delay]} {
+      return $delay
+    }
+  }
+  error "partition_model: no delay of $cell into $load fF:\n$output"
+}
+
+proc partition_model::values {row} {
+  return [join [lmap value $row {format %.4f $value}] ", "]
+}
+
+proc partition_model::table {indent kind template row} {
+  return [join [list "$indent$kind\($template\) \{" "$indent  values(\"[values $row]\");" "$indent\}"] \n]
+}
+
+# Slack and slew of every pin, for rise and fall, early and late
+proc partition_model::slacks {ports} {
+  variable infinite
+  set found {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall
+                      slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+      set value [get_property $port $property]
+      if {$value eq "" || abs($value) >= $infinite} {
+        set value ""
+      }
+      dict set found $name $property $value
+    }
+  }
+  return $found
+}
+
+# ============================================================================
+# Timer's model
+# ============================================================================
+
+# Loads of its table template, and for each pin its capacitance and timing
+# groups (related pin, type, sense and tables)
+proc partition_model::structure {file} {
+  set channel [open $file]
+  set loads  {}
+  set pins   {}
+  set pin    ""
+  set group  ""
+  set depth  0
+  set kind   ""
+  while {[gets $channel line] >= 0} {
+    if {$group ne ""} {
+      if {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> value]} {
+        dict set group related $value
+      } elseif {[regexp {^\s*timing_type\s*:\s*(\w+);} $line -> value]} {
+        dict set group type $value
+      } elseif {[regexp {^\s*timing_sense\s*:\s*(\w+);} $line -> value]} {
+        dict set group sense $value
+      } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> kind]} {
+      } elseif {[regexp {^\s*values\("([^"]+)"\)} $line -> row]} {
+        dict set group tables $kind [split [string map {" " ""} $row] ,]
+      }
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth <= 0} {
+        dict set pins $pin groups [concat [dict get $pins $pin groups] [list $group]]
+        set group ""
+      }
+    } elseif {$loads eq "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> row]} {
+      set loads [split [string map {" " ""} $row] ,]
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      dict set pins $pin capacitance ""
+      dict set pins $pin groups {}
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {$pin ne "" && [dict get $pins $pin capacitance] eq "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+);} $line -> value]} {
+      dict set pins $pin capacitance $value
+    } elseif {$pin ne "" && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [dict create related "" type "" sense "" tables {}]
+      set depth 1
+    }
+  }
+  close $channel
+  if {[llength $loads] == 0} {
+    error "partition_model: no load template in $file"
+  }
+  return [dict create loads $loads pins $pins]
+}
+
+# Value of a table at a load, straight beyond its ends
+proc partition_model::interpolate {loads row load} {
+  set last [expr {[llength $loads] - 1}]
+  set index 0
+  while {$index < $last - 1 && $load > [lindex $loads [expr {$index + 1}]]} {
+    incr index
+  }
+  set x0 [lindex $loads $index]
+  set x1 [lindex $loads [expr {$index + 1}]]
+  set y0 [lindex $row $index]
+  set y1 [lindex $row [expr {$index + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# ============================================================================
+# Measurement
+# ============================================================================
+
+# Generated clocks count from the one clock port. Inputs listed as
+# asynchronous get no arc, since the SDC bounds them by a path delay that
+# Liberty cannot hold.
+proc partition_model::write {design library liberty driver libraries {asynchronous {}} {structure_file ""}} {
+  variable driver_slew
+  variable data_slews
+
+  if {$structure_file eq ""} {
+    write_timing_model -library_name $library -cell_name $design $liberty.structure
+  } else {
+    file copy -force $structure_file $liberty.structure
+  }
+  set structure [structure $liberty.structure]
+
+  set clocks {}
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      lappend clocks $clock
+    }
+  }
+  if {[llength $clocks] != 1} {
+    error "partition_model: one primary clock expected in $design, found [llength $clocks]"
+  }
+  set clock       [lindex $clocks 0]
+  set period      [get_property $clock period]
+  set clock_pin   [get_full_name [lindex [get_property $clock sources] 0]]
+  set clock_ports [get_ports $clock_pin]
+  set inputs      {}
+  foreach port [get_ports -filter "direction == input" *] {
+    set name [get_full_name $port]
+    if {$name ne $clock_pin && $name ni $asynchronous} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold  0 [all_clocks]
+
+  # Clock driver, less its delay into the model's pin
+  set offset [drive $driver $libraries [dict get $structure pins $clock_pin capacitance]]
+  set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $driver_slew \
+    -input_transition_fall $driver_slew $clock_ports
+
+  # Constraints, derated, with the outputs unconstrained. The first reading
+  # after new port delays gave a slack of 0 on ports that reach nothing, so
+  # it is taken once and dropped.
+  set_input_delay 0 -clock $clock $inputs
+  set_input_transition [lindex $data_slews 0] $inputs
+  slacks $inputs
+  set checks {}
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $inputs
+    dict set checks $data_slew [slacks $inputs]
+  }
+  set_input_transition [lindex $data_slews 0] $inputs
+
+  # Through delays, without derates
+  unset_timing_derate
+  set_output_delay 0 -clock $clock $outputs
+  set through {}
+  dict for {name pin} [dict get $structure pins] {
+    foreach group [dict get $pin groups] {
+      if {[dict get $group type] ne "combinational"} {
+        continue
+      }
+      # An asynchronous input's paths are bounded or false in the SDC, so
+      # its delay is read from the unconstrained paths.
+      set input [dict get $group related]
+      if {$input in $asynchronous} {
+        set_input_delay 0 -clock $clock [get_ports $input]
+      }
+      foreach side {min max} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
+            -path_delay $side -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+          if {[llength $ends] == 0 && $side eq "min" && $input in $asynchronous} {
+            set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
+              -path_delay max -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+          }
+          if {[llength $ends] == 0} {
+            error "partition_model: no $side $edge path from $input to $name"
+          }
+          set last [lindex [get_property [lindex $ends 0] points] end]
+          dict set through $name $input $side $edge [list [get_property $last arrival] \
+            [get_property [get_ports $name] slew_${side}_$edge]]
+        }
+      }
+    }
+  }
+
+  # Clock-to-output delays, without derates, with the inputs unconstrained
+  unset_input_delay -clock $clock $inputs
+  set delays [slacks $outputs]
+
+  set counts [write_liberty $liberty $structure $clock_pin $offset $period $checks $delays $through]
+  file delete $liberty.structure
+  return $counts
+}
+
+# ============================================================================
+# Liberty
+# ============================================================================
+
+proc partition_model::check_groups {indent name checks offset period} {
+  variable data_slews
+  if {![dict exists [dict get $checks [lindex $data_slews 0]] $name]} {
+    return {}
+  }
+  set groups {}
+  foreach {type side} {setup_rising max hold_rising min} {
+    set tables {}
+    set found 0
+    foreach {kind edge} {rise_constraint rise fall_constraint fall} {
+      set row {}
+      foreach data_slew $data_slews {
+        set slack [dict get $checks $data_slew $name slack_${side}_$edge]
+        if {$slack eq ""} {
+          lappend row 0.0
+          continue
+        }
+        incr found
+        lappend row [expr {$side eq "max" ? $period - $slack + $offset : -$slack - $offset}]
+      }
+      lappend tables [table "$indent    " $kind model_check $row]
+    }
+    if {$found == 0} {
+      continue
+    }
+    if {$found != 2 * [llength $data_slews]} {
+      error "partition_model: $type of $name found at $found of [expr {2 * [llength $data_slews]}] slews and edges"
+    }
+    lappend groups [join [list "${indent}timing() \{" \
+      "$indent  related_pin : \"$::partition_model::clock_pin\";" \
+      "$indent  timing_type : $type;" {*}$tables "$indent\}"] \n]
+  }
+  return $groups
+}
+
+# A measured delay and slew at no load, carried along the timer's tables
+proc partition_model::shifted {loads capacitance group edge delay slew} {
+  set cell       [dict get $group tables cell_$edge]
+  set transition [dict get $group tables ${edge}_transition]
+  set delay_step [expr {$delay - [interpolate $loads $cell $capacitance]}]
+  set slew_step  [expr {$slew - [interpolate $loads $transition $capacitance]}]
+  return [list [lmap value $cell {expr {$value + $delay_step}}] \
+               [lmap value $transition {expr {max(1.0, $value + $slew_step)}}]]
+}
+
+proc partition_model::delay_groups {indent name pin delays through offset period loads} {
+  set groups {}
+  set capacitance [dict get $pin capacitance]
+  foreach group [dict get $pin groups] {
+    set type [dict get $group type]
+    if {$type ni {rising_edge combinational}} {
+      continue
+    }
+    foreach {side condition} {min "!" max ""} {
+      set tables {}
+      foreach edge {rise fall} {
+        if {$type eq "rising_edge"} {
+          if {![dict exists $delays $name]} {
+            error "partition_model: no clock-to-output delay of $name"
+          }
+          set slack [dict get $delays $name slack_${side}_$edge]
+          set slew  [dict get $delays $name slew_${side}_$edge]
+          if {$slack eq ""} {
+            error "partition_model: $name has a clock-to-output arc in the timer's model and no $side $edge path"
+          }
+          set delay [expr {($side eq "max" ? $period - $slack : $slack) - $offset}]
+        } else {
+          lassign [dict get $through $name [dict get $group related] $side $edge] delay slew
+        }
+        lassign [shifted $loads $capacitance $group $edge $delay $slew] cell transition
+        lappend tables [table "$indent    " cell_$edge model_load $cell]
+        lappend tables [table "$indent    " ${edge}_transition model_load $transition]
+      }
+      set lines [list "${indent}timing() \{" "$indent  related_pin : \"[dict get $group related]\";"]
+      if {$type eq "combinational"} {
+        lappend lines "$indent  timing_sense : [dict get $group sense];"
+      }
+      lappend lines "$indent  timing_type : $type;" "$indent  when : \"$condition$::partition_model::clock_pin\";"
+      lappend groups [join [concat $lines $tables [list "$indent\}"]] \n]
+    }
+  }
+  return $groups
+}
+
+# The timer's file with its timing groups replaced, except the clock pin's
+proc partition_model::write_liberty {liberty structure clock_pin offset period checks delays through} {
+  variable data_slews
+  set ::partition_model::clock_pin $clock_pin
+  set loads [dict get $structure loads]
+  set pins  [dict get $structure pins]
+
+  set channel [open $liberty.structure]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set templates [join [list \
+    "  lu_table_template(model_check) \{" \
+    "    variable_1 : constrained_pin_transition;" \
+    "    index_1(\"[values $data_slews]\");" \
+    "  \}" \
+    "  lu_table_template(model_load) \{" \
+    "    variable_1 : total_output_net_capacitance;" \
+    "    index_1(\"[values $loads]\");" \
+    "  \}"] \n]
+
+  set output   {}
+  set pin      ""
+  set skipping 0
+  set depth    0
+  set placed   0
+  set counts   [dict create checks 0 delays 0 through 0]
+  foreach line $lines {
+    if {$skipping} {
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth <= 0} {
+        set skipping 0
+      }
+      continue
+    }
+    if {!$placed && [regexp {^\s*lu_table_template\(} $line]} {
+      lappend output $templates
+      set placed 1
+    }
+    if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent name]} {
+      set pin $name
+      set pin_indent "$indent  "
+      lappend output $line
+      continue
+    }
+    if {$pin ne "" && $pin ne $clock_pin && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set skipping 1
+      set depth 1
+      continue
+    }
+    if {$pin ne "" && [regexp {^(\s*)\}\s*$} $line -> indent] && [string length $indent] < [string length $pin_indent]} {
+      if {$pin ne $clock_pin} {
+        # An input that loads nothing reads nothing, and the timer gave
+        # such a port a finite slack once.
+        set pin_checks {}
+        if {[dict get $pins $pin capacitance] ne "" && [dict get $pins $pin capacitance] > 0.0} {
+          set pin_checks [check_groups $pin_indent $pin $checks $offset $period]
+        }
+        set groups [concat $pin_checks \
+                           [delay_groups $pin_indent $pin [dict get $pins $pin] $delays $through $offset $period $loads]]
+        foreach group $groups {
+          lappend output $group
+          if {[regexp {timing_type : (setup|hold)_rising} $group]} {
+            dict incr counts checks
+          } elseif {[string match "*rising_edge*" $group]} {
+            dict incr counts delays
+          } else {
+            dict incr counts through
+          }
+        }
+      }
+      set pin ""
+      lappend output $line
+      continue
+    }
+    lappend output $line
+  }
+  if {!$placed} {
+    error "partition_model: no table template in $liberty.structure"
+  }
+
+  set channel [open $liberty w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  return $counts
+}
