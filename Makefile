@@ -10,7 +10,8 @@ export TMPDIR ?= /tmp
 include flow/flow.mk
 include flow/top.mk
 
-.PHONY: all ci model-test vectors-check ring-loop banks handshake handshake-selftest bench mutants early signoff
+.PHONY: all ci model-test vectors-check ring-loop banks handshake handshake-selftest switch-mutant-miters \
+        switch-mutant-miters-selftest bench mutants early signoff
 
 all: ci
 
@@ -43,6 +44,14 @@ handshake:
 
 handshake-selftest:
 	tests/handshake/selftest.sh $(BUILD_DIR)/handshake_selftest
+
+# Miters of the switch against its surviving mutants, with the shortest
+# input sequence to a difference; about 18 minutes at three jobs, outside CI
+switch-mutant-miters:
+	tests/cases/switch_mutants/run.sh $(BUILD_DIR)/switch_mutants
+
+switch-mutant-miters-selftest:
+	tests/cases/switch_mutants/selftest.sh $(BUILD_DIR)/switch_mutants_selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off command, by level

@@ -290,3 +290,34 @@ Port                Dir  Width                 Description
 ``scan_in``         in   16
 ``scan_out``        out  16
 ==================  ===  ====================  ===================================================
+
+The report table of the scheduler has no reset. An entry is written by its
+own report beat one cycle after the beat reaches the pins, and it is read only
+while a drain runs (``drain_active`` high). The switch therefore needs the
+report inputs of each source ``s`` to keep the rules below. The bucket
+partitions keep them by construction: a bucket reports once after its fill
+closes, its next fill starts only after ``bkt_drain_done`` (specification 2
+and 4.4), and it clears its report registers with ``bkt_rst``, which it
+registers at its pin.
+
+=======================  ==========================================================================
+Rule                     Statement
+=======================  ==========================================================================
+Beat order               ``bkt_rpt_valid[s]`` is high in sixteen consecutive cycles, with
+                         ``bkt_rpt_dest`` of source ``s`` equal to 0 in the first and counting up
+                         to 15. ``bkt_rpt_done[s]`` is high in the cycle after the sixteenth beat
+                         and in no other cycle.
+No report in a drain     ``bkt_rpt_valid[s]`` is low in every cycle that is followed by a cycle with
+                         ``drain_active`` high.
+Reset                    ``bkt_rpt_valid[s]`` and ``bkt_rpt_done[s]`` are low in the second cycle
+                         after every cycle with ``bkt_rst`` high.
+Reset length             ``rst`` stays high for at least four cycles. The block's own minimum
+                         (specification 5.4) is far longer.
+=======================  ==========================================================================
+
+Concurrent assertions in ``a2a_switch`` check these rules at the pins in
+every simulation of the RTL. The two reset rules are checked in every cycle,
+and the others are skipped while the switch's own reset register (``rst`` one
+cycle late) is high. A report that breaks them can let a drain take an entry
+that holds another beat's values, or that changes in the cycle in which it is
+read.

@@ -305,4 +305,40 @@ module a2a_switch
     .busy        (egress_busy[3])
   );
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Report beats at the pins (interface section 4.2). The report table has
+  // no reset and is read while a drain runs. A beat out of order, one that
+  // reaches the table during a drain, or one sent while the buckets are held
+  // in reset can leave a drain reading another beat's entry.
+  for (genvar s = 0; s < SOURCES; s++) begin : report_check
+    report_first : assert property (@(posedge clk) disable iff (rst_q)
+      $rose(bkt_rpt_valid[s]) |-> bkt_rpt_dest[4*s +: 4] == 4'd0);
+
+    report_next : assert property (@(posedge clk) disable iff (rst_q)
+      bkt_rpt_valid[s] && bkt_rpt_dest[4*s +: 4] != 4'd15
+      |=> bkt_rpt_valid[s] && bkt_rpt_dest[4*s +: 4] == $past(bkt_rpt_dest[4*s +: 4]) + 4'd1);
+
+    report_last : assert property (@(posedge clk) disable iff (rst_q)
+      bkt_rpt_valid[s] && bkt_rpt_dest[4*s +: 4] == 4'd15
+      |=> !bkt_rpt_valid[s] && bkt_rpt_done[s]);
+
+    report_done : assert property (@(posedge clk) disable iff (rst_q)
+      bkt_rpt_done[s] |-> $past(bkt_rpt_valid[s] && bkt_rpt_dest[4*s +: 4] == 4'd15));
+
+    report_idle : assert property (@(posedge clk) disable iff (rst_q)
+      bkt_rpt_valid[s] |=> !drain_active);
+
+    // Checked through the reset, which the other checks skip
+    report_reset : assert property (@(posedge clk)
+      $past(bkt_rst, 2) |-> !bkt_rpt_valid[s] && !bkt_rpt_done[s]);
+  end
+
+  // A reset of two cycles can drop a report's last beat unchecked and still
+  // pass its rpt_done
+  reset_length : assert property (@(posedge clk)
+    $fell(rst) |-> $past(rst, 2) && $past(rst, 3) && $past(rst, 4));
+
 endmodule
