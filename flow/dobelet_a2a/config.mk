@@ -211,6 +211,14 @@ export ECO_PIN_DISTANCE       = 40
 export ECO_PIN_SLEW           = 180
 export ECO_PIN_BUFFER         = BUFx4f_ASAP7_75t_L
 
+# After the tree the chains are ordered again by clock leaf
+# (scan_reorder.tcl), and the wire from each chain's last flop to the buffer
+# at its scan_out pin gets a repeater at least every SCAN_TAIL_STEP um. On
+# release-9's routed top these wires, each driven by a BUFx2, carried up to
+# 0.24 fF per um, and those of 77 to 110 um read 119 to 140 ps at SS, so
+# segments of 60 um stay well inside the slew margins on any layer.
+export SCAN_TAIL_STEP         = 60
+
 # SLVT buffers of one size keep the tree short (about 260 ps at SS in the
 # bucket partition, against 300 ps with the stock choice).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL

@@ -88,6 +88,55 @@ proc nearest_tour {items start} {
   return $order
 }
 
+# Repeater points on the tail wire
+# Equal steps along an L path from one point to the other, the ends left out.
+# The path takes x first, or y first where that one crosses a macro.
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc leg_crosses {x0 y0 x1 y1} {
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {max($x0, $x1) > $bx0 && min($x0, $x1) < $bx1 && max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc tail_points {from to step} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {![leg_crosses $x0 $y0 $x1 $y0] && ![leg_crosses $x1 $y0 $x1 $y1]} {
+    set corner [list $x1 $y0]
+  } elseif {![leg_crosses $x0 $y0 $x0 $y1] && ![leg_crosses $x0 $y1 $x1 $y1]} {
+    set corner [list $x0 $y1]
+  } else {
+    utl::error FLW 948 "The scan tail wire from $from to $to crosses a macro either way."
+  }
+  lassign $corner xc yc
+  set first    [expr {abs($xc - $x0) + abs($yc - $y0)}]
+  set length   [expr {$first + abs($x1 - $xc) + abs($y1 - $yc)}]
+  set segments [expr {int(ceil(double($length) / $step))}]
+  set points {}
+  for {set k 1} {$k < $segments} {incr k} {
+    set walked [expr {$length * $k / $segments}]
+    if {$walked <= $first} {
+      set fraction [expr {double($walked) / $first}]
+      lappend points [list [expr {round($x0 + ($xc - $x0) * $fraction)}] [expr {round($y0 + ($yc - $y0) * $fraction)}]]
+    } else {
+      set fraction [expr {double($walked - $first) / ($length - $first)}]
+      lappend points [list [expr {round($xc + ($x1 - $xc) * $fraction)}] [expr {round($yc + ($y1 - $yc) * $fraction)}]]
+    }
+  }
+  return $points
+}
+
 set chains $::env(SCAN_CHAINS)
 set own_chains [expr {[info exists ::env(SCAN_OWN_CHAINS)] ? $::env(SCAN_OWN_CHAINS) : 0}]
 
@@ -215,7 +264,7 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
     # flop with the old long wire's parasitics, and the routed SRAM input
     # behind it missed hold by 15.1 ps (release-5). The buffers
     # between the port buffer and the old tail lose their loads and are
-    # swept below; routing's repair sizes the wire between the two buffers.
+    # swept below.
     set port_net [[$block findBTerm "scan_out\[$c\]"] getNet]
     set port_buffer [net_driver $port_net]
     if {$port_buffer ne $tail} {
@@ -241,6 +290,36 @@ foreach class [list [list 0 [expr {$chains - $own_chains}]] [list [expr {$chains
     $port_buffer setLocation $x $y
     $port_buffer setPlacementStatus PLACED
     puts [format "scan_reorder: chain %d, %s moved %.1f um to its pin" $c [$port_buffer getName] [expr {$moved / 1000.0}]]
+
+    # Repeaters to the pin
+    # The repairs read the wire between the two buffers within their
+    # margins, and its edge then followed the layer of the last route. In
+    # release-9 the top's chain 2 (135 um on BUFx2) read 212 ps after the
+    # tree, 206 ps routed on M3 and 139 ps on M7 after the first ECO round.
+    # The second round's route put it on M5 at 33.6 fF, and sign-off read
+    # 318.5 ps at SS against 320 ps. Where SCAN_TAIL_STEP is set, repeaters
+    # cut the wire into equal segments of at most that length.
+    if {[info exists ::env(SCAN_TAIL_STEP)]} {
+      set step    [expr {$::env(SCAN_TAIL_STEP) * [$block getDbUnitsPerMicron]}]
+      set points  [tail_points [list $tail_x $tail_y] [list $x $y] $step]
+      set net     $tail_net
+      set index   0
+      foreach point $points {
+        incr index
+        set repeater [odb::dbInst_create $block [$port_buffer getMaster] "scan_tail_repeater_${c}_$index"]
+        $repeater setLocation {*}$point
+        $repeater setPlacementStatus PLACED
+        set output [odb::dbNet_create $block "scan_tail_${c}_$index"]
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $output
+        set net $output
+      }
+      [$port_buffer findITerm A] disconnect
+      [$port_buffer findITerm A] connect $net
+      puts [format "scan_reorder: chain %d, %.1f um to the pin, repeaters: %d" $c \
+        [expr {double(abs($x - $tail_x) + abs($y - $tail_y)) / [$block getDbUnitsPerMicron]}] [llength $points]]
+    }
+
     set first [string map {\\ ""} [[lindex $members 0] getName]]
     set last  [string map {\\ ""} [[lindex $members end] getName]]
     puts $map [format "%-5d  %-12s  %-12s  %6d  %-44s  %s" $c "scan_in\[$c\]" "scan_out\[$c\]" [llength $members] $first $last]
