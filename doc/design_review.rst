@@ -103,3 +103,69 @@ No.  Severity  Failing case                                 Fix                 
                                                             answer idle, or cancels
                                                             (specification 9.2).
 ===  ========  ===========================================  ======================================  ===========================
+
+3 Findings of the release 1.0 review
+====================================
+
+Release 1.0 (commit 00e0f2a, run ``release-9``) was reviewed against its own
+records and the sign-off command's reports. The findings are listed below.
+
+===  ========  ===========================================  ======================================  ===========================
+No.  Severity  Failing case                                 Fix                                     Covered by
+===  ========  ===========================================  ======================================  ===========================
+19   high      The switch's five mutant survivors were      See section 4 below.                    ``tests/cases/switch_mutants``,
+               listed as unreachable by any test, but the                                           ``tests/switch`` and the
+               sign-off command's own proofs decided each                                           switch's mutant run
+               one as not equivalent at the switch's ports
+               within two seconds.
+20   high      The partitions' Liberty views were up to     Views with earliest and latest delay    ``make boundary-models``
+               23.1 ps optimistic in hold against flat      arcs, derated constraints and the       (partitions and the block,
+               timing (between partitions at SS), and the   top's clock pad as clock driver         every mode, SS and FF)
+               block had no view of its own for the chip.   (integration notes 9), and a view of
+                                                            the whole block.
+21   medium    ``make signoff`` printed ``pass`` for a      Each level's verdict is read from its   ``make verdicts-selftest``
+               level that was SIGNOFF OPEN and exited 0.    own report, and the last line says
+                                                            whether the block is signed off; make's
+                                                            exit status follows it.
+22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each chain's  scratch top run
+               320 ps on ``scan_out_buffer_2/A``, where     last flop to its scan-out buffer       ``top-views-1``
+               every other net kept the flow's 10%          (``SCAN_TAIL_STEP``, specification
+               margin.                                      11).
+23   medium    The testbench ran 943 ps as 944 ps, checked  Exact half periods, checked at every    scratch faults of the
+               the rotation step of the allocation and not  rising edge; the fill-in step          bench record (``runs/
+               its fill-in step, and caught a broken drain  predicted from the bases; each tile     bench-3.txt``)
+               start only where tile 3 closed last.         closes last in some layer.
+===  ========  ===========================================  ======================================  ===========================
+
+4 The switch's mutant survivors
+===============================
+
+The sign-off command draws 30 mutants over the switch's RTL, and five of
+them survive the testbench. ``make switch-mutant-miters`` builds a miter of
+the real and each mutated switch, with every input free, a start of zeros,
+the kit's clock gate and both clock edges, and finds the shortest input
+sequence to a difference or proves that there is none. The results are
+listed below; the sequences are in ``tests/cases/switch_mutants/README.rst``.
+
+====  ==========================================  ======================  ==========================  ============================
+Draw  Change                                      Test pins low           Test pins free              Case
+====  ==========================================  ======================  ==========================  ============================
+0     capture compare of source stuck at 1        proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
+14    bit 7 of ``edge_source[4]`` stuck at 0      proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
+15    capture compare of bank stuck at 1          proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
+2     table entry (source 0, destination 1) on    ``bkt_rd_row``, cycle 5 the same                    breaks the report rules
+      the inverted clock
+7     table entry (source 2, destination 9) also  ``bkt_rd_en``, cycle 5  the same                    breaks the report rules
+      loaded at beats for destination 1
+====  ==========================================  ======================  ==========================  ============================
+
+No draw differs under inputs that the switch's interface allows with the test
+pins low, so no partition bench was added. The report rules are stated in
+section 4.2 of the interface document and checked by six assertions in
+``a2a_switch`` in every run of the testbench; the synthesized netlist is the
+same with and without them. Specification 4.5 gives what an extra load
+changes with a test pin high. The mutant run with the final RTL caught 25 of
+30 (control 18 of 20), so ``signoff/pending`` keeps the row with each
+survivor's sequence and the rule that excludes it. A testbench run that
+raises ``test_mode`` during a layer, as specification 4.5 now describes,
+would reach draws 0, 14 and 15 at the block's own ports; it was not written.

@@ -311,8 +311,9 @@ GDS                             the final layout, for the top merged with the
                                 partitions' layouts
 DEF                             the final database, with every pin position
 LEF                             abstract of each partition as built
-Liberty                         timing model of each partition at SS, TT and FF,
-                                for each mode whose arcs differ
+Liberty                         timing view of each partition and of the whole
+                                block at SS, TT and FF, for each mode whose arcs
+                                differ
 Verilog netlist                 with and without the physical cells (fill, taps,
                                 decaps)
 SPEF                            the sign-off run's parasitics at SS, TT and FF
@@ -322,9 +323,24 @@ SDC                             one per mode (``func``, ``bist``, ``shift``)
 ASAP7 has one set of extraction rules, so the three SPEF files of a level are
 alike. The SRAM ``fakeram_256x64`` has a typical timing view only, and the
 kit ships no layout of it, so the GDS holds each macro as an empty cell and
-every figure on its paths is an estimate. Flat timing of the chip should read
-each level's netlist and SPEF, as ``make flat-timing`` does, because the
-partitions' Liberty models leave out the paths inside them.
+every figure on its paths is an estimate.
+
+The chip may time the block by its own Liberty view (``dobelet_a2a``), which
+is written from a flat session of all levels, or flat from each level's
+netlist and SPEF, as ``make flat-timing`` does. The partitions' views serve
+the top's own sign-off. Every view gives each clock-to-output and through arc
+twice, once with its earliest and once with its latest delay, both without
+derates, under the conditions ``clk`` and ``!clk`` on the clock pin, so that
+a timer takes the earlier arc in hold and the later one in setup. Its setup
+and hold constraints include the level's own 5% derates and are tables of the
+data pin's slew. The chip must therefore derate the view's delay arcs as its
+own cells (5% early and late) and leave its constraints underated. The arcs
+count from the clock pin as driven by a ``BUFx12_ASAP7_75t_SL`` beside it
+(the partitions, as the top's ECO places one at each) or by a
+``BUFx4_ASAP7_75t_R`` (the block, as its SDC drives its inputs); a clock
+driver of another strength moves them by the difference of its delay into
+the pin's capacitance. ``rst_n`` and ``axi_rst_n`` have no arc in the block's
+view: they are asynchronous, and the chip must keep the SDC's bounds on them.
 
 The views are rebuilt from a clean checkout by ``make signoff``, which builds
 every level to GDS, runs the sign-off and the project's own checks, and ends
@@ -335,64 +351,106 @@ input is missing. The tools are those of the README.
 9.1 Boundary models against flat timing
 ---------------------------------------
 
-``make boundary-models`` times the top with the partitions' Liberty models and
-compares it with flat timing of the same databases, in ``func`` at SS and FF.
-Its figures on ``release-9``'s databases are given below, as worst slack in
-ps, and the difference is that of the models less flat timing, so a positive
-figure is optimistic. The run failed, as it should, on the 17 rows in which
-the models are more than 1 ps optimistic; the first full pass (``bucket-route-2``,
-``switch-route-1``, ``top-route-2``) read up to +135.9 ps in setup between
-partitions.
+``make boundary-models`` times the top with the partitions' views and compares
+it with flat timing of the same databases, and times the block's own view at
+its ports against flat timing in the same way. It runs in ``func``, ``bist``
+and ``shift`` at SS and FF. Both analyses of a comparison read the same
+constraints: for the partitions those that the top's sign-off wrote out,
+with their reference registers, and for the block its SDC with every
+synchronous port at 0 ps from ``clk``. A row fails where a view is more than
+1 ps optimistic or more than 25 ps pessimistic. A flat path ends at any check
+inside a partition, the clock gates and macros included.
 
-=======  ===============================  =======  =======  =======  =======  =======  =======
-Check    Class                            SS       SS       SS       FF       FF       FF
-                                          model    flat     diff     model    flat     diff
-=======  ===============================  =======  =======  =======  =======  =======  =======
-setup    top register to partition        +307.8   +316.3   -8.5     +567.5   +587.8   -20.3
-setup    partition to top register        +180.4   +178.5   +1.9     +493.5   +492.2   +1.3
-setup    partition to partition           +225.0   +215.5   +9.5     +511.9   +497.0   +14.9
-setup    port to partition                +88.7    +91.3    -2.6     +297.0   +274.4   +22.6
-setup    partition to port                +64.1    +64.9    -0.9     +231.6   +239.5   -7.9
-setup    through a partition              +110.3   +111.0   -0.7     +260.4   +268.4   -8.0
-hold     top register to partition        +96.5    +87.3    +9.2     +25.6    +16.9    +8.8
-hold     partition to top register        +98.0    +87.3    +10.7    +53.5    +46.4    +7.1
-hold     partition to partition           +103.2   +80.2    +23.1    +31.8    +20.4    +11.3
-hold     port to partition                +59.0    +49.3    +9.7     +14.7    +14.3    +0.4
-hold     partition to port                +129.2   +109.2   +20.0    +70.3    +55.1    +15.2
-hold     through a partition              +249.4   +244.4   +5.0     +133.9   +126.4   +7.6
-=======  ===============================  =======  =======  =======  =======  =======  =======
+The table below gives the partitions' views as model less flat worst slack,
+in ps, in ``func``, so a positive figure is optimistic. The release 1.0 views
+(``release-9``) and the views that the generator of commit b7ee495 wrote for
+the same databases (``boundary-1``) are shown. ``bist`` gave the same
+figures, and ``shift`` the same but for the paths through a partition, +4.1
+at SS from ``rst_n`` to ``ing1_ready`` in setup.
 
-In setup the models agree with flat timing within 2.6 ps at SS on every
-class but one: between partitions they are 9.5 ps optimistic at SS and
-14.9 ps at FF, on ``u_switch/u_relay.bkt_bist_addr[1]`` to ``u_bucket3``'s
-BIST address register (the class read +2.0 and +2.5 ps on release-6); at
-FF they are also 22.6 ps optimistic on the scan inputs. In hold they are optimistic
-on every class, by up to 23.1 ps between partitions at SS: the models give
-one clock-to-output delay and one clock arrival per arc, where flat timing
-follows each register's own clock path, and the mean clock arrival that the
-port budgets count from differs by 4.0 ps at SS and 8.0 ps at FF between
-the two analyses (``clk``; 375.7 against 379.7 ps at SS), because flat
-timing counts every register. The models' slew margin at FF is 40.4 ps
-better than flat timing's (+58.9 against +18.4 ps). The chip's own timing of
-the block should therefore read the netlists and SPEF.
+=======  ===============================  =============  =============  =============  =============
+Check    Class                            SS release-9   SS boundary-1  FF release-9   FF boundary-1
+=======  ===============================  =============  =============  =============  =============
+setup    top register to partition        -8.5           -1.0           -20.3          -1.1
+setup    partition to top register        +1.9           +0.3           +1.3           +1.5
+setup    partition to partition           +9.5           -16.5          +14.9          -0.5
+setup    port to partition                -2.6           -1.2           +22.6          -1.0
+setup    partition to port                -0.9           +1.7           -7.9           +1.8
+setup    through a partition              -0.7           -0.4           -8.0           -1.3
+hold     top register to partition        +9.2           +1.7           +8.8           +0.9
+hold     partition to top register        +10.7          -0.8           +7.1           -0.5
+hold     partition to partition           +23.1          -0.5           +11.3          -0.0
+hold     port to partition                +9.7           +0.8           +0.4           +0.8
+hold     partition to port                +20.0          -0.3           +15.2          -0.3
+hold     through a partition              +5.0           +0.7           +7.6           +1.2
+=======  ===============================  =============  =============  =============  =============
+
+The release 1.0 views had two faults, and the comparison a third, and all
+three are corrected. ``write_timing_model`` gave each clock-to-output arc its latest delay alone,
+so the top's hold analysis, which derates it by 0.95, read the latest path
+where flat timing reads the earliest. Its constraints had no derates, while
+flat timing derates the partition's clock and data paths. And the flat side
+of the comparison counted its port budgets from the mean arrival over every
+register of the block, 4.0 ps (SS) and 8.0 ps (FF) later than the top's
+sign-off, which sees its own registers alone; it also left out the clock
+gates inside the partitions, which set the worst setup of ``run``.
+
+The five rows still over 1 ps have two causes, found on the paths. The top's
+clock pad drives a partition's clock pin into the pin's wire, a lumped
+capacitance in the view and an RC network in flat timing; the view measures
+its clock arcs through the same buffer as a driving cell, which the timer
+models with about 5 ps less wire delay than an instance (2 against 7 ps on
+``u_switch``'s clock wire at SS), so the partition's clock
+reads 1.5 to 1.7 ps early (partition to top in setup at FF, top to
+partition in hold at SS). And a partition output that drives a long top
+wire (``u_bucket1/scan_out[2]``, 23.7 fF) leaves the view with a 2.8 ps
+sharper edge than the real buffer, so the next top cell is 1.7 to 1.8 ps
+faster (partition to port in setup). The same output sets the block's worst
+row, +4.7 ps in setup at FF at ``scan_out[18]``. The pessimistic row between
+partitions (-16.5 ps at SS, to ``u_bucket3``'s BIST address register) is
+within its bound, and its cause was not traced.
+
+The block's view against flat timing, as model less flat in ps, was as
+follows in ``func`` (``bist`` and ``shift`` alike).
+
+=======  ===========================  ======  ======
+Check    Class                        SS      FF
+=======  ===========================  ======  ======
+setup    input to register            -2.2    -1.3
+setup    register to output           -0.3    +4.7
+hold     input to register            -1.5    -0.5
+hold     register to output           -0.2    -0.9
+=======  ===========================  ======  ======
+
+``make boundary-models`` therefore fails on 15 rows of the partitions' views
+(five in each mode) and 3 of the block's, each at most 4.7 ps optimistic,
+against 17 rows and 23.1 ps before (``runs/boundary-1.txt``). With the views
+of commit b7ee495 the top's sign-off on release-9's routed top read hold
++8.5 ps at FF instead of +12.1 ps, and setup unchanged at +24.9 ps
+(``runs/top-views-0.txt``); flat timing of that top reads +7.0 ps.
 
 10 Open items
 =============
 
-The block is not signed off. The items below are open after the release run
-``release-9`` (commit 00e0f2a, release 1.0); the sign-off's own pending list
-is ``signoff/pending``.
+The block is not signed off. Release 1.0 (commit 00e0f2a, run ``release-9``)
+stands; the changes since were judged on its databases and on the scratch
+top ``top-views-1``, not yet in a release run. The sign-off's own pending
+list is ``signoff/pending``.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Switch mutants      25 of 30 caught, against 85%; the five survivors change no
-                    output that the testbench may see with the test pins low
+Switch mutants      25 of 30 caught, against 85%; three survivors need a test pin
+                    high and two need report inputs that break the switch's
+                    report rules (design review section 4)
 Levels              the top stays open while ``a2a_switch`` has no passing run
+Boundary models     ``make boundary-models`` fails on 15 rows of the partitions'
+                    views and 3 of the block's, at most 1.8 and 4.7 ps optimistic
+                    (section 9.1)
+Slew margin, top    ``top-views-1`` kept its worst slew 15.2 ps under the 320 ps
+                    limit, less than the flow's 10% margin
 ==================  ==============================================================
 
-Every other sign-off item passed at every level, and so did every project
-check, flat timing among them (setup +21.3 ps at SS, hold +7.0 ps at FF).
-The partitions' Liberty models are optimistic against flat timing in hold
-(section 9.1). The testbench
-runs the 943 ps period as 944 ps, within the 1% that the sign-off allows.
+Every other sign-off item passed at every level in ``release-9``, and so did
+every project check, flat timing among them. The testbench now runs the
+943 ps period exactly.

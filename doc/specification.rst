@@ -335,12 +335,38 @@ cycles after the close of each of its four fills, which allows for the sixteen
 report beats that follow the close, the first grant at the earliest in the
 cycle after the last beat, and the 7 cycles from grant to egress.
 
-An extra load of a capture or selection register changes no port, because
-that register is read only in the cycle after its own load. A table entry that
-also loads at an earlier beat of its source's report, or half a cycle early at
-its own beat, changes no port either. Its own beat follows in the same report,
-and the table is read only while a drain runs, when no report arrives. Such
-loads are seen only inside the partition.
+With ``scan_en`` and ``test_mode`` low, an extra load of a capture or
+selection register changes no port, because that register is read only in the
+cycle after a load of its own. A test pin changes this. While ``scan_en`` or
+``test_mode`` is high, every clock gate passes every edge, so the selection and
+egress registers load in every cycle, and an idle port shows on ``egrP_data``
+the capture register that its tags point at (bank 0 of source 0). A capture
+register that has loaded outside its own reads then shows that extra load.
+For example, a flit is read from bank 0 of source 1, a changed select also
+captures bank 0 of source 0 at edge 5 of that read (eight cycles after the
+report), and ``test_mode`` is high in the two cycles that follow. The idle
+ports then show the extra capture on ``egrP_data`` two edges later.
+
+A table entry that also loads at an earlier beat of its source's report, or
+half a cycle early at its own beat, changes no port while the report inputs
+keep the rules of section 4.2 of the interface document. Its own beat follows
+in the same report, and no beat reaches the table while a drain reads it. A
+report that breaks those rules shows such a load five cycles after it starts.
+In one case all four ``rpt_done`` arrive with no beats, together
+with a beat from source 2 for destination 1. The drain that starts on them
+takes that beat's count as source 2's count for destination 9 if the entry of
+destination 9 also loads at beats for destination 1. In the other case the
+same ``rpt_done`` are followed two cycles later by a beat from source 0 for
+destination 1, which reaches the table in the drain's first cycle, when
+destination 1 is taken. An entry that loads half a cycle early then gives the
+drain the beat's count, where the real entry still holds the old one. The
+switch's assertions flag both reports.
+
+The miters in ``tests/cases/switch_mutants`` prove the statements on capture
+registers for the three such changes that the mutant check draws, from a start
+of zeros and for every input sequence, and give the shortest sequences for all
+five. The statement on table entries within the rules is argued above and
+not proved.
 
 5 Clocks, resets and modes
 ==========================
@@ -739,6 +765,14 @@ databases they stood up to 245 um from their pins in the switch, 148 um in
 the bucket and 139 um at the top, and the switch's ``scan_out_buffer_14``
 drove 200 ps of wire inside the switch to its pin.
 
+At the top the wire from a chain's new last flop to its port buffer then ran
+up to 135 um on a ``BUFx2``, and each repair read it within its margins on
+the layer of the route before, until the second ECO round's route put chain
+2's on M5 at 33.6 fF and sign-off read 318.5 ps of slew at SS against 320 ps
+(``release-9``). Repeaters of the port buffer's type now cut that wire into
+equal segments of at most ``SCAN_TAIL_STEP`` (60 um at the top), placed
+along an L path that crosses no macro. The partitions set no step.
+
 11.5 Limits
 -----------
 
@@ -1121,8 +1155,11 @@ about 2.5%, within the 3% of the block.
 The sign-off's power figure of each level is taken on the final netlist of
 that level with its extracted parasitics, at the TT corner in ``func``, with
 the activity of the testbench's sustained workload (``test=workload``, the
-uniform all-to-all layer, 7,551.5 ns). The workload runs ``clk`` at 944 ps,
-against 943 ps at sign-off, and the activity covers every pin. It comes from
+uniform all-to-all layer, 7,551.5 ns in release-9). In release-9 the
+testbench ran ``clk`` at 944 ps, against 943 ps at sign-off; it now runs
+exactly 943 ps, and the workload takes 8,035 cycles (7,577.0 ns) because one
+tile closes its fill late in each layer (``runs/bench-3.txt``). The figures
+below were not measured again with it. The activity covers every pin. It comes from
 a simulation without cell delays, so glitches are left out. The bucket
 partition's activity is that of ``u_bucket0``, and the top counts each of its
 four bucket partitions and its switch with the figure of that partition's own
@@ -1187,3 +1224,11 @@ Power at TT          39.204 mW       7.287 mW        171.938 mW (block)
 
 Over both levels, flat timing reads setup +21.3 ps at SS and hold +7.0 ps at
 FF, and ``clk`` has 77.9 ps of skew and 448.9 ps of insertion at SS.
+
+The changes made since release 1.0 have not been through a release run. The
+partitions' and the block's Liberty views were rewritten (integration notes
+9), and on release-9's databases the top's sign-off with them read hold
++8.5 ps at FF. A scratch top built with them and with the scan tail
+repeaters of section 11.4 on release-9's partitions (``top-views-1``) read
+setup +8.6 ps at SS and hold +7.3 ps at FF in the sign-off's timing groups,
+and flat timing +7.2 ps and +7.0 ps.

@@ -32,6 +32,15 @@ the same way, gives a file byte for byte equal to ``doc/layout_block.png``
 stopped in the switch's ECO round, after its bucket partition was routed;
 the next run cleared its build, and no picture of it was drawn.
 ``release-8`` was stopped before any level was routed.
+``top-views-0`` is the top's timing sign-off of release-9's routed top with
+the Liberty views of commit b7ee495 (``top-views-0.txt``), and ``boundary-1``
+the comparison of those views with flat timing on release-9's databases
+(``boundary-1.txt``). ``top-views-1`` rebuilt the top from its floorplan on
+release-9's partitions with those views and the scan tail repeaters, signed
+off with ``--only timing`` (``top-views-1.txt``); its layout, merged with the
+partitions, is ``doc/layout_block_top-views-1.png``. The testbench changes
+and their scratch faults are recorded in ``bench-3.txt``, and the miters of
+the switch's mutant survivors in ``tests/cases/switch_mutants/README.rst``.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -93,6 +102,8 @@ top-eco2-3             top        5_4_eco   --       --     --        --     -- 
 release-9 bucket       bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-9 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-9 top          top        6_final   +24.9    0      0         0      2,618 um2    ``closure.rst``
+top-views-0            top        6_final   +24.9    0      --        --     --           ``closure.rst``
+top-views-1            top        6_final   +8.6     0      --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -21,24 +21,46 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 **Release 1.0 is commit 00e0f2a. The design is not signed off**: the
 switch partition's mutant score is open, and with it the top's `levels`
-item. Every other sign-off item and every project check passes. `make
-boundary-models`, which compares the partitions' Liberty models with flat
-timing, fails on the models' optimism, mostly in hold (integration notes
-9.1), so the chip should time the block from its netlists and SPEF.
+item, and `make boundary-models` fails on the views' last few picoseconds of
+optimism. Every other sign-off item and every project check passed in the
+release run.
 
 The release run is `release-9`: `make signoff` from a clean checkout of
 commit 00e0f2a, recorded in `runs/closure.rst` with report excerpts in
-`runs/release-9.txt` and its figures in `runs/signoff.csv`. The figures
-below are release-9's. It gave:
+`runs/release-9.txt` and its figures in `runs/signoff.csv`. The figures in
+the table below are release-9's unless a row names another run. It gave:
 
 - `a2a_bucket`: SIGNOFF PASS;
 - `a2a_switch`: SIGNOFF OPEN, on its mutants alone (25 of 30 caught against
-  85%, three attempts in `signoff/pending`);
+  85%, four attempts in `signoff/pending`);
 - `dobelet_a2a`: SIGNOFF OPEN, on `levels` alone, which stays open while the
   switch has no passing run;
 - every own check passed: `scan-shift`, `reset-x`, `netlist-bist`,
   `flat-timing`, `clock-tree`, `sram-paths`, `utilization`, `vt-share`,
   `hold-buffers` and `handoff` (49 views).
+
+Since the release, and not yet in a release run:
+
+- The partitions' Liberty views carry earliest and latest delay arcs,
+  derated constraints and the top's clock pad as clock driver, and the
+  block has a view of its own (integration notes 9). On release-9's
+  databases their worst optimism against flat timing fell from 23.1 to
+  1.8 ps, and 4.7 ps for the block's view (`boundary-1`). The top's
+  sign-off with them read hold +8.5 ps at FF instead of +12.1 ps
+  (`top-views-0`).
+- A scratch top built with these views and repeaters on the scan tail wires
+  (`top-views-1`, on release-9's partitions, timing sign-off only) passed
+  setup at +8.6 ps, hold at +7.3 ps and flat timing at +7.2 / +7.0 ps, with
+  its worst slew 304.8 ps against 320 ps.
+- `make signoff` prints each level's own verdict and ends with one line that
+  says whether the block is signed off; make's exit status follows it.
+  `boundary-models` runs in it.
+- The testbench runs exactly the 943 ps period, checks the allocation's
+  fill-in step and varies which tile closes its fill last (`bench-3`).
+- The switch's five survivors were decided by miters of the real and
+  mutated switch (`make switch-mutant-miters`): three differ only with a
+  test pin high, two only with report inputs that break the report rules,
+  which assertions in `a2a_switch` now check (design review section 4).
 
 Closed: the bucket partition as a whole; the switch's timing, slew, IR drop,
 DRC and LVS; the top's setup, hold, slew, port skew, IR drop, DRC and LVS;
@@ -49,16 +71,21 @@ hand-off views.
 
 Open:
 
-- the switch's mutants (25 of 30; the five survivors change no output that
-  the bench may see with the test pins low), and with them the top's
-  `levels`.
+- the switch's mutants (25 of 30; three survivors need `test_mode` high, two
+  need report inputs that the interface rules out), and with them the top's
+  `levels`;
+- `make boundary-models`, on 15 rows of the partitions' views and 3 of the
+  block's (at most 1.8 and 4.7 ps optimistic);
+- the top's slew margin: `top-views-1` kept 15.2 ps to the limit, less than
+  the flow's 10%;
+- a release run with the changes above.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles (5,182 on the final netlist) | `signoff` `bench`, `make netlist-bist` | met |
 | Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top +24.9 ps (all at SS) | `signoff run` per level | met |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +12.1 ps | `signoff run` per level | met |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +12.1 ps (+8.5 ps with the new views, `top-views-0`) | `signoff run` per level | met |
 | Slew, capacitance | Liberty and SDC limits | met at every level; top worst 318.5 ps at SS (limit 320) | `signoff` `electrical` | met |
 | Clock port skew | 5% of the period | met at every level; top 14.7 ps at SS, 18.9 ps at FF | `signoff` `clocks` | met |
 | Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 77.9 ps at SS, 73.4 at TT, 71.7 at FF, insertion 448.9 ps; `axi_clk` 22.6 ps, 407.6 ps | `make clock-tree` | met |
@@ -66,12 +93,13 @@ Open:
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.75%, switch 0.30%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
-| Mutants | 85% (70% control) | bucket and top pass (90%); switch 25/30, no survivor changes an output the bench may see | `signoff` `mutants` | switch open |
+| Mutants | 85% (70% control) | bucket and top pass (90%, also with the new bench: 27/30 each); switch 25/30, three survivors need a test pin high and two break the report rules | `signoff` `mutants`, `bench-3`, `make switch-mutant-miters` | switch open |
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 171.9 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-`release-9` took 214 minutes and printed: `a2a_bucket` pass, `a2a_switch`
+`release-9` took 214 minutes and printed, with the summary of that time,
+which read the exit status alone: `a2a_bucket` pass, `a2a_switch`
 pass (SIGNOFF OPEN exits 0), `dobelet_a2a` pass (SIGNOFF OPEN), `scan-shift`
 pass (8, 16 and 56 chains), `reset-x` pass, `netlist-bist` pass (5,182
 cycles), `flat-timing` pass, `clock-tree` pass, `sram-paths` pass,
@@ -87,21 +115,20 @@ it edits on placement estimates instead of wire-load models (specification
 11.3): this closed the top's setup and slew misses and flat timing.
 
 The RTL is frozen (specification 13): a later change needs a reason from a
-report, a review or a failing test. One such change was made: each partition
-takes `run` from its own copy of the core reset synchronizer's last stage,
-because the single output missed setup by 134 ps across the die in
-release-1 (specification 5.3).
+report, a review or a failing test. Two such changes were made: each
+partition takes `run` from its own copy of the core reset synchronizer's last
+stage, because the single output missed setup by 134 ps across the die in
+release-1 (specification 5.3); and `a2a_switch` gained assertions of its
+report rules, from the review of the switch's mutant survivors (design review
+section 4), which synthesis leaves out (the netlist is unchanged).
 
-Known weaknesses of the tests: the switch's five mutant survivors, which
-change no output that the bench may see with the test pins low (three
-attempts in `signoff/pending`); the
-bench's check of the allocation order covers the rotation step and not the
-fill-in step; the bench turns the 943 ps period into 944 ps (within the 1%
-that signoff allows); the new check that a layer's first egress flit follows
-all four fill reports fails on a broken drain start only in the runs where
-tile 3 closes its fill last; and the partitions' Liberty models are optimistic
-against flat timing on most boundary classes (`make boundary-models`,
-integration notes 9).
+Known weaknesses of the tests: the switch's five mutant survivors (four
+attempts in `signoff/pending`; no testbench run raises `test_mode` during a
+layer, which would reach three of them at the block's ports); the sufficiency
+of the switch's report rules is argued, not proved; and the Liberty views
+stay up to 1.8 ps (partitions) and 4.7 ps (block) optimistic on five and one
+boundary classes, from the clock pad's wire and from outputs that drive long
+top wires (integration notes 9.1).
 
 ## Tools
 
@@ -121,7 +148,8 @@ It runs the model's self-check, regenerates the test vectors and compares them
 with the committed ones, runs the sixteen-node ring loop test and the testbench
 at `BANKS` 3 to 6, proves the AXI4-Lite request handshake behind the top's
 two-cycle paths and checks that proof against broken copies (`make handshake`,
-`make handshake-selftest`), runs `signoff run --only lock,design,bench`,
+`make handshake-selftest`), feeds the verdict line of `make signoff` made-up
+runs (`make verdicts-selftest`), runs `signoff run --only lock,design,bench`,
 `--only mutants` and `--only coverage` at every level, places `a2a_bucket` and
 holds it to the floorplan and scan targets (`flow/scripts/check_floorplan.tcl`),
 and runs `signoff run --early` on every level. `.ci/run` calls it.
@@ -130,7 +158,11 @@ and runs `signoff run --early` on every level. `.ci/run` calls it.
 routing stage, runs the sign-off command with `--record` on the partitions and
 then the top, the project's own checks (`scan-shift`, `reset-x`,
 `netlist-bist`, `flat-timing`, `clock-tree`, `sram-paths`, `utilization`,
-`vt-share`, `hold-buffers`) and `make handoff`, and prints a verdict for each.
+`vt-share`, `hold-buffers`), `make handoff` and `make boundary-models`. It
+prints each level's verdict as its own report gives it (PASS, OPEN, FAIL),
+each check's pass or FAIL, and a last line that says whether the block is
+signed off: every level SIGNOFF PASS and every check passed. make exits 0
+only then.
 It takes hours and runs outside CI; the release run used
 `make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`.
 `make handoff` writes GDS, DEF, LEF, Liberty per corner and mode, netlists
@@ -138,9 +170,12 @@ with and without physical cells, SPEF per corner and SDC per mode into
 `build/handoff/`, from the databases that sign-off judged. `make
 handoff-tables` writes the partition budgets, pin orders, BIST map and scan
 maps into `doc/handoff/`, `make boundary-models` compares the partitions'
-Liberty models with flat timing, and `make pictures` draws the layouts.
-`make checks-selftest`, `make netlist-selftest`, `make handoff-selftest` and
-`make handoff-tables-selftest` feed each own check a bad input.
+and the block's Liberty views with flat timing, `make switch-mutant-miters`
+decides the switch's mutant survivors by miters (about 18 minutes), and
+`make pictures` draws the layouts.
+`make checks-selftest`, `make netlist-selftest`, `make handoff-selftest`,
+`make handoff-tables-selftest`, `make switch-mutant-miters-selftest` and
+`make verdicts-selftest` feed each own check a bad input.
 
 The flow targets are `make LEVEL-STAGE` for `bucket`, `switch` and `top` and
 the stages `synth`, `floorplan`, `place`, `cts`, `grt`, `route` (detailed
