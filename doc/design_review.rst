@@ -159,8 +159,21 @@ Draw  Change                                      Test pins low           Test p
       loaded at beats for destination 1
 ====  ==========================================  ======================  ==========================  ============================
 
+The edits of draws 0, 14 and 15 in the miters change every iteration of the
+capture loop, while the mutants that the command draws each change a single
+one (found in its mutated netlist after the miters were run): draw 0 the
+capture of bank 0 of source 1 for port 2, draw 14 that of bank 2 of source
+0 for port 3, draw 15 that of bank 1 of source 3 for port 2. The miters'
+figures for those three therefore describe a wider change, and the drawn
+mutants were not run through them; the command's own proofs found their
+outputs differing with every input free. A testbench check of the
+test-pin statement of specification 4.5 was written (idle ports after two
+edges of ``test_mode`` show the last flit read from bank 0 of source 0). It
+failed on the miters' wider edits and passed on the real RTL, but the drawn
+mutants do not touch that register, and the score stayed at 25 of 30.
+
 No draw differs under inputs that the switch's interface allows with the test
-pins low, so no partition bench was added. The report rules are stated in
+pins low, as far as the miters reach, so no partition bench was added. The report rules are stated in
 section 4.2 of the interface document and checked by six assertions in
 ``a2a_switch`` in every run of the testbench; the synthesized netlist is the
 same with and without them. Specification 4.5 gives what an extra load
@@ -168,4 +181,5 @@ changes with a test pin high. The mutant run with the final RTL caught 25 of
 30 (control 18 of 20), so ``signoff/pending`` keeps the row with each
 survivor's sequence and the rule that excludes it. A testbench run that
 raises ``test_mode`` during a layer, as specification 4.5 now describes,
-would reach draws 0, 14 and 15 at the block's own ports; it was not written.
+was written for bank 0 of source 0 (``test=bist``); for the drawn
+single-iteration mutants no such sequence is known.

@@ -440,9 +440,9 @@ list is ``signoff/pending``.
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Switch mutants      25 of 30 caught, against 85%; three survivors need a test pin
-                    high and two need report inputs that break the switch's
-                    report rules (design review section 4)
+Switch mutants      25 of 30 caught, against 85%; two survivors need report inputs
+                    that break the switch's report rules, three capture changes
+                    are not decided (design review section 4)
 Levels              the top stays open while ``a2a_switch`` has no passing run
 Boundary models     ``make boundary-models`` fails on 15 rows of the partitions'
                     views and 3 of the block's, at most 1.8 and 4.7 ps optimistic

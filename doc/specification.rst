@@ -363,10 +363,11 @@ drain the beat's count, where the real entry still holds the old one. The
 switch's assertions flag both reports.
 
 The miters in ``tests/cases/switch_mutants`` prove the statements on capture
-registers for the three such changes that the mutant check draws, from a start
-of zeros and for every input sequence, and give the shortest sequences for all
-five. The statement on table entries within the rules is argued above and
-not proved.
+registers, from a start of zeros and for every input sequence, for three
+changes of the capture loop in all its iterations, wider than the single
+iterations that the mutant check draws, and give the shortest sequences for
+those and for the two table changes. The statement on table entries within
+the rules is argued above and not proved.
 
 5 Clocks, resets and modes
 ==========================

@@ -391,6 +391,11 @@ module a2a_tb;
   int     port_last_dest  [PORTS];
   int     port_last_layer [PORTS];
 
+  // Data of the last flit read from bank 0 of source 0, which its capture
+  // register holds through every reset
+  logic [127:0] bank0_capture;
+  bit           bank0_known = 1'b0;
+
   // Allocation order, with the slot of each stream's next flit
   int     rotation_phase  = -1;
   longint rotation_flits  = 0;
@@ -713,6 +718,10 @@ module a2a_tb;
     return word;
   endfunction
 
+  // Counts of the next layer when layer_planned is set
+  bit layer_planned = 1'b0;
+  int planned_count [SOURCES][DESTS];
+
   // Appends one layer of error-free traffic. Each count is the given most,
   // or drawn from 0 to it, and 0 for the empty destination (-1 for none).
   // A tile sends its tokens in a random order of destinations.
@@ -737,6 +746,8 @@ module a2a_tb;
         count[s][d] = uniform ? most : draw(most + 1);
         if (d == empty_dest)
           count[s][d] = 0;
+        if (layer_planned)
+          count[s][d] = planned_count[s][d];
         if (total + count[s][d] > CAPACITY)
           count[s][d] = CAPACITY - total;
         total += count[s][d];
@@ -804,6 +815,7 @@ module a2a_tb;
                                            expected_total[offset][60:48], expected_total[offset][44:32],
                                            expected_total[offset][28:16], expected_total[offset][12:0]};
     end
+    layer_planned = 1'b0;
   endtask
 
   task automatic close_traffic();
@@ -887,6 +899,10 @@ module a2a_tb;
       if (stream[key][0] !== egr_data[p])
         fail($sformatf("egress %0d: layer %0d dest %0d src %0d flit %0d is %h, expected %h", p, layer, dest, src,
                        dest_received[layer][dest], egr_data[p], stream[key][0]));
+      if (src == 0 && next_bank(layer, dest, src) == 0) begin
+        bank0_capture = stream[key][0];
+        bank0_known   = 1'b1;
+      end
       void'(stream[key].pop_front());
       stream_taken[key]++;
     end
@@ -2202,6 +2218,11 @@ module a2a_tb;
 
   task automatic add_layer(input int most, input bit uniform, input int empty_dest, input bit gated);
     request_service(SERVICE_ADD_LAYER, most, int'(uniform), empty_dest, int'(gated));
+  endtask
+
+  task automatic add_planned_layer();
+    layer_planned = 1'b1;
+    request_service(SERVICE_ADD_LAYER, 0, 0, -1, 0);
   endtask
 
   task automatic check_reset_values(input bit all_tables);

@@ -471,6 +471,106 @@ task automatic test_bist();
   send_remote_set(0);
   start_traffic();
   check_layer(0);
+
+  test_mode_capture();
+endtask
+
+// Capture registers seen through test_mode
+// While test_mode is high every clock gate passes every edge, so after two
+// such edges an idle port shows on egrP_data the capture register of bank 0
+// of source 0, which must still hold the last flit read from that bank. A
+// second BIST first leaves its own read data in the buckets' output
+// registers, so a capture register that also loads at reads of other banks
+// or sources takes data that no flit carried. The layer that follows reads
+// bank 0 of every other source and bank 1 of source 0, but never bank 0 of
+// source 0, and stalls on credits with every link blocked. The check is the
+// last step of the run and ends with a core reset, because test_mode also
+// loads every other gated register.
+task automatic test_mode_capture();
+  longint      started;
+  logic [31:0] status;
+  int          layer;
+  int          cluster;
+  int          waited;
+  int          mismatches;
+
+  if (!bank0_known) begin
+    fail("test_mode check: no flit was read from bank 0 of source 0 before it");
+    return;
+  end
+
+  // Second BIST
+  start_bist(started);
+  wait_bist(started, status);
+  if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_PASS] !== 1'b1)
+    fail($sformatf("STATUS %h after the second BIST, expected BIST_DONE and BIST_PASS", status));
+  write_register(ADDR_EVENT, 32'(1 << EVENT_BIST_END));
+
+  // Layer with slot 0 of source 0 in the last destination drained
+  cluster = own_cluster;
+  for (int s = 0; s < SOURCES; s++)
+    for (int d = 0; d < DESTS; d++)
+      planned_count[s][d] = 0;
+  planned_count[0][0]           = 1;
+  planned_count[0][cluster]     = 1;
+  planned_count[1][cluster]     = CREDITS + 8;
+  planned_count[1][cluster + 1] = CREDITS + 8;
+  planned_count[3][cluster + 2] = CREDITS + 8;
+  planned_count[2][cluster + 3] = CREDITS + 8;
+  for (int p = 0; p < PORTS; p++)
+    link_mode[p] = LINK_BLOCKED;
+  layer = layer_count;
+  add_planned_layer();
+  close_traffic();
+  send_remote_set(layer);
+
+  // Every port stops after its credits
+  waited = 0;
+  while (received_flits[layer] < PORTS * CREDITS && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  wait_cycles(4 * CREDIT_TO_FLIT);
+  if (received_flits[layer] != PORTS * CREDITS) begin
+    fail($sformatf("test_mode check: %0d egress flits with every link blocked, expected %0d",
+                   received_flits[layer], PORTS * CREDITS));
+    return;
+  end
+  if (flits_left(layer, cluster, 0) != 0 || flits_left(layer, 0, 0) != 1) begin
+    fail($sformatf("test_mode check: source 0 has %0d flits left for dest %0d and %0d for dest 0, expected 0 and 1",
+                   flits_left(layer, cluster, 0), cluster, flits_left(layer, 0, 0)));
+    return;
+  end
+
+  // Two edges with test_mode high
+  judge = 1'b0;
+  $assertoff(0, dut);
+  @(posedge clk);
+  #((period_ps / 4) * 1ps);
+  test_mode = 1'b1;
+  repeat (2) @(posedge clk);
+  #((period_ps / 4) * 1ps);
+  test_mode = 1'b0;
+  mismatches = 0;
+  for (int p = 0; p < PORTS; p++) begin
+    if (egr_valid[p] !== 1'b0) begin
+      fail($sformatf("egress %0d: egr%0d_valid is %b with no credit, in test_mode", p, p, egr_valid[p]));
+      mismatches++;
+    end else if (egr_data[p] !== bank0_capture) begin
+      fail($sformatf("egress %0d: egr%0d_data is %h after two edges of test_mode, expected %h of the last flit read from bank 0 of source 0",
+                     p, p, egr_data[p], bank0_capture));
+      mismatches++;
+    end
+  end
+  if (mismatches == 0)
+    $display("test_mode check: every idle port shows %h, the last flit read from bank 0 of source 0", bank0_capture);
+
+  // Core reset with the link receivers
+  for (int p = 0; p < PORTS; p++)
+    link_mode[p] = LINK_NORMAL;
+  apply_reset(1'b1, 1'b0, CORE_RESET_MIN, 0);
+  $asserton(0, dut);
+  judge = 1'b1;
 endtask
 
 // ============================================================================

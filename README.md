@@ -57,10 +57,11 @@ Since the release, and not yet in a release run:
   `boundary-models` runs in it.
 - The testbench runs exactly the 943 ps period, checks the allocation's
   fill-in step and varies which tile closes its fill last (`bench-3`).
-- The switch's five survivors were decided by miters of the real and
-  mutated switch (`make switch-mutant-miters`): three differ only with a
-  test pin high, two only with report inputs that break the report rules,
-  which assertions in `a2a_switch` now check (design review section 4).
+- The switch's two table survivors were decided by miters of the real and
+  mutated switch (`make switch-mutant-miters`): they differ only with report
+  inputs that break the report rules, which assertions in `a2a_switch` now
+  check. The miters' edits of the three capture survivors turned out wider
+  than the drawn mutants, which stay undecided (design review section 4).
 
 Closed: the bucket partition as a whole; the switch's timing, slew, IR drop,
 DRC and LVS; the top's setup, hold, slew, port skew, IR drop, DRC and LVS;
@@ -71,9 +72,9 @@ hand-off views.
 
 Open:
 
-- the switch's mutants (25 of 30; three survivors need `test_mode` high, two
-  need report inputs that the interface rules out), and with them the top's
-  `levels`;
+- the switch's mutants (25 of 30; two survivors need report inputs that the
+  interface rules out, three single-iteration capture changes are not
+  decided), and with them the top's `levels`;
 - `make boundary-models`, on 15 rows of the partitions' views and 3 of the
   block's (at most 1.8 and 4.7 ps optimistic);
 - the top's slew margin: `top-views-1` kept 15.2 ps to the limit, less than
@@ -93,7 +94,7 @@ Open:
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.75%, switch 0.30%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
-| Mutants | 85% (70% control) | bucket and top pass (90%, also with the new bench: 27/30 each); switch 25/30, three survivors need a test pin high and two break the report rules | `signoff` `mutants`, `bench-3`, `make switch-mutant-miters` | switch open |
+| Mutants | 85% (70% control) | bucket and top pass (90%, also with the new bench: 27/30 each); switch 25/30, two survivors break the report rules, three undecided | `signoff` `mutants`, `bench-3`, `make switch-mutant-miters` | switch open |
 | Coverage | 90% of lines and branches | bucket 100/100%, switch 100/100%, top 100/99.7% | `signoff` `coverage` | met |
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 171.9 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
@@ -123,8 +124,9 @@ report rules, from the review of the switch's mutant survivors (design review
 section 4), which synthesis leaves out (the netlist is unchanged).
 
 Known weaknesses of the tests: the switch's five mutant survivors (four
-attempts in `signoff/pending`; no testbench run raises `test_mode` during a
-layer, which would reach three of them at the block's ports); the sufficiency
+attempts in `signoff/pending`; the miters of the three capture survivors
+model a wider change than the drawn one, and no input sequence is known
+that shows the drawn ones); the sufficiency
 of the switch's report rules is argued, not proved; and the Liberty views
 stay up to 1.8 ps (partitions) and 4.7 ps (block) optimistic on five and one
 boundary classes, from the clock pad's wire and from outputs that drive long
