@@ -447,8 +447,9 @@ Levels              the top stays open while ``a2a_switch`` has no passing run
 Boundary models     ``make boundary-models`` fails on 15 rows of the partitions'
                     views and 3 of the block's, at most 1.8 and 4.7 ps optimistic
                     (section 9.1)
-Slew margin, top    ``top-views-1`` kept its worst slew 15.2 ps under the 320 ps
-                    limit, less than the flow's 10% margin
+Slew margins        ``top-views-1`` kept its worst slew 15.2 ps under the 320 ps
+                    limit, and the switch in ``release-9`` 25.3 ps at SS and
+                    18.5 ps at FF, less than the flow's 10% margin (32 ps)
 ==================  ==============================================================
 
 Every other sign-off item passed at every level in ``release-9``, and so did

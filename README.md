@@ -77,8 +77,9 @@ Open:
   decided), and with them the top's `levels`;
 - `make boundary-models`, on 15 rows of the partitions' views and 3 of the
   block's (at most 1.8 and 4.7 ps optimistic);
-- the top's slew margin: `top-views-1` kept 15.2 ps to the limit, less than
-  the flow's 10%;
+- slew margins: `top-views-1` kept 15.2 ps to the 320 ps limit at the top,
+  and release-9's switch 25.3 ps at SS and 18.5 ps at FF, less than the
+  flow's 10% (32 ps); the bucket keeps it (257.3 ps at SS);
 - a release run with the changes above.
 
 | Target | Specification | Measured | Run | State |
