@@ -38,7 +38,9 @@ the comparison of those views with flat timing on release-9's databases
 (``boundary-1.txt``). ``top-views-1`` rebuilt the top from its floorplan on
 release-9's partitions with those views and the scan tail repeaters, signed
 off with ``--only timing`` (``top-views-1.txt``); its layout, merged with the
-partitions, is ``doc/layout_block_top-views-1.png``. The testbench changes
+partitions, is ``doc/layout_block_top-views-1.png``. ``top-slew-1`` rebuilt release-9's
+top from its tree stage with the scan tail repeaters and release-9's views
+(``top-slew-1.txt``). The testbench changes
 and their scratch faults are recorded in ``bench-3.txt``, and the miters of
 the switch's mutant survivors in ``tests/cases/switch_mutants/README.rst``.
 
@@ -104,6 +106,7 @@ release-9 switch       switch     6_final   +21.6    0      0         0      4,5
 release-9 top          top        6_final   +24.9    0      0         0      2,618 um2    ``closure.rst``
 top-views-0            top        6_final   +24.9    0      --        --     --           ``closure.rst``
 top-views-1            top        6_final   +8.6     0      --        --     --           ``closure.rst``
+top-slew-1             top        6_final   +15.6    0      --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
