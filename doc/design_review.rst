@@ -125,15 +125,15 @@ No.  Severity  Failing case                                 Fix                 
                                                             the whole block.
 21   medium    ``make signoff`` printed ``pass`` for a      Each level's verdict is read from its   ``make verdicts-selftest``
                level that was SIGNOFF OPEN and exited 0.    own report, and the last line says
-                                                            whether the block is signed off; make's
-                                                            exit status follows it.
-22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each chain's  scratch top run
-               320 ps on ``scan_out_buffer_2/A``, where     last flop to its scan-out buffer       ``top-views-1``
-               every other net kept the flow's 10%          (``SCAN_TAIL_STEP``, specification
-               margin.                                      11).
+                                                            whether the block is signed off;
+                                                            make's exit status follows it.
+22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each         scratch top runs
+               320 ps on ``scan_out_buffer_2/A``, where     chain's last flop to its scan-out       ``top-slew-1`` and
+               every other net kept the flow's 10%          buffer (``SCAN_TAIL_STEP``,             ``top-views-1``
+               margin.                                      specification 11.4).
 23   medium    The testbench ran 943 ps as 944 ps, checked  Exact half periods, checked at every    scratch faults of the
-               the rotation step of the allocation and not  rising edge; the fill-in step          bench record (``runs/
-               its fill-in step, and caught a broken drain  predicted from the bases; each tile     bench-3.txt``)
+               the rotation step of the allocation and not  rising edge; the fill-in step           bench record
+               its fill-in step, and caught a broken drain  predicted from the bases; each tile     (``runs/bench-3.txt``)
                start only where tile 3 closed last.         closes last in some layer.
 ===  ========  ===========================================  ======================================  ===========================
 
@@ -147,17 +147,17 @@ the kit's clock gate and both clock edges, and finds the shortest input
 sequence to a difference or proves that there is none. The results are
 listed below; the sequences are in ``tests/cases/switch_mutants/README.rst``.
 
-====  ==========================================  ======================  ==========================  ============================
-Draw  Change                                      Test pins low           Test pins free              Case
-====  ==========================================  ======================  ==========================  ============================
-0     capture compare of source stuck at 1        proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
-14    bit 7 of ``edge_source[4]`` stuck at 0      proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
-15    capture compare of bank stuck at 1          proved equal            ``egrP_data``, cycle 11     needs ``test_mode`` high
-2     table entry (source 0, destination 1) on    ``bkt_rd_row``, cycle 5 the same                    breaks the report rules
+====  ==========================================  ========================  ==========================  ============================
+Draw  Change                                      Test pins low             Test pins free              Case
+====  ==========================================  ========================  ==========================  ============================
+0     capture compare of source stuck at 1        proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
+14    bit 7 of ``edge_source[4]`` stuck at 0      proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
+15    capture compare of bank stuck at 1          proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
+2     table entry (source 0, destination 1) on    ``bkt_rd_row``, cycle 5   the same                    breaks the report rules
       the inverted clock
-7     table entry (source 2, destination 9) also  ``bkt_rd_en``, cycle 5  the same                    breaks the report rules
+7     table entry (source 2, destination 9) also  ``bkt_rd_en``, cycle 5    the same                    breaks the report rules
       loaded at beats for destination 1
-====  ==========================================  ======================  ==========================  ============================
+====  ==========================================  ========================  ==========================  ============================
 
 The edits of draws 0, 14 and 15 in the miters change every iteration of the
 capture loop, while the mutants that the command draws each change a single
