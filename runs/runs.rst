@@ -40,7 +40,11 @@ release-9's partitions with those views and the scan tail repeaters, signed
 off with ``--only timing`` (``top-views-1.txt``); its layout, merged with the
 partitions, is ``doc/layout_block_top-views-1.png``. ``top-slew-1`` rebuilt release-9's
 top from its tree stage with the scan tail repeaters and release-9's views
-(``top-slew-1.txt``). The testbench changes
+(``top-slew-1.txt``); its layout, merged the same way, is
+``doc/layout_block_top-slew-1.png``. The switch's mutant runs of this work
+(the miters' attempt and the ``test_mode`` check) are recorded in
+``closure.rst``, with the miters' results in
+``tests/cases/switch_mutants/README.rst``. The testbench changes
 and their scratch faults are recorded in ``bench-3.txt``, and the miters of
 the switch's mutant survivors in ``tests/cases/switch_mutants/README.rst``.
 
@@ -104,6 +108,7 @@ top-eco2-3             top        5_4_eco   --       --     --        --     -- 
 release-9 bucket       bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-9 switch       switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-9 top          top        6_final   +24.9    0      0         0      2,618 um2    ``closure.rst``
+boundary-1             all        6_final   --       --     --        --     --           ``closure.rst``
 top-views-0            top        6_final   +24.9    0      --        --     --           ``closure.rst``
 top-views-1            top        6_final   +8.6     0      --        --     --           ``closure.rst``
 top-slew-1             top        6_final   +15.6    0      --        --     --           ``closure.rst``

@@ -39,7 +39,8 @@ the table below are release-9's unless a row names another run. It gave:
   `flat-timing`, `clock-tree`, `sram-paths`, `utilization`, `vt-share`,
   `hold-buffers` and `handoff` (49 views).
 
-Since the release, and not yet in a release run:
+Since the release, and not yet in a release run (commits 12842e8 to the
+present; the figures name their runs, recorded in `runs/`):
 
 - The partitions' Liberty views carry earliest and latest delay arcs,
   derated constraints and the top's clock pad as clock driver, and the
