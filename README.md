@@ -53,6 +53,10 @@ present; the figures name their runs, recorded in `runs/`):
   (`top-views-1`, on release-9's partitions, timing sign-off only) passed
   setup at +8.6 ps, hold at +7.3 ps and flat timing at +7.2 / +7.0 ps, with
   its worst slew 304.8 ps against 320 ps.
+- Repeaters on the top's scan tail wires (specification 11.4): release-9's
+  top rebuilt from its tree stage with them and the release's views
+  (`top-slew-1`) read its worst slew 251.9 ps at SS instead of 318.5 ps, with
+  setup +15.6 ps and hold +15.0 ps (timing sign-off only).
 - `make signoff` prints each level's own verdict and ends with one line that
   says whether the block is signed off; make's exit status follows it.
   `boundary-models` runs in it.
