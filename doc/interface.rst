@@ -291,6 +291,12 @@ Port                Dir  Width                 Description
 ``scan_out``        out  16
 ==================  ===  ====================  ===================================================
 
+With both test pins low, the switch takes ``bkt_rd_data`` of a bank only at
+edge 5 of its own reads of that bank (specification 4.1 and 4.5), and the
+input may carry any value in the other cycles. The bucket partition's output
+register of a bank also loads at every read of a BIST and at every edge while
+``scan_en`` or ``test_mode`` is high, and it holds in the remaining cycles.
+
 The report table of the scheduler has no reset. An entry is written by its
 own report beat one cycle after the beat reaches the pins, and it is read only
 while a drain runs (``drain_active`` high). The switch therefore needs the

@@ -338,14 +338,30 @@ cycle after the last beat, and the 7 cycles from grant to egress.
 With ``scan_en`` and ``test_mode`` low, an extra load of a capture or
 selection register changes no port, because that register is read only in the
 cycle after a load of its own. A test pin changes this. While ``scan_en`` or
-``test_mode`` is high, every clock gate passes every edge, so the selection and
-egress registers load in every cycle, and an idle port shows on ``egrP_data``
-the capture register that its tags point at (bank 0 of source 0). A capture
-register that has loaded outside its own reads then shows that extra load.
-For example, a flit is read from bank 0 of source 1, a changed select also
-captures bank 0 of source 0 at edge 5 of that read (eight cycles after the
-report), and ``test_mode`` is high in the two cycles that follow. The idle
-ports then show the extra capture on ``egrP_data`` two edges later.
+``test_mode`` is high, every clock gate passes every edge. At each such edge
+the first selection level of port ``p`` loads the capture register named by
+the bank and source tags of the port's read at edge 5, and the egress register
+loads the half that the tags named one edge earlier. The tags of a port with
+no read at edge 5 name bank 0 of source 0. The tags move along the read path
+in every cycle and have no reset, so a read that a switch reset cuts shortly
+after its grant still brings its tags to edge 5, with its valid bit cleared
+and its capture edge skipped. This is the case when ``rst`` at the switch's
+pin rises in the cycle of the grant or in one of the two cycles after it.
+
+Two edges with a test pin high therefore show on ``egrP_data`` the capture
+register named by the tags at edge 5 in the cycle before the first of them, as
+it stood before that edge. The register holds what it loaded at the last read
+of its bank, or at the last earlier edge with a test pin high. An idle port
+shows bank 0 of source 0, and a port whose read was cut by a reset shows the
+bank of that read. For example, a flit of bank 2 of source 0 is granted to
+port 0 in cycle ``g``, ``rst`` rises in cycle ``g + 1`` and ``test_mode`` is
+high in cycles ``g + 5`` and ``g + 6``. ``egr0_data`` then shows, from cycle
+``g + 7``, the last flit that the switch read from that bank before the cut
+read, whatever ``bkt_rd_data`` of that bank carried since (interface section
+4.2). A capture register that has loaded outside its own reads shows that
+extra load instead. The testbench's BIST run checks this on idle ports and on
+cut reads of three banks, each after a BIST that leaves its own data in the
+buckets' output registers.
 
 A table entry that also loads at an earlier beat of its source's report, or
 half a cycle early at its own beat, changes no port while the report inputs
@@ -362,12 +378,13 @@ destination 1 is taken. An entry that loads half a cycle early then gives the
 drain the beat's count, where the real entry still holds the old one. The
 switch's assertions flag both reports.
 
-The miters in ``tests/cases/switch_mutants`` prove the statements on capture
-registers, from a start of zeros and for every input sequence, for three
-changes of the capture loop in all its iterations, wider than the single
-iterations that the mutant check draws, and give the shortest sequences for
-those and for the two table changes. The statement on table entries within
-the rules is argued above and not proved.
+The miters in ``tests/cases/switch_mutants`` prove the statement on capture
+registers with both test pins low, from a start of zeros and for every input
+sequence, for the three single iterations of the capture loop that the mutant
+check draws. They give the shortest sequences that show those changes with
+the test pins free (a cut read and two edges of ``test_mode``), and those of
+the two table changes. The statement on table entries within the rules is
+argued above and not proved.
 
 5 Clocks, resets and modes
 ==========================

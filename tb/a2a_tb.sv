@@ -84,7 +84,7 @@ module a2a_tb;
   localparam int  AXI_RESET_MIN       = 8;
 
   // Agent policies
-  typedef enum int {LINK_NORMAL, LINK_BLOCKED, LINK_RANDOM, LINK_METERED} link_mode_t;
+  typedef enum int {LINK_NORMAL, LINK_BLOCKED, LINK_RANDOM, LINK_METERED, LINK_COUNTED} link_mode_t;
   typedef enum int {RING_READY_HIGH, RING_READY_RANDOM, RING_READY_LOW} ring_ready_t;
   typedef enum int {FILL_IDLE, FILL_HEADER, FILL_OPEN, FILL_CLOSED, FILL_PENDING} fill_state_t;
 
@@ -315,6 +315,7 @@ module a2a_tb;
   int         link_delay  [PORTS];
   int         link_random_percent = 50;
   int         meter_interval      = 16;
+  int         link_allowance [PORTS];
   logic       link_remove [PORTS];
   int         link_stored [PORTS];
 
@@ -391,10 +392,10 @@ module a2a_tb;
   int     port_last_dest  [PORTS];
   int     port_last_layer [PORTS];
 
-  // Data of the last flit read from bank 0 of source 0, which its capture
-  // register holds through every reset
-  logic [127:0] bank0_capture;
-  bit           bank0_known = 1'b0;
+  // Data of the last flit read from each bank, by source * BANKS + bank,
+  // which its capture register holds through every reset
+  logic [127:0] bank_capture [SOURCES*BANKS];
+  bit           bank_known   [SOURCES*BANKS] = '{default: 1'b0};
 
   // Allocation order, with the slot of each stream's next flit
   int     rotation_phase  = -1;
@@ -899,10 +900,8 @@ module a2a_tb;
       if (stream[key][0] !== egr_data[p])
         fail($sformatf("egress %0d: layer %0d dest %0d src %0d flit %0d is %h, expected %h", p, layer, dest, src,
                        dest_received[layer][dest], egr_data[p], stream[key][0]));
-      if (src == 0 && next_bank(layer, dest, src) == 0) begin
-        bank0_capture = stream[key][0];
-        bank0_known   = 1'b1;
-      end
+      bank_capture[src*BANKS + next_bank(layer, dest, src)] = stream[key][0];
+      bank_known[src*BANKS + next_bank(layer, dest, src)]   = 1'b1;
       void'(stream[key].pop_front());
       stream_taken[key]++;
     end
@@ -1636,6 +1635,11 @@ module a2a_tb;
         LINK_NORMAL:  link_remove[p] <= 1'b1;
         LINK_BLOCKED: link_remove[p] <= 1'b0;
         LINK_RANDOM:  link_remove[p] <= int'(link_random % 100) < link_random_percent;
+        LINK_COUNTED: begin
+          link_remove[p] <= link_allowance[p] > 0;
+          if (link_allowance[p] > 0)
+            link_allowance[p]--;
+        end
         default:      link_remove[p] <= 1'b0;
       endcase
     end
@@ -1668,9 +1672,10 @@ module a2a_tb;
       ing_data[n]  = '0;
     end
     for (int p = 0; p < PORTS; p++) begin
-      link_mode[p]   = LINK_NORMAL;
-      link_delay[p]  = 4;
-      link_remove[p] = 1'b1;
+      link_mode[p]      = LINK_NORMAL;
+      link_delay[p]     = 4;
+      link_remove[p]    = 1'b1;
+      link_allowance[p] = 0;
     end
     ring_in_valid  = 1'b0;
     ring_in_data   = '0;

@@ -473,6 +473,7 @@ task automatic test_bist();
   check_layer(0);
 
   test_mode_capture();
+  test_mode_cut_reads();
 endtask
 
 // Capture registers seen through test_mode
@@ -483,19 +484,26 @@ endtask
 // registers, so a capture register that also loads at reads of other banks
 // or sources takes data that no flit carried. The layer that follows reads
 // bank 0 of every other source and bank 1 of source 0, but never bank 0 of
-// source 0, and stalls on credits with every link blocked. The check is the
-// last step of the run and ends with a core reset, because test_mode also
-// loads every other gated register.
+// source 0, and stalls on credits with every link blocked.
+//
+// A port shows another bank when a core reset cuts a read of that bank
+// after its grant and before its capture edge, because its tags still move
+// to the first selection level (cut_reads). Port 0 shows bank 2 of source
+// 0 in this way, which the layer reads only once, as the single flit of
+// destination cluster + 4. A capture register of that bank that also loaded
+// at the reads of bank 2 of source 2 by port 3 shows the BIST's data.
 task automatic test_mode_capture();
-  longint      started;
-  logic [31:0] status;
-  int          layer;
-  int          cluster;
-  int          waited;
-  int          mismatches;
+  localparam int CUT_BANK = 2;
 
-  if (!bank0_known) begin
-    fail("test_mode check: no flit was read from bank 0 of source 0 before it");
+  longint       started;
+  logic [31:0]  status;
+  int           layer;
+  int           cluster;
+  bit           stopped;
+  logic [127:0] expected [PORTS];
+
+  if (!bank_known[0] || !bank_known[CUT_BANK]) begin
+    fail($sformatf("test_mode check: no flit was read from bank 0 or bank %0d of source 0 before it", CUT_BANK));
     return;
   end
 
@@ -513,6 +521,7 @@ task automatic test_mode_capture();
       planned_count[s][d] = 0;
   planned_count[0][0]           = 1;
   planned_count[0][cluster]     = 1;
+  planned_count[0][cluster + 4] = 1;
   planned_count[1][cluster]     = CREDITS + 8;
   planned_count[1][cluster + 1] = CREDITS + 8;
   planned_count[3][cluster + 2] = CREDITS + 8;
@@ -525,50 +534,189 @@ task automatic test_mode_capture();
   send_remote_set(layer);
 
   // Every port stops after its credits
-  waited = 0;
-  while (received_flits[layer] < PORTS * CREDITS && waited < 20000) begin
-    @(posedge clk);
-    waited++;
-  end
-  wait_cycles(4 * CREDIT_TO_FLIT);
-  if (received_flits[layer] != PORTS * CREDITS) begin
-    fail($sformatf("test_mode check: %0d egress flits with every link blocked, expected %0d",
-                   received_flits[layer], PORTS * CREDITS));
+  wait_stalled(layer, PORTS * CREDITS, stopped);
+  if (!stopped)
     return;
-  end
   if (flits_left(layer, cluster, 0) != 0 || flits_left(layer, 0, 0) != 1) begin
     fail($sformatf("test_mode check: source 0 has %0d flits left for dest %0d and %0d for dest 0, expected 0 and 1",
                    flits_left(layer, cluster, 0), cluster, flits_left(layer, 0, 0)));
     return;
   end
 
-  // Two edges with test_mode high
+  // Port 0 ends its destination and takes cluster + 4 with no credit left
+  link_allowance[0] = flits_left(layer, cluster, 1);
+  link_mode[0]      = LINK_COUNTED;
+  wait_cycles(8 * CREDIT_TO_FLIT);
+  if (flits_left(layer, cluster, 1) != 0 || flits_left(layer, cluster + 4, 0) != 1) begin
+    fail($sformatf("test_mode check: %0d flits left for dest %0d and %0d for dest %0d, expected 0 and 1",
+                   flits_left(layer, cluster, 1), cluster, flits_left(layer, cluster + 4, 0), cluster + 4));
+    return;
+  end
+
+  for (int p = 0; p < PORTS; p++)
+    expected[p] = bank_capture[0];
+  expected[0] = bank_capture[CUT_BANK];
+  cut_reads(4'b0001, expected);
+endtask
+
+// Capture registers of other sources seen through cut reads
+// A fresh layer gives every bank a known last flit, and a third BIST
+// replaces the buckets' read data. Port 2 then reads bank 0 of source 3 and
+// 15 flits of source 2, and port 1 16 flits of source 0, while ports 0 and 3
+// stall with flits left. Ports 1 and 2 take destinations cluster + 4 and
+// cluster + 5 in the order in which they end, and these hold the only reads
+// of bank 1 of source 3 and of bank 0 of source 1, which cut_reads cuts. A
+// capture register of either bank that also loaded at a read by port 2
+// shows the BIST's data.
+task automatic test_mode_cut_reads();
+  longint       started;
+  logic [31:0]  status;
+  int           layer;
+  int           cluster;
+  int           first;
+  bit           stopped;
+  logic [127:0] expected [PORTS];
+
+  wait_cycles(8);
+  set_cluster(3);
+  cluster = own_cluster;
+  clear_traffic();
+  add_layer(20, 1'b1, -1, 1'b0);
+  close_traffic();
+  send_remote_set(0);
+  start_traffic();
+  check_layer(0);
+  if (!bank_known[0] || !bank_known[BANKS + 0] || !bank_known[3*BANKS + 1]) begin
+    fail("cut reads: no flit was read from bank 0 of sources 0 and 1 or from bank 1 of source 3");
+    return;
+  end
+
+  // Third BIST
+  start_bist(started);
+  wait_bist(started, status);
+  if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_PASS] !== 1'b1)
+    fail($sformatf("STATUS %h after the third BIST, expected BIST_DONE and BIST_PASS", status));
+  write_register(ADDR_EVENT, 32'(1 << EVENT_BIST_END));
+
+  // Ports 1 and 2 end their destinations, ports 0 and 3 stall
+  for (int s = 0; s < SOURCES; s++)
+    for (int d = 0; d < DESTS; d++)
+      planned_count[s][d] = 0;
+  planned_count[0][cluster]     = CREDITS + 8;
+  planned_count[0][cluster + 1] = CREDITS;
+  planned_count[3][cluster + 2] = 1;
+  planned_count[2][cluster + 2] = CREDITS - 1;
+  planned_count[2][cluster + 3] = CREDITS + 8;
+  planned_count[3][cluster + 4] = 1;
+  planned_count[1][cluster + 5] = 1;
+  for (int p = 0; p < PORTS; p++)
+    link_mode[p] = LINK_BLOCKED;
+  layer = layer_count;
+  add_planned_layer();
+  close_traffic();
+  send_remote_set(layer);
+  wait_stalled(layer, PORTS * CREDITS, stopped);
+  if (!stopped)
+    return;
+  if (flits_left(layer, cluster + 4, 3) != 1 || flits_left(layer, cluster + 5, 1) != 1) begin
+    fail($sformatf("cut reads: %0d flits left for dest %0d and %0d for dest %0d, expected 1 and 1",
+                   flits_left(layer, cluster + 4, 3), cluster + 4, flits_left(layer, cluster + 5, 1), cluster + 5));
+    return;
+  end
+
+  // The port that ended first took cluster + 4, port 1 where both ended at once
+  first = dest_last[layer][cluster + 1] <= dest_last[layer][cluster + 2] ? 1 : 2;
+  for (int p = 0; p < PORTS; p++)
+    expected[p] = bank_capture[0];
+  expected[first]     = bank_capture[3*BANKS + 1];
+  expected[3 - first] = bank_capture[BANKS + 0];
+  cut_reads(4'b0110, expected);
+endtask
+
+// Every port stops after its credits
+task automatic wait_stalled(input int layer, input int flits, output bit stopped);
+  int waited;
+  waited = 0;
+  while (received_flits[layer] < flits && waited < 20000) begin
+    @(posedge clk);
+    waited++;
+  end
+  wait_cycles(4 * CREDIT_TO_FLIT);
+  stopped = received_flits[layer] == flits;
+  if (!stopped)
+    fail($sformatf("test_mode check: %0d egress flits with every link blocked, expected %0d",
+                   received_flits[layer], flits));
+endtask
+
+// Reads cut by a core reset, shown through test_mode
+// Each port of cut_ports holds a destination with one flit left and no
+// credit. A lone credit in cycle t on each of them gives their grants in
+// t + 2, and the core reset asserted in t + 2 reaches the switch's pin in
+// t + 3, ahead of the capture edge. test_mode is high in cycles t + 7 and
+// t + 8, when the cut reads' tags stand at the first selection level and
+// then at the egress register. The check ends with the rest of that reset.
+task automatic cut_reads(input logic [PORTS-1:0] cut_ports, input logic [127:0] expected [PORTS]);
+  int    waited;
+  bit    credited;
+  string bank_name;
+
   judge = 1'b0;
   $assertoff(0, dut);
-  @(posedge clk);
+  for (int p = 0; p < PORTS; p++)
+    if (cut_ports[p]) begin
+      link_allowance[p] = 1;
+      link_mode[p]      = LINK_COUNTED;
+    end
+  waited = 0;
+  do begin
+    @(posedge clk);
+    #((period_ps / 4) * 1ps);
+    waited++;
+    credited = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (cut_ports[p] && egr_credit[p] === 1'b1)
+        credited = 1'b1;
+  end while (!credited && waited < 64);
+  for (int p = 0; p < PORTS; p++)
+    if (egr_credit[p] !== cut_ports[p]) begin
+      fail($sformatf("cut reads: egr%0d_credit is %b in the cycle of the lone credits", p, egr_credit[p]));
+      return;
+    end
+  repeat (2) @(posedge clk);
+  fork
+    reset_now(1'b1, 1'b0, CORE_RESET_MIN, 0);
+  join_none
+
+  // Two edges with test_mode high
+  repeat (5) @(posedge clk);
   #((period_ps / 4) * 1ps);
   test_mode = 1'b1;
   repeat (2) @(posedge clk);
   #((period_ps / 4) * 1ps);
   test_mode = 1'b0;
-  mismatches = 0;
   for (int p = 0; p < PORTS; p++) begin
+    if (cut_ports[p])
+      bank_name = "the bank of its cut read";
+    else
+      bank_name = "bank 0 of source 0";
     if (egr_valid[p] !== 1'b0) begin
-      fail($sformatf("egress %0d: egr%0d_valid is %b with no credit, in test_mode", p, p, egr_valid[p]));
-      mismatches++;
-    end else if (egr_data[p] !== bank0_capture) begin
-      fail($sformatf("egress %0d: egr%0d_data is %h after two edges of test_mode, expected %h of the last flit read from bank 0 of source 0",
-                     p, p, egr_data[p], bank0_capture));
-      mismatches++;
+      fail($sformatf("egress %0d: egr%0d_valid is %b in reset, in test_mode", p, p, egr_valid[p]));
+    end else if (egr_data[p] !== expected[p]) begin
+      fail($sformatf("egress %0d: egr%0d_data is %h after two edges of test_mode, expected %h of the last flit read from %s",
+                     p, p, egr_data[p], expected[p], bank_name));
+    end else begin
+      $display("test_mode check: egress %0d shows %h of %s", p, egr_data[p], bank_name);
     end
   end
-  if (mismatches == 0)
-    $display("test_mode check: every idle port shows %h, the last flit read from bank 0 of source 0", bank0_capture);
 
-  // Core reset with the link receivers
+  // test_mode also loaded every capture register
+  for (int i = 0; i < SOURCES * BANKS; i++)
+    bank_known[i] = 1'b0;
+
+  // Rest of the core reset, with the link receivers
   for (int p = 0; p < PORTS; p++)
     link_mode[p] = LINK_NORMAL;
-  apply_reset(1'b1, 1'b0, CORE_RESET_MIN, 0);
+  wait (rst_n === 1'b1);
   $asserton(0, dut);
   judge = 1'b1;
 endtask

@@ -35,7 +35,7 @@ if "$here/run.sh" "$out/miters" "$out/draws.toml" > "$log" 2>&1; then
   echo "SWITCH MUTANTS SELFTEST FAIL"
   exit 1
 fi
-if ! grep -Eq "^ +0 +free +cycle 11: egr\*_data +equal .*FAIL$" "$log"; then
+if ! grep -Eq "^ +0 +free +cycle 12: egr2_data +equal .*FAIL$" "$log"; then
   echo "switch mutants selftest: FAIL, run.sh failed for another reason (see $log)"
   echo "SWITCH MUTANTS SELFTEST FAIL"
   exit 1
