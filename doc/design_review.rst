@@ -114,7 +114,7 @@ records and the sign-off command's reports. The findings are listed below.
 No.  Severity  Failing case                                 Fix                                     Covered by
 ===  ========  ===========================================  ======================================  ===========================
 19   high      The switch's five mutant survivors were      See section 4 below.                    ``tests/cases/switch_mutants``,
-               listed as unreachable by any test, but the                                           ``tests/switch`` and the
+               listed as unreachable by any test, but the                                           ``test=bist`` and the
                sign-off command's own proofs decided each                                           switch's mutant run
                one as not equivalent at the switch's ports
                within two seconds.
@@ -141,45 +141,51 @@ No.  Severity  Failing case                                 Fix                 
 ===============================
 
 The sign-off command draws 30 mutants over the switch's RTL, and five of
-them survive the testbench. ``make switch-mutant-miters`` builds a miter of
-the real and each mutated switch, with every input free, a start of zeros,
-the kit's clock gate and both clock edges, and finds the shortest input
-sequence to a difference or proves that there is none. The results are
-listed below; the sequences are in ``tests/cases/switch_mutants/README.rst``.
+them survived the release 1.0 testbench. ``make switch-mutant-miters`` builds
+a miter of the real and each mutated switch, with every input free, a start
+of zeros, the kit's clock gate and both clock edges, and finds the shortest
+input sequence to a difference or proves that there is none. Each edit
+changes exactly the iteration of the loop that the command's mutated netlist
+changes. The results are listed below, and the sequences are in
+``tests/cases/switch_mutants/README.rst``.
 
 ====  ==========================================  ========================  ==========================  ============================
 Draw  Change                                      Test pins low             Test pins free              Case
 ====  ==========================================  ========================  ==========================  ============================
-0     capture compare of source stuck at 1        proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
-14    bit 7 of ``edge_source[4]`` stuck at 0      proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
-15    capture compare of bank stuck at 1          proved equal              ``egrP_data``, cycle 11     needs ``test_mode`` high
+0     capture of bank 0 of source 1 also at       proved equal              ``egr2_data``, cycle 12     caught by ``test=bist``
+      reads of bank 0 of any source by port 2
+14    capture of bank 2 of source 0 also at       proved equal              ``egr0_data``, cycle 12     caught by ``test=bist``
+      reads of bank 2 of source 2 by port 3
+15    capture of bank 1 of source 3 also at       proved equal              ``egr2_data``, cycle 12     caught by ``test=bist``
+      reads of any bank of source 3 by port 2
 2     table entry (source 0, destination 1) on    ``bkt_rd_row``, cycle 5   the same                    breaks the report rules
       the inverted clock
 7     table entry (source 2, destination 9) also  ``bkt_rd_en``, cycle 5    the same                    breaks the report rules
       loaded at beats for destination 1
 ====  ==========================================  ========================  ==========================  ============================
 
-The edits of draws 0, 14 and 15 in the miters change every iteration of the
-capture loop, while the mutants that the command draws each change a single
-one (found in its mutated netlist after the miters were run): draw 0 the
-capture of bank 0 of source 1 for port 2, draw 14 that of bank 2 of source
-0 for port 3, draw 15 that of bank 1 of source 3 for port 2. The miters'
-figures for those three therefore describe a wider change, and the drawn
-mutants were not run through them; the command's own proofs found their
-outputs differing with every input free. A testbench check of the
-test-pin statement of specification 4.5 was written (idle ports after two
-edges of ``test_mode`` show the last flit read from bank 0 of source 0). It
-failed on the miters' wider edits and passed on the real RTL, but the drawn
-mutants do not touch that register, and the score stayed at 25 of 30.
+The release 1.0 miters changed every iteration of the capture loop, and a
+check of idle ports after two edges of ``test_mode`` caught those wider
+edits but not the drawn ones, since an idle port shows bank 0 of source 0
+alone. The drawn sequences show another bank: a switch reset that cuts a
+read in the cycle of its grant or one of the two after it leaves the read's
+bank and source tags moving to edge 5 with the capture skipped, and two
+edges of ``test_mode`` then put that bank's capture register on
+``egrP_data``. The block produces this at its own ports: a lone credit, a
+core reset through ``rst_n`` two cycles later, and ``test_mode`` high five
+and six cycles after the grant. The buckets' output registers load at every
+read of a BIST, so after a BIST they hold data that the switch never
+captured (interface section 4.2 now says what ``bkt_rd_data`` may carry
+outside the switch's reads). ``test=bist`` now tracks the last flit read from
+every bank and ends with cut reads of bank 2 of source 0, bank 0 of source 1
+and bank 1 of source 3, each after a BIST. Each new check failed on its drawn
+mutant and passes on the real RTL. Specification 4.5 states the test-mode
+behaviour exactly.
 
-No draw differs under inputs that the switch's interface allows with the test
-pins low, as far as the miters reach, so no partition bench was added. The report rules are stated in
-section 4.2 of the interface document and checked by six assertions in
-``a2a_switch`` in every run of the testbench; the synthesized netlist is the
-same with and without them. Specification 4.5 gives what an extra load
-changes with a test pin high. The mutant run with the final RTL caught 25 of
-30 (control 18 of 20), so ``signoff/pending`` keeps the row with each
-survivor's sequence and the rule that excludes it. A testbench run that
-raises ``test_mode`` during a layer, as specification 4.5 now describes,
-was written for bank 0 of source 0 (``test=bist``); for the drawn
-single-iteration mutants no such sequence is known.
+The switch's mutant run with this bench caught 28 of 30 (control 18 of 20),
+against the bar of 26, and the pending row was removed. Draws 2 and 7 still
+survive. Both differ only under reports that break the rules of section 4.2
+of the interface document (a drain started by ``rpt_done`` with no beats, or
+a beat that reaches the table while a drain runs), and six assertions in
+``a2a_switch`` check those rules in every run of the testbench; the
+synthesized netlist is the same with and without them.
