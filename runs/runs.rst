@@ -47,6 +47,12 @@ top from its tree stage with the scan tail repeaters and release-9's views
 ``tests/cases/switch_mutants/README.rst``. The testbench changes
 and their scratch faults are recorded in ``bench-3.txt``, and the miters of
 the switch's mutant survivors in ``tests/cases/switch_mutants/README.rst``.
+``bench-4`` is the sign-off command's bench, mutant, coverage and gatesim
+groups with the cut reads of ``test=bist`` (``bench-4.txt``). ``views-pad-1``
+wrote the switch's view with its clock pad as an instance
+(``views-pad-1.txt``), and ``switch-slew-1`` ran the switch's ECO step from
+release-9's routed database with a slew touch-up after its last route
+(``switch-slew-1.txt``); neither change was kept.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -112,6 +118,9 @@ boundary-1             all        6_final   --       --     --        --     -- 
 top-views-0            top        6_final   +24.9    0      --        --     --           ``closure.rst``
 top-views-1            top        6_final   +8.6     0      --        --     --           ``closure.rst``
 top-slew-1             top        6_final   +15.6    0      --        --     --           ``closure.rst``
+bench-4                all        RTL       --       --     --        --     --           ``closure.rst``
+views-pad-1            switch     6_final   --       --     --        --     --           ``closure.rst``
+switch-slew-1          switch     5_4_eco   +21.6    0      --        0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
