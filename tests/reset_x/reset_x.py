@@ -31,13 +31,56 @@ class CheckError(Exception):
 # ============================================================================
 
 
-def rtl_sources(replacements):
+ASSERTION = re.compile(r"(\b[A-Za-z_]\w*\s*:\s*)?\bassert\s+property\s*\(")
+
+
+def without_assertions(path, out):
+    """A run-time copy without concurrent assertions, which Icarus cannot
+    parse even with -gno-assertions; synthesis leaves them out as well."""
+    with open(path) as handle:
+        text = handle.read()
+    if not ASSERTION.search(text):
+        return path
+    kept = []
+    position = 0
+    for match in ASSERTION.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 0
+        index = match.end() - 1
+        while index < len(text):
+            if text[index] == "(":
+                depth += 1
+            elif text[index] == ")":
+                depth -= 1
+                if depth == 0:
+                    break
+            index += 1
+        end = re.match(r"\s*;", text[index + 1:]) if depth == 0 else None
+        if end is None:
+            raise CheckError(f"{path}: assertion at offset {match.start()} not closed by ');'")
+        kept.append(text[position:match.start()])
+        position = index + 1 + end.end()
+    kept.append(text[position:])
+    stripped = "".join(kept)
+    if re.search(r"\bassert\s+property\b", stripped):
+        raise CheckError(f"{path}: concurrent assertions left after stripping")
+    folder = os.path.join(out, "rtl")
+    os.makedirs(folder, exist_ok=True)
+    copy = os.path.join(folder, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(stripped)
+    print(f"reset x rtl: {path} read without its {len(ASSERTION.findall(text))} concurrent assertions")
+    return copy
+
+
+def rtl_sources(replacements, out):
     with open(os.path.join(ROOT, "designs/dobelet_a2a.json")) as handle:
         files = json.load(handle)["files"]
     for original, copy in replacements.items():
         if original not in files:
             raise CheckError(f"{original} is not a source of the design")
-    files = [replacements.get(path, path) for path in files]
+    files = [without_assertions(replacements.get(path, path), out) for path in files]
     return files + ["tb/fakeram_256x64.sv", "tests/banks/ICGx1_ASAP7_75t_R.sv"]
 
 
@@ -112,7 +155,7 @@ def main():
     try:
         if options.view == "rtl":
             replacements = dict(item.split("=", 1) for item in options.replace)
-            sources = rtl_sources(replacements)
+            sources = rtl_sources(replacements, out)
         else:
             netlists = options.netlist or NETLISTS
             for path in netlists:

@@ -61,8 +61,28 @@ else
   echo "reset x selftest forced_x: $top not found"
 fi
 
-echo "reset x selftest: $passed of 2 cases failed as they should"
-if [ "$passed" -eq 2 ]; then
+# ----------------------------------------------------------------------------
+# Concurrent assertion left open in the RTL
+# ----------------------------------------------------------------------------
+
+# Icarus reads the RTL without its concurrent assertions, and one that the
+# stripping cannot close must stop the run.
+sed "s/|=> !drain_active);/|=> !drain_active;/" "$root/rtl/a2a_switch.sv" > "$out/a2a_switch.sv"
+log=$out/open_assertion.log
+if [ "$(diff "$root/rtl/a2a_switch.sv" "$out/a2a_switch.sv" | grep -c '^<')" -ne 1 ]; then
+  echo "reset x selftest open_assertion: the edit of a2a_switch.sv did not change exactly one line"
+elif "$root/tests/reset_x/reset_x.py" rtl --replace "rtl/a2a_switch.sv=$out/a2a_switch.sv" \
+       --out "$out/open_assertion" > "$log" 2>&1; then
+  echo "reset x selftest open_assertion: FAIL, the run passed (see $log)"
+elif grep -q "not closed by" "$log" && [ "$(tail -n 1 "$log")" = "RESET X FAIL" ]; then
+  echo "reset x selftest open_assertion: pass, $(grep -m 1 "not closed by" "$log")"
+  passed=$((passed + 1))
+else
+  echo "reset x selftest open_assertion: FAIL, no stripping error reported (see $log)"
+fi
+
+echo "reset x selftest: $passed of 3 cases failed as they should"
+if [ "$passed" -eq 3 ]; then
   echo "RESET X SELFTEST PASS"
 else
   echo "RESET X SELFTEST FAIL"
