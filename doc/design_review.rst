@@ -120,17 +120,21 @@ No.  Severity  Failing case                                 Fix                 
                within two seconds.
 20   high      The partitions' Liberty views were up to     Views with earliest and latest delay    ``make boundary-models``
                23.1 ps optimistic in hold against flat      arcs, derated constraints and the       (partitions and the block,
-               timing (between partitions at SS), and the   top's clock pad as clock driver         every mode, SS and FF)
-               block had no view of its own for the chip.   (integration notes 9), and a view of
-                                                            the whole block.
+               timing (between partitions at SS), and the   top's clock pad as clock driver         every mode, SS and FF);
+               block had no view of its own for the chip.   (integration notes 9), and a view of    still fails in ``release-10``
+                                                            the whole block.                        on rows of at most 1.6 ps
+                                                                                                    (partitions) and 7.5 ps
+                                                                                                    (block)
 21   medium    ``make signoff`` printed ``pass`` for a      Each level's verdict is read from its   ``make verdicts-selftest``
                level that was SIGNOFF OPEN and exited 0.    own report, and the last line says
                                                             whether the block is signed off;
                                                             make's exit status follows it.
-22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each         scratch top runs
-               320 ps on ``scan_out_buffer_2/A``, where     chain's last flop to its scan-out       ``top-slew-1`` and
-               every other net kept the flow's 10%          buffer (``SCAN_TAIL_STEP``,             ``top-views-1``
-               margin.                                      specification 11.4).
+22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each         ``top-slew-1``,
+               320 ps on ``scan_out_buffer_2/A``, where     chain's last flop to its scan-out       ``top-views-1`` and
+               every other net kept the flow's 10%          buffer (``SCAN_TAIL_STEP``,             ``release-10``; the margin
+               margin.                                      specification 11.4).                    is still missed elsewhere
+                                                                                                    (304.8 ps top, 301.5 ps
+                                                                                                    switch, ``switch-slew-1``)
 23   medium    The testbench ran 943 ps as 944 ps, checked  Exact half periods, checked at every    scratch faults of the
                the rotation step of the allocation and not  rising edge; the fill-in step           bench record
                its fill-in step, and caught a broken drain  predicted from the bases; each tile     (``runs/bench-3.txt``)

@@ -137,22 +137,25 @@ skew of at most 100 ps in every mode.
 
 The insertion measured by ``make clock-tree`` is given below, over every sink
 of both levels (16,620 registers and 32 SRAM clock pins on ``clk``, 90
-registers on ``axi_clk``), for ``release-1`` and for ``release-9`` (commit
-00e0f2a), the release run of release 1.0.
+registers on ``axi_clk``), for ``release-1``, for ``release-9`` (commit
+00e0f2a, release 1.0) and for ``release-10`` (commit be711a7, release 1.1).
 
-=========  ======  =================  ================  =====================
-Run        Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
-=========  ======  =================  ================  =====================
-release-1  SS      450.8 ps           122.5 ps          460.7 ps
-release-1  TT      353.4 ps           99.5 ps           349.7 ps
-release-1  FF      301.7 ps           87.9 ps           288.8 ps
-release-9  SS      448.9 ps           77.9 ps           407.6 ps
-release-9  TT      353.9 ps           73.4 ps           305.8 ps
-release-9  FF      302.6 ps           71.7 ps           250.8 ps
-=========  ======  =================  ================  =====================
+==========  ======  =================  ================  =====================
+Run         Corner  ``clk`` insertion  ``clk`` skew      ``axi_clk`` insertion
+==========  ======  =================  ================  =====================
+release-1   SS      450.8 ps           122.5 ps          460.7 ps
+release-1   TT      353.4 ps           99.5 ps           349.7 ps
+release-1   FF      301.7 ps           87.9 ps           288.8 ps
+release-9   SS      448.9 ps           77.9 ps           407.6 ps
+release-9   TT      353.9 ps           73.4 ps           305.8 ps
+release-9   FF      302.6 ps           71.7 ps           250.8 ps
+release-10  SS      440.3 ps           69.7 ps           410.7 ps
+release-10  TT      347.0 ps           67.2 ps           307.0 ps
+release-10  FF      297.1 ps           67.1 ps           250.9 ps
+==========  ======  =================  ================  =====================
 
-release-1's skew at SS was above its limit; release-9's meets it at every
-corner, with ``axi_clk`` skew of 22.6 ps at SS. The port budgets of
+release-1's skew at SS was above its limit; release-9's and release-10's
+meet it at every corner, with ``axi_clk`` skew of 22.6 and 20.0 ps at SS. The port budgets of
 section 3 count from the mean arrival at the top's registers, which the trunks
 balance with the partitions' registers. The sign-off of ``release-9``
 reports it as 376.1 ps for ``clk`` and 372.7 ps for ``axi_clk`` at SS (284.7
@@ -364,26 +367,27 @@ inside a partition, the clock gates and macros included.
 The table below gives the partitions' views as model less flat worst slack,
 in ps, in ``func``, so a positive figure is optimistic. The release 1.0 views
 (``release-9``) and the views that the generator of commit b7ee495 wrote for
-the same databases (``boundary-1``) are shown. ``bist`` gave the same
+the same databases (``boundary-1``) are shown, and the same generator's
+views of ``release-10``. ``bist`` gave the same
 figures, and ``shift`` the same but for the paths through a partition, +4.1
 at SS from ``rst_n`` to ``ing1_ready`` in setup.
 
-=======  ===============================  =============  =============  =============  =============
-Check    Class                            SS release-9   SS boundary-1  FF release-9   FF boundary-1
-=======  ===============================  =============  =============  =============  =============
-setup    top register to partition        -8.5           -1.0           -20.3          -1.1
-setup    partition to top register        +1.9           +0.3           +1.3           +1.5
-setup    partition to partition           +9.5           -16.5          +14.9          -0.5
-setup    port to partition                -2.6           -1.2           +22.6          -1.0
-setup    partition to port                -0.9           +1.7           -7.9           +1.8
-setup    through a partition              -0.7           -0.4           -8.0           -1.3
-hold     top register to partition        +9.2           +1.7           +8.8           +0.9
-hold     partition to top register        +10.7          -0.8           +7.1           -0.5
-hold     partition to partition           +23.1          -0.5           +11.3          -0.0
-hold     port to partition                +9.7           +0.8           +0.4           +0.8
-hold     partition to port                +20.0          -0.3           +15.2          -0.3
-hold     through a partition              +5.0           +0.7           +7.6           +1.2
-=======  ===============================  =============  =============  =============  =============
+=======  ===============================  =============  =============  =============  =============  ==============  ==============
+Check    Class                            SS release-9   SS boundary-1  FF release-9   FF boundary-1  SS release-10   FF release-10
+=======  ===============================  =============  =============  =============  =============  ==============  ==============
+setup    top register to partition        -8.5           -1.0           -20.3          -1.1           -1.0            -1.1
+setup    partition to top register        +1.9           +0.3           +1.3           +1.5           +0.8            +0.8
+setup    partition to partition           +9.5           -16.5          +14.9          -0.5           -23.3           -14.8
+setup    port to partition                -2.6           -1.2           +22.6          -1.0           -1.2            -1.2
+setup    partition to port                -0.9           +1.7           -7.9           +1.8           +1.4            +1.0
+setup    through a partition              -0.7           -0.4           -8.0           -1.3           -0.4            -1.3
+hold     top register to partition        +9.2           +1.7           +8.8           +0.9           +1.6            +0.1
+hold     partition to top register        +10.7          -0.8           +7.1           -0.5           -0.8            -0.5
+hold     partition to partition           +23.1          -0.5           +11.3          -0.0           +0.2            -0.0
+hold     port to partition                +9.7           +0.8           +0.4           +0.8           +0.7            +0.8
+hold     partition to port                +20.0          -0.3           +15.2          -0.3           -0.3            -0.3
+hold     through a partition              +5.0           +0.7           +7.6           +1.2           +0.6            +1.2
+=======  ===============================  =============  =============  =============  =============  ==============  ==============
 
 The release 1.0 views had two faults, and the comparison a third, and all
 three are corrected. ``write_timing_model`` gave each clock-to-output arc its latest delay alone,
@@ -395,36 +399,41 @@ register of the block, 4.0 ps (SS) and 8.0 ps (FF) later than the top's
 sign-off, which sees its own registers alone; it also left out the clock
 gates inside the partitions, which set the worst setup of ``run``.
 
-The five rows still over 1 ps have two causes, found on the paths. The top's
-clock pad drives a partition's clock pin into the pin's wire, a lumped
-capacitance in the view and an RC network in flat timing; the view measures
-its clock arcs through the same buffer as a driving cell, which the timer
-models with about 5 ps less wire delay than an instance (2 against 7 ps on
-``u_switch``'s clock wire at SS), so the partition's clock
-reads 1.5 to 1.7 ps early (partition to top in setup at FF, top to
-partition in hold at SS). And a partition output that drives a long top
-wire (``u_bucket1/scan_out[2]``, 23.7 fF) leaves the view with a 2.8 ps
-sharper edge than the real buffer, so the next top cell is 1.7 to 1.8 ps
-faster (partition to port in setup). The same output sets the block's worst
-row, +4.7 ps in setup at FF at ``scan_out[18]``. The pessimistic row between
-partitions (-16.5 ps at SS, to ``u_bucket3``'s BIST address register) is
-within its bound, and its cause was not traced.
+The rows still over 1 ps were traced on the paths (``runs/views-pad-1.txt``).
+On the worst partition-to-top path at FF (``u_switch/top_rpt_dest[11]``)
+the view reaches the first top cell 0.56 ps early and with a 4.4 ps sharper
+edge, which takes 0.75 ps off that cell. In flat timing the partition's port
+buffer drives its own wire inside the partition as well as the top's, and a
+Liberty pin has no resistance to stand for the inner wire, so the top's wire
+degrades the edge less in the model. The same holds for the outputs that
+drive long top wires to the scan ports (partition to port in setup, and the
+block's worst row). Measuring the clock arcs through the clock pad as an
+instance, in place of the port's driving cell, left the clock-to-output arcs
+unchanged (median 0.00 ps over 6,760 arcs of the switch) and moved the
+constraints by the pad's own derates, so the driving cell was kept. The
+pessimistic row between partitions (-23.3 ps at SS in ``release-10``, to
+``u_bucket3``'s drain register) is within its bound, and its cause was not
+traced.
 
 The block's view against flat timing, as model less flat in ps, was as
-follows in ``func`` (``bist`` and ``shift`` alike).
+follows in ``func`` (``bist`` and ``shift`` alike), on release-9's databases
+(``boundary-1``) and in ``release-10`` (rel-10).
 
-=======  ===========================  ======  ======
-Check    Class                        SS      FF
-=======  ===========================  ======  ======
-setup    input to register            -2.2    -1.3
-setup    register to output           -0.3    +4.7
-hold     input to register            -1.5    -0.5
-hold     register to output           -0.2    -0.9
-=======  ===========================  ======  ======
+=======  ===========================  ======  ======  ==========  ==========
+Check    Class                        SS      FF      SS rel-10   FF rel-10
+=======  ===========================  ======  ======  ==========  ==========
+setup    input to register            -2.2    -1.3    -2.3        -1.4
+setup    register to output           -0.3    +4.7    -0.0        +7.5
+hold     input to register            -1.5    -0.5    -1.5        -0.4
+hold     register to output           -0.2    -0.9    -0.4        -0.4
+=======  ===========================  ======  ======  ==========  ==========
 
-``make boundary-models`` therefore fails on 15 rows of the partitions' views
+``make boundary-models`` therefore failed on 15 rows of the partitions' views
 (five in each mode) and 3 of the block's, each at most 4.7 ps optimistic,
-against 17 rows and 23.1 ps before (``runs/boundary-1.txt``). With the views
+against 17 rows and 23.1 ps before (``runs/boundary-1.txt``). In
+``release-10`` it failed on 9 rows of the partitions' views (at most 1.6 ps,
+and 4.0 ps on the shift path from ``rst_n`` through a bucket to
+``ing1_ready``) and 3 of the block's (7.5 ps at ``scan_out[20]``). With the views
 of commit b7ee495 the top's sign-off on release-9's routed top read hold
 +8.5 ps at FF instead of +12.1 ps, and setup unchanged at +24.9 ps
 (``runs/top-views-0.txt``); flat timing of that top reads +7.0 ps.
@@ -432,26 +441,31 @@ of commit b7ee495 the top's sign-off on release-9's routed top read hold
 10 Open items
 =============
 
-The block is not signed off. Release 1.0 (commit 00e0f2a, run ``release-9``)
-stands; the changes since were judged on its databases and on the scratch
-top ``top-views-1``, not yet in a release run. The sign-off's own pending
-list is ``signoff/pending``.
+Release 1.1 (commit be711a7, run ``release-10``) is SIGNOFF PASS at
+``a2a_bucket``, ``a2a_switch`` and ``dobelet_a2a``, and ``signoff/pending``
+is empty. The block is not signed off, because two of the project's checks
+failed in that run. The items left are listed below.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Switch mutants      25 of 30 caught, against 85%; two survivors need report inputs
-                    that break the switch's report rules, three capture changes
-                    are not decided (design review section 4)
-Levels              the top stays open while ``a2a_switch`` has no passing run
-Boundary models     ``make boundary-models`` fails on 15 rows of the partitions'
-                    views and 3 of the block's, at most 1.8 and 4.7 ps optimistic
+Boundary models     ``make boundary-models`` fails on 9 rows of the partitions'
+                    views and 3 of the block's, at most 1.6 ps (4.0 ps on one
+                    shift path through a bucket) and 7.5 ps optimistic
                     (section 9.1)
-Slew margins        ``top-views-1`` kept its worst slew 15.2 ps under the 320 ps
-                    limit, and the switch in ``release-9`` 25.3 ps at SS and
-                    18.5 ps at FF, less than the flow's 10% margin (32 ps)
+Reset X             the RTL view of ``reset-x`` could not be built in
+                    ``release-10`` (Icarus and the switch's concurrent
+                    assertions); mended by commit a02692c and passing on the
+                    same RTL, not yet in a release run
+Slew margins        the switch keeps 25.3 ps to the 320 ps limit at SS and
+                    18.5 ps at FF, the top 15.2 ps at SS, less than the flow's
+                    10% margin (32 ps); the bucket keeps it
 ==================  ==============================================================
 
-Every other sign-off item passed at every level in ``release-9``, and so did
-every project check, flat timing among them. The testbench now runs the
-943 ps period exactly.
+The chip may time the block with its own Liberty views (``dobelet_a2a``,
+every mode and corner in ``build/handoff``) if it adds 7.5 ps of setup margin
+on the scan outputs at FF and 1.6 ps elsewhere, the largest optimism that
+``release-10``'s comparison found; or it may time the block flat from its
+netlists and SPEF. The switch's two surviving mutants need report inputs
+that the switch's interface rules exclude, and six assertions check those
+rules in every bench run.

@@ -789,7 +789,10 @@ the layer of the route before, until the second ECO round's route put chain
 2's on M5 at 33.6 fF and sign-off read 318.5 ps of slew at SS against 320 ps
 (``release-9``). Repeaters of the port buffer's type now cut that wire into
 equal segments of at most ``SCAN_TAIL_STEP`` (60 um at the top), placed
-along an L path that crosses no macro. The partitions set no step.
+along an L path that crosses no macro. The partitions set no step. In
+``release-10`` the top's worst slew, 304.8 ps at SS, is no longer on a scan
+tail but on ``wire2106/A``, a placement buffer on the ``scan_in[19]`` input
+wire.
 
 11.5 Limits
 -----------
@@ -798,16 +801,16 @@ The insertion from ``clk`` to every flop and SRAM clock pin, over both levels,
 must be at most 590 ps (710 ps behind the ``axi_clk`` gate), with a skew of at
 most 100 ps within each clock, at every corner and in every mode. The SDCs set
 no slew limit on clock paths. ``make clock-tree`` measures both on the final
-layouts with extracted parasitics. On the layouts of release 1.0
-(``release-9``) it reads, in ``func`` (``bist`` and ``shift`` read the
+layouts with extracted parasitics. On the layouts of release 1.1
+(``release-10``) it reads, in ``func`` (``bist`` and ``shift`` read the
 same):
 
 ======  ==========  ==============  ============  ==================
 Corner  clk skew    clk insertion   axi_clk skew  axi_clk insertion
 ======  ==========  ==============  ============  ==================
-SS      77.9 ps     448.9 ps        22.6 ps       407.6 ps
-TT      73.4 ps     353.9 ps        20.2 ps       305.8 ps
-FF      71.7 ps     302.6 ps        19.5 ps       250.8 ps
+SS      69.7 ps     440.3 ps        20.0 ps       410.7 ps
+TT      67.2 ps     347.0 ps        17.7 ps       307.0 ps
+FF      67.1 ps     297.1 ps        16.9 ps       250.9 ps
 ======  ==========  ==============  ============  ==================
 
 The earliest ``clk`` register is in the switch's read-data selection and the
@@ -1152,15 +1155,15 @@ with the same partition power.
 
 The static drop limit of 3% per rail is split between the levels, because
 their drops add. Each partition takes 1% and the top 2%. The sign-off figures
-of ``release-9`` at TT are listed below, each the worse of the two rails.
+of ``release-10`` at TT are listed below, each the worse of the two rails.
 They rest on the typical-only SRAM model and are estimates.
 
 ===============  =====  =================  ==========================================
 Level            Share  Static drop        Fed from
 ===============  =====  =================  ==========================================
-``a2a_bucket``   1%     0.751%             its 27 M6 pin shapes per net
+``a2a_bucket``   1%     0.752%             its 27 M6 pin shapes per net
 ``a2a_switch``   1%     0.303%             its 7 M6 pin shapes per net
-``dobelet_a2a``  2%     1.737%             the 270 bump feed points per net
+``dobelet_a2a``  2%     1.738%             the 270 bump feed points per net
 ===============  =====  =================  ==========================================
 
 The top's worst points lie at the east bucket partitions, which sit farthest
@@ -1173,15 +1176,11 @@ about 2.5%, within the 3% of the block.
 The sign-off's power figure of each level is taken on the final netlist of
 that level with its extracted parasitics, at the TT corner in ``func``, with
 the activity of the testbench's sustained workload (``test=workload``, the
-uniform all-to-all layer, 7,551.5 ns in release-9). In release-9 the
-testbench ran ``clk`` at 944 ps, against 943 ps at sign-off; it now runs
-exactly 943 ps, and the workload takes 8,035 cycles (7,577.0 ns) because one
-tile closes its fill late in each layer (``runs/bench-3.txt``). The figures
-below were not measured again with it. The activity covers every pin. It comes from
+uniform all-to-all layer, 8,035 cycles of 943 ps, 7,577.0 ns). The activity covers every pin. It comes from
 a simulation without cell delays, so glitches are left out. The bucket
 partition's activity is that of ``u_bucket0``, and the top counts each of its
 four bucket partitions and its switch with the figure of that partition's own
-run. The figures come from the sign-off runs of ``release-9`` (commit 00e0f2a;
+run. The figures come from the sign-off runs of ``release-10`` (commit be711a7;
 ``build/signoff/LEVEL/report.json`` and ``power/``).
 
 The power of each level is listed below by group, in mW.
@@ -1189,17 +1188,17 @@ The power of each level is listed below by group, in mW.
 ==================  ==============  ==============  =====================
 Group               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a`` own
 ==================  ==============  ==============  =====================
-Clock network       1.644           3.280           4.596
-Sequential          1.341           2.540           2.950
-Combinational       0.357           1.468           0.288
-SRAM macros         35.863          none            none
-Total               39.204          7.287           7.834
-Of it leakage       1.065           0.121           0.054
+Clock network       1.644           3.279           4.595
+Sequential          1.342           2.537           2.952
+Combinational       0.356           1.463           0.294
+SRAM macros         35.887          none            none
+Total               39.228          7.280           7.841
+Of it leakage       1.065           0.120           0.053
 ==================  ==============  ==============  =====================
 
 The SRAM figure is an estimate. ``fakeram_256x64`` has a typical view only,
-whose Liberty gives 2.983 mW for each macro on this workload (2.853 mW
-internal, 0.129 mW leakage), 23.864 mW for the eight. The sign-off adds the
+whose Liberty gives 2.986 mW for each macro on this workload (0.129 mW of it
+leakage), 23.887 mW for the eight. The sign-off adds the
 specification's 1.5 mW per macro at full rate (``macro_mw`` in
 ``signoff/a2a_bucket.limits.toml``), 12.0 mW, so each macro counts 4.48 mW.
 
@@ -1208,45 +1207,45 @@ The block total is listed below.
 ===================  ======  ==============  ==============
 Level                Copies  Per copy (mW)   In block (mW)
 ===================  ======  ==============  ==============
-``a2a_bucket``       4       39.204          156.816
-``a2a_switch``       1       7.287           7.287
-``dobelet_a2a`` own  1       7.834           7.834
-Block                                        171.938
+``a2a_bucket``       4       39.228          156.912
+``a2a_switch``       1       7.280           7.280
+``dobelet_a2a`` own  1       7.841           7.841
+Block                                        172.033
 ===================  ======  ==============  ==============
 
-The block total, 171.9 mW, is the top's sign-off figure and an estimate,
+The block total, 172.0 mW, is the top's sign-off figure and an estimate,
 since the SRAM macros give 143.5 mW of it (83%). The workload takes
-1,298.3 nJ.
+1,303.5 nJ.
 
 16 Release
 ==========
 
-Release 1.0 is commit 00e0f2a. Its release run, ``release-9``, is ``make
-signoff`` from a clean checkout of that commit (``runs/closure.rst``, with
-excerpts in ``runs/release-9.txt``). The design is not signed off: the
-sign-off gave SIGNOFF PASS at ``a2a_bucket``, SIGNOFF OPEN at ``a2a_switch``
-on its mutants alone (25 of 30 caught, against 85%) and SIGNOFF OPEN at
-``dobelet_a2a`` on ``levels`` alone, which stays open while the switch has
-no passing run. Every project check passed, flat timing among them.
+Release 1.1 is commit be711a7. Its release run, ``release-10``, is ``make
+signoff`` from a clean checkout of that commit with an empty ``build/``
+(``runs/closure.rst``, with excerpts in ``runs/release-10.txt``). The
+sign-off gave SIGNOFF PASS at ``a2a_bucket``, ``a2a_switch`` and
+``dobelet_a2a``. The block is not signed off: two of the project's checks
+failed in that run, ``reset-x``, whose RTL view could not be built because
+Icarus cannot parse the switch's concurrent assertions (mended since, and
+passing on the same RTL), and ``make boundary-models`` (integration notes
+9.1). Every other project check passed, flat timing among them.
 
 ===================  ==============  ==============  ==============
 Figure               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a``
 ===================  ==============  ==============  ==============
-Setup, worst, SS     +68.1 ps        +21.6 ps        +24.9 ps
-Hold, worst          +9.2 ps         +5.2 ps         +12.1 ps
-Static IR drop       0.751%          0.303%          1.737%
+Setup, worst, SS     +68.1 ps        +21.6 ps        +8.6 ps
+Hold, worst, FF      +9.2 ps         +5.2 ps         +7.3 ps
+Worst slew           257.3 ps (SS)   301.5 ps (FF)   304.8 ps (SS)
+Static IR drop       0.752%          0.303%          1.738%
 Die area             13,946 um2      9,600 um2       91,864 um2
-Placed cells         12,218          28,586          20,149
-Power at TT          39.204 mW       7.287 mW        171.938 mW (block)
+Placed cells         12,218          28,586          20,282
+Mutants caught       27 of 30        28 of 30        27 of 30
+Power at TT          39.228 mW       7.280 mW        172.033 mW (block)
 ===================  ==============  ==============  ==============
 
-Over both levels, flat timing reads setup +21.3 ps at SS and hold +7.0 ps at
-FF, and ``clk`` has 77.9 ps of skew and 448.9 ps of insertion at SS.
-
-The changes made since release 1.0 have not been through a release run. The
-partitions' and the block's Liberty views were rewritten (integration notes
-9), and on release-9's databases the top's sign-off with them read hold
-+8.5 ps at FF. A scratch top built with them and with the scan tail
-repeaters of section 11.4 on release-9's partitions (``top-views-1``) read
-setup +8.6 ps at SS and hold +7.3 ps at FF in the sign-off's timing groups,
-and flat timing +7.2 ps and +7.0 ps.
+Over both levels, flat timing reads setup +7.2 ps at SS and hold +7.0 ps at
+FF, and ``clk`` has 69.7 ps of skew and 440.3 ps of insertion at SS. The
+partitions repeat release 1.0 (commit 00e0f2a, ``release-9``) figure for
+figure; the top was rebuilt with the views of integration notes 9 and the
+scan tail repeaters of section 11.4, and its setup margin fell from +24.9 ps
+to +8.6 ps.

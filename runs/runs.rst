@@ -13,8 +13,8 @@ their records describe; a ``6_final`` row gives the sign-off command's worst
 setup slack over ``func`` and ``bist`` with extracted parasitics, and its DRC
 count is the detailed router's. A record of each run that decided something is
 in the file named; excerpts of the release runs' reports are in
-``release-1.txt``, ``release-2.txt``, ``release-5.txt``, ``release-6.txt``
-and ``release-9.txt``, and of the scratch top runs
+``release-1.txt``, ``release-2.txt``, ``release-5.txt``, ``release-6.txt``,
+``release-9.txt`` and ``release-10.txt``, and of the scratch top runs
 ``top-spine-2`` to ``top-spine-5`` in ``top-spine.txt``. Their routed
 layouts, the top merged with release-2's partitions, are drawn in
 ``doc/layout_block_top-spine-2.png`` to ``doc/layout_block_top-spine-5.png``
@@ -121,6 +121,9 @@ top-slew-1             top        6_final   +15.6    0      --        --     -- 
 bench-4                all        RTL       --       --     --        --     --           ``closure.rst``
 views-pad-1            switch     6_final   --       --     --        --     --           ``closure.rst``
 switch-slew-1          switch     5_4_eco   +21.6    0      --        0      --           ``closure.rst``
+release-10 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
+release-10 switch      switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
+release-10 top         top        6_final   +8.6     0      0         0      2,630 um2    ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
