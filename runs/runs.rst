@@ -52,7 +52,13 @@ groups with the cut reads of ``test=bist`` (``bench-4.txt``). ``views-pad-1``
 wrote the switch's view with its clock pad as an instance
 (``views-pad-1.txt``), and ``switch-slew-1`` ran the switch's ECO step from
 release-9's routed database with a slew touch-up after its last route
-(``switch-slew-1.txt``); neither change was kept.
+(``switch-slew-1.txt``); neither change was kept. ``views-pad-1`` wrote a
+view and ``switch-slew-1`` stopped in its ECO step before finishing, so
+neither has a GDS or a picture, and ``bench-4`` ran no layout. The routed
+block of ``release-10`` is drawn in ``doc/layout_block.png`` and
+``doc/readme_block.png`` (``make pictures`` on its build); its partitions
+are unchanged from release-9, so ``doc/layout_bucket.png`` and
+``doc/layout_switch.png`` stand for both.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
