@@ -763,6 +763,22 @@ estimates +26.2 and +27.5 ps (``release-9``). The first round keeps
 wire-load models on its edited nets, since its clock pads and pin buffers,
 made with the estimates loaded, stopped its repair.
 
+The route of every net moves slews as well: in ``release-10`` the switch kept
+301.5 ps at FF on ``_21185_/B1`` and the top 304.8 ps at SS on ``wire2106/A``,
+over the 288 ps that the flow's 10% margin allows. The last round of each
+level therefore ends with a touch-up (``ECO_TOUCH_UP``): pins over the flow's
+margins on the round's final extraction get ``repair_design`` with those
+margins; a net whose pin is then still over its margin at either corner,
+which the resizer leaves since it repairs at the slow corner only, gets a
+``BUFx4f`` for its far loads (the pins over the margin and the loads within
+``ECO_SPLIT_RADIUS``, 15 um, of them), or beside the port that drives it;
+only the edited cells may move, and only the nets whose pins changed are
+routed again. A pin still over the margin after that is reported and left to
+sign-off, which judges the limit. On release-10's databases the switch's
+touch-up split ``net5516`` (16 of its 43 loads) and the top's repair
+buffered the net into ``wire2106/A``; the worst slews fell to 282.4 ps and
+275.0 ps, with setup and hold as before (``runs/slew-touch-1.txt``).
+
 11.4 Scan order
 ---------------
 

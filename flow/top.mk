@@ -116,7 +116,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # its clock pads and pin buffers, made ahead of the repair with the
 # estimates loaded, left the resizer in a state that it refuses (EST-0104).
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
-	$(call ORFS,dobelet_a2a) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ORFS,dobelet_a2a) ECO_TOUCH_UP=0 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_round1.odb
 	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 ECO_ESTIMATE_EDITS=1 \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2

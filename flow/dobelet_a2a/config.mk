@@ -99,6 +99,14 @@ export ECO_CAP_MARGIN     = 20
 export SLEW_MARGIN           = 10
 export CAP_MARGIN            = 10
 
+# After the ECO round's route, pins over these margins are repaired, a net
+# whose pin the resizer leaves over them gets a buffer for its far loads or
+# beside the port that drives it, and the edited nets are routed again
+# (eco.tcl).
+export ECO_TOUCH_UP          = 1
+export ECO_SPLIT_BUFFER      = BUFx4f_ASAP7_75t_L
+export ECO_SPLIT_RADIUS      = 15
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------

@@ -10,6 +10,10 @@ set mode   [setting HANDOFF_MODE]
 set corner [setting HANDOFF_CORNER]
 puts "views_block: dobelet_a2a, mode $mode, corner $corner"
 
+# The probe session runs first, since it writes and deletes the same
+# timer's model file as this one.
+partition_model::probe [info script]
+
 # Flat across both levels, without port delays, drivers or loads.
 # write_timing_model gives no arc to a port that a generated clock times,
 # so the timer's model is written with the generated clocks deleted, their
@@ -24,6 +28,15 @@ partition_model::without_ports {
 if {[llength $::estimates]} {
   error "views are written from extracted parasitics only: [join $::estimates {, }]"
 }
+# The probe session's loads come after the timer's first update, so the
+# reduced nets are rebuilt from the parasitics once more, as flat_load.tcl
+# does after the SDC.
+if {[partition_model::probing]} {
+  partition_model::probe_load
+  sta::worst_slack_cmd max
+  read_flat_parasitics
+}
+set partition_model::rebuild read_flat_parasitics
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     delete_generated_clock $clock
@@ -50,6 +63,9 @@ set_clock_latency -source 0 [get_clocks clk]
 set counts [partition_model::write dobelet_a2a dobelet_a2a_${mode}_$corner $liberty.new \
   [setting HANDOFF_CLOCK_DRIVER] [corner_libraries $corner] [setting HANDOFF_ASYNCHRONOUS] $liberty.clocks]
 file delete $liberty.clocks
+if {[partition_model::probing]} {
+  exit 0
+}
 puts "views_block: [dict get $counts checks] constraint, [dict get $counts delays] clock-to-output and [dict get $counts through] through arcs"
 
 set channel [open $liberty.new]

@@ -33,8 +33,14 @@ partition_model::without_ports {
 set_propagated_clock [all_clocks]
 
 # The SDC asked for arrivals before its set_load, so the reduced nets are
-# rebuilt from the SPEF once more.
+# rebuilt from the SPEF once more, in the probe session after its loads and
+# an update of the timer, as flat_load.tcl does.
+if {[partition_model::probing]} {
+  partition_model::probe_load
+  sta::worst_slack_cmd max
+}
 read_parasitics $spef
+set partition_model::rebuild [list read_parasitics $spef]
 check_annotation
 
 # Arcs count from the clock port's own edge.
@@ -46,8 +52,12 @@ set_clock_latency -source 0 [all_clocks]
 
 set liberty [setting HANDOFF_LIBERTY]
 file mkdir [file dirname $liberty]
+partition_model::probe [info script]
 set counts [partition_model::write $design ${design}_${mode}_$corner $liberty.new \
   [setting HANDOFF_CLOCK_DRIVER] [corner_libraries $corner]]
+if {[partition_model::probing]} {
+  exit 0
+}
 puts "views_model: [dict get $counts checks] constraint, [dict get $counts delays] clock-to-output and [dict get $counts through] through arcs"
 
 # An empty model would pass the top's timing unseen.

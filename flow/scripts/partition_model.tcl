@@ -32,11 +32,78 @@
 # slew of 15 ps is about what the top's clock spine gives it (11 ps at SS,
 # 8 ps at FF), and moved the arcs by less than 0.1 ps between 5 and 15 ps.
 
+#
+# The timer's load tables see a load at the output's driver, not at the end
+# of the wire to the port: in release-10 the block's scan_out[20] wire
+# (4.4 kohm from wire2952 to the port) took 12.7 ps more at FF for the 4 fF
+# that the block's SDC sets there, and the table only 5.5 ps, so the block's
+# view was 7.5 ps optimistic in setup. Each view session therefore runs a
+# second session of the same script first (partition_model::probe), which
+# sets probe_load fF on every output before the timer's first update and
+# measures the same delays and slews. The tables are then drawn through both
+# measurements: their step between no load and probe_load is the measured
+# one, and their shape beyond it the timer's.
+
 namespace eval partition_model {
   variable scripts      [file dirname [file normalize [info script]]]
   variable driver_slew  15.0
   variable data_slews   {10.0 50.0 100.0 200.0}
   variable infinite     1e20
+  variable probe_load   10.0
+  variable probed       {}
+  variable rebuild      {}
+  variable pin_loads    {}
+}
+
+# In the probe session (PARTITION_PROBE_OUT set), every output gets the
+# probe load. A caller calls this after reading its SDC and parasitics and
+# before anything updates the timing.
+proc partition_model::probe_load {} {
+  variable probe_load
+  if {[info exists ::env(PARTITION_PROBE_OUT)] && $::env(PARTITION_PROBE_OUT) ne ""} {
+    set_load -pin_load $probe_load [all_outputs]
+    puts "partition_model: probe session, $probe_load fF on [llength [all_outputs]] outputs"
+  }
+}
+
+proc partition_model::probing {} {
+  return [expr {[info exists ::env(PARTITION_PROBE_OUT)] && $::env(PARTITION_PROBE_OUT) ne ""}]
+}
+
+# Runs SCRIPT once more as a probe session in a process of its own, with the
+# environment of this one, and keeps its delays for write.
+proc partition_model::probe {script} {
+  variable probed
+  if {[probing]} {
+    return
+  }
+  set out [file join [pwd] partition_probe_[pid].tcl]
+  file delete $out
+  set program [info nameofexecutable]
+  set options [expr {[string match *openroad* [file tail $program]] ? {-no_init -no_splash -threads 1 -exit} : {-no_splash -exit}}]
+  set ::env(PARTITION_PROBE_OUT) $out
+  set failed [catch {exec $program {*}$options $script 2>@1} output]
+  unset ::env(PARTITION_PROBE_OUT)
+  if {![file exists $out]} {
+    file delete $out
+    error "partition_model: the probe session wrote no delays:\n[join [lrange [split $output \n] end-15 end] \n]"
+  }
+  set channel [open $out]
+  set probed [read $channel]
+  close $channel
+  # PARTITION_PROBE_KEEP names a folder that keeps the probe's delays and log.
+  if {[info exists ::env(PARTITION_PROBE_KEEP)] && $::env(PARTITION_PROBE_KEEP) ne ""} {
+    file mkdir $::env(PARTITION_PROBE_KEEP)
+    file copy -force $out [file join $::env(PARTITION_PROBE_KEEP) probe_[pid].tcl]
+    set channel [open [file join $::env(PARTITION_PROBE_KEEP) probe_[pid].log] w]
+    puts $channel $output
+    close $channel
+  }
+  file delete $out
+  if {![dict exists $probed load] || ![dict exists $probed delays] || ![dict exists $probed through]} {
+    error "partition_model: the probe session's delays are incomplete"
+  }
+  puts "partition_model: probe session measured [dict size [dict get $probed delays]] outputs at [dict get $probed load] fF"
 }
 
 # Port delays, drivers and loads of the SDC are left out while it is read.
@@ -188,6 +255,16 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
   }
   set structure [structure $liberty.structure]
 
+  # write_timing_model leaves the outputs without their loads, so a probe
+  # session sets them again and rebuilds the reduced nets with the caller's
+  # command (rebuild), after an update of the timer.
+  if {[probing]} {
+    variable rebuild
+    probe_load
+    sta::worst_slack_cmd max
+    uplevel #0 $rebuild
+  }
+
   set clocks {}
   foreach clock [all_clocks] {
     if {![get_property $clock is_generated]} {
@@ -210,6 +287,31 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
   }
   set outputs [all_outputs]
 
+  # Load pins of each input's net, without its wire (see write_liberty)
+  set ::partition_model::pin_loads [dict create]
+  foreach port $inputs {
+    # The net that a port drives inside carries the port's name.
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] != 1} {
+      continue
+    }
+    set load 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+      if {[llength $cell] != 1} {
+        continue
+      }
+      set lib_pin [get_lib_pins -quiet "[get_full_name $cell]/[get_property $pin lib_pin_name]"]
+      if {[llength $lib_pin] == 1} {
+        set load [expr {$load + [get_property $lib_pin capacitance]}]
+      }
+    }
+    dict set ::partition_model::pin_loads [get_full_name $port] $load
+  }
+
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold  0 [all_clocks]
 
@@ -220,14 +322,16 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
 
   # Constraints, derated, with the outputs unconstrained. The first reading
   # after new port delays gave a slack of 0 on ports that reach nothing, so
-  # it is taken once and dropped.
+  # it is taken once and dropped. A probe session needs only the delays.
   set_input_delay 0 -clock $clock $inputs
   set_input_transition [lindex $data_slews 0] $inputs
   slacks $inputs
   set checks {}
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $inputs
-    dict set checks $data_slew [slacks $inputs]
+  if {![probing]} {
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $inputs
+      dict set checks $data_slew [slacks $inputs]
+    }
   }
   set_input_transition [lindex $data_slews 0] $inputs
 
@@ -268,6 +372,20 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
   # Clock-to-output delays, without derates, with the inputs unconstrained
   unset_input_delay -clock $clock $inputs
   set delays [slacks $outputs]
+
+  if {[probing]} {
+    variable probe_load
+    set channel [open $::env(PARTITION_PROBE_OUT).new w]
+    puts $channel [list load $probe_load delays $delays through $through]
+    close $channel
+    file rename -force $::env(PARTITION_PROBE_OUT).new $::env(PARTITION_PROBE_OUT)
+    file delete $liberty.structure
+    return [dict create checks 0 delays [dict size $delays] through [dict size $through]]
+  }
+  variable probed
+  if {$probed eq ""} {
+    error "partition_model: no probe session ran ahead of the view (partition_model::probe)"
+  }
 
   set counts [write_liberty $liberty $structure $clock_pin $offset $period $checks $delays $through]
   file delete $liberty.structure
@@ -313,14 +431,25 @@ proc partition_model::check_groups {indent name checks offset period} {
   return $groups
 }
 
-# A measured delay and slew at no load, carried along the timer's tables
-proc partition_model::shifted {loads capacitance group edge delay slew} {
+# A delay and slew measured at no load and at the probe load, carried along
+# the timer's tables: the step from the timer's value grows linearly with
+# the load, as a wire's resistance times the load at its end does.
+proc partition_model::shifted {loads capacitance group edge delay slew probe_delay probe_slew} {
+  variable probed
+  set load       [dict get $probed load]
   set cell       [dict get $group tables cell_$edge]
   set transition [dict get $group tables ${edge}_transition]
   set delay_step [expr {$delay - [interpolate $loads $cell $capacitance]}]
   set slew_step  [expr {$slew - [interpolate $loads $transition $capacitance]}]
-  return [list [lmap value $cell {expr {$value + $delay_step}}] \
-               [lmap value $transition {expr {max(1.0, $value + $slew_step)}}]]
+  set delay_rate [expr {($probe_delay - [interpolate $loads $cell [expr {$capacitance + $load}]] - $delay_step) / $load}]
+  set slew_rate  [expr {($probe_slew - [interpolate $loads $transition [expr {$capacitance + $load}]] - $slew_step) / $load}]
+  set cells {}
+  set transitions {}
+  foreach index $loads value $cell edge_value $transition {
+    lappend cells [expr {$value + $delay_step + $delay_rate * ($index - $capacitance)}]
+    lappend transitions [expr {max(1.0, $edge_value + $slew_step + $slew_rate * ($index - $capacitance))}]
+  }
+  return [list $cells $transitions]
 }
 
 proc partition_model::delay_groups {indent name pin delays through offset period loads} {
@@ -344,10 +473,17 @@ proc partition_model::delay_groups {indent name pin delays through offset period
             error "partition_model: $name has a clock-to-output arc in the timer's model and no $side $edge path"
           }
           set delay [expr {($side eq "max" ? $period - $slack : $slack) - $offset}]
+          set probe_slack [dict get $::partition_model::probed delays $name slack_${side}_$edge]
+          set probe_slew  [dict get $::partition_model::probed delays $name slew_${side}_$edge]
+          if {$probe_slack eq "" || $probe_slew eq ""} {
+            error "partition_model: the probe session found no $side $edge path to $name"
+          }
+          set probe_delay [expr {($side eq "max" ? $period - $probe_slack : $probe_slack) - $offset}]
         } else {
           lassign [dict get $through $name [dict get $group related] $side $edge] delay slew
+          lassign [dict get $::partition_model::probed through $name [dict get $group related] $side $edge] probe_delay probe_slew
         }
-        lassign [shifted $loads $capacitance $group $edge $delay $slew] cell transition
+        lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
         lappend tables [table "$indent    " cell_$edge model_load $cell]
         lappend tables [table "$indent    " ${edge}_transition model_load $transition]
       }
@@ -405,6 +541,19 @@ proc partition_model::write_liberty {liberty structure clock_pin offset period c
       set pin $name
       set pin_indent "$indent  "
       lappend output $line
+      continue
+    }
+    # An input's capacitance is its whole net inside, lumped at the pin,
+    # where flat timing sees the inner wire behind its resistance: the top's
+    # driver then read slower in the model, which made hold 1.6 ps
+    # optimistic at SS from u_bist_ctrl into u_switch in release-10. Early
+    # analysis takes the load pins alone, late the whole net.
+    if {$pin ne "" && $pin ne $clock_pin && [dict exists $::partition_model::pin_loads $pin]
+        && [regexp {^(\s*)capacitance\s*:\s*([0-9.]+);} $line -> indent total] && $total > 0.0} {
+      set early [expr {min($total, [dict get $::partition_model::pin_loads $pin])}]
+      lappend output $line
+      lappend output [format "%srise_capacitance_range (%.4f, %.4f);" $indent $early $total]
+      lappend output [format "%sfall_capacitance_range (%.4f, %.4f);" $indent $early $total]
       continue
     }
     if {$pin ne "" && $pin ne $clock_pin && [regexp {^\s*timing\(\)\s*\{} $line]} {

@@ -27,12 +27,15 @@ set spef  [file rootname $::env(ABSTRACT_DATABASE)].spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $spef]} {
   read_spef $spef
+  set partition_model::rebuild [list read_spef $spef]
 } else {
   estimate_parasitics -placement
+  set partition_model::rebuild [list estimate_parasitics -placement]
 }
 if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
+partition_model::probe_load
 
 # write_timing_model adds the source latency to every arc.
 set_clock_latency -source 0 [all_clocks]
@@ -65,15 +68,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$count == 0} {
   utl::error FLW 951 "No clocked register in $design."
 }
-set latency [open $::env(VIEWS_DIR)/${design}_$corner.latency w]
-puts $latency [format "%.1f" [expr {1e12 * $sum / $count}]]
-close $latency
+if {![partition_model::probing]} {
+  set latency [open $::env(VIEWS_DIR)/${design}_$corner.latency w]
+  puts $latency [format "%.1f" [expr {1e12 * $sum / $count}]]
+  close $latency
+}
 
 # Views
 # The LEF is the same in every session. It is written last, so that its date
 # marks the end of the typical session for make.
+partition_model::probe [info script]
 set counts [partition_model::write $design ${design}_$corner $::env(VIEWS_DIR)/${design}_$corner.lib \
   $::env(PARTITION_CLOCK_DRIVER) $::env([string toupper $corner]_LIB_FILES)]
+if {[partition_model::probing]} {
+  exit 0
+}
 puts "top_abstract: [dict get $counts checks] constraint, [dict get $counts delays] clock-to-output and [dict get $counts through] through arcs"
 
 # Input slew limit
