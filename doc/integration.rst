@@ -345,6 +345,20 @@ driver of another strength moves them by the difference of its delay into
 the pin's capacitance. ``rst_n`` and ``axi_rst_n`` have no arc in the block's
 view: they are asynchronous, and the chip must keep the SDC's bounds on them.
 
+The load tables of the delay arcs pass through two measurements of each
+arc: with no load on the outputs and, in a second session of the same
+script, with 10 fF on every output set before the timer's first update. The
+timer's own tables see a load at the output's driver, not at the end of the
+wire to the port, and so missed that wire's resistance: the 4 fF that the
+block's SDC sets on ``scan_out[20]``, 4.4 kohm of wire from its driver, took
+12.7 ps at FF in flat timing and 5.5 ps on the table. Each input pin keeps
+its whole inner net as capacitance for late analysis and has the capacitance
+of its load pins alone for early analysis (``rise_capacitance_range`` and
+``fall_capacitance_range``), since flat timing sees the inner wire behind its
+resistance; a timer that reads one capacitance takes the larger, and is then
+up to 1.6 ps optimistic in hold into a partition (section 9.1). The chip's
+timer must read both Liberty attributes.
+
 The views are rebuilt from a clean checkout by ``make signoff``, which builds
 every level to GDS, runs the sign-off and the project's own checks, and ends
 with ``make handoff``. With the final databases and sign-off runs already
@@ -414,6 +428,24 @@ constraints by the pad's own derates, so the driving cell was kept. The
 pessimistic row between partitions (-23.3 ps at SS in ``release-10``, to
 ``u_bucket3``'s drain register) is within its bound, and its cause was not
 traced.
+
+A further reading of the paths found three causes (``runs/boundary-2.txt``).
+The block's row at ``scan_out[20]`` and the partitions' rows to the scan
+ports came from the load tables, which missed the resistance of the wire to
+the port; they are now drawn through a measurement at 10 fF (section 9).
+The hold row into ``u_switch`` came from the input pin, which lumps the
+partition's inner net; inputs now take their load pins alone as early
+capacitance. The row between partitions, 23 ps pessimistic, is that same
+lumped capacitance seen late: the two top buffers that drive a bucket's
+``drain_done`` pin each read 12.7 ps slower in the model. With both changes,
+on release-10's databases (``boundary-3``), the block's view read flat
+timing's slack at every row, and the partitions' views failed 3 rows: +1.1 ps
+in hold at FF through ``u_switch`` to ``egr1_valid`` (``func`` and
+``bist``), and +3.6 ps in setup at SS from ``rst_n`` through ``u_bucket1`` to
+``ing1_ready`` (``shift``), whose through arc is measured at 10 ps of input
+slew where the pin sees 26.6 ps. The early input capacitance made the hold
+rows into partitions pessimistic by up to 19.7 ps at SS, and the row between
+partitions stays 24.5 ps pessimistic in setup, within its 25 ps bound.
 
 The block's view against flat timing, as model less flat in ps, was as
 follows in ``func`` (``bist`` and ``shift`` alike), on release-9's databases

@@ -59,6 +59,12 @@ block of ``release-10`` is drawn in ``doc/layout_block.png`` and
 ``doc/readme_block.png`` (``make pictures`` on its build); its partitions
 are unchanged from release-9, so ``doc/layout_bucket.png`` and
 ``doc/layout_switch.png`` stand for both.
+``slew-touch-1`` ran the ECO step's new touch-up on copies of release-10's
+switch and top (``slew-touch-1.txt``; the WNS there is the flow's own on the
+touch-up's extraction, not sign-off's), and ``boundary-2`` and
+``boundary-3`` compared the views of this work's generator with flat timing
+on release-10's databases (``boundary-2.txt``). None of the four wrote a GDS,
+so none has a picture.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -130,6 +136,10 @@ switch-slew-1          switch     5_4_eco   +21.6    0      --        0      -- 
 release-10 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-10 switch      switch     6_final   +21.6    0      0         0      4,577 um2    ``closure.rst``
 release-10 top         top        6_final   +8.6     0      0         0      2,630 um2    ``closure.rst``
+slew-touch-1 switch    switch     5_4_eco   +21.7    0      --        0      --           ``closure.rst``
+slew-touch-1 top       top        5_4_eco   +8.4     0      --        0      --           ``closure.rst``
+boundary-2             all        6_final   --       --     --        --     --           ``closure.rst``
+boundary-3             all        6_final   --       --     --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -48,6 +48,26 @@ does (commit a02692c), and its RTL view passes both runs on release 1.1's
 RTL (`runs/release-10.txt`); that change has not been through a release
 run.
 
+Commit 47c901e adds two changes for the items still open, each tried on
+copies of release-10's databases and not yet through a release run:
+
+- The ECO round ends with a touch-up (specification 11.3): pins over the
+  flow's 10% slew margin at either corner are repaired, a net that the
+  resizer leaves gets a buffer for its far loads, and only the edited nets
+  are routed again. On release-10's switch the worst slew fell from 301.5 ps
+  (FF) to 282.4 ps, on its top from 304.8 ps to 275.0 ps, with setup and hold
+  as before (`slew-touch-1`).
+- The Liberty views draw their load tables through a second measurement at
+  10 fF on every output, and give each input its load pins alone as early
+  capacitance (integration notes 9). On release-10's databases the block's
+  view then matched flat timing on every row (it was 7.5 ps optimistic at
+  `scan_out[20]`), and the partitions' views failed 3 rows instead of 9, at
+  most 3.6 ps optimistic, all on paths through a partition (`boundary-3`).
+
+Its release run, `release-11` (`make signoff` from a clean checkout of
+commit 47c901e), was started at 06:31 UTC with the thread counts of the Test
+section; its results are not in this commit.
+
 Since release 1.0 (commit 00e0f2a, run `release-9`), release 1.1 adds:
 
 - `test=bist` ends with reads cut by a core reset and shown by two edges of
@@ -69,25 +89,27 @@ The bucket and switch partitions came out of release-10 figure for figure as
 in release-9 (their flows are unchanged); the top was rebuilt with the new
 views and repeaters and repeats the scratch run `top-views-1`.
 
-Open:
+Open (release-10's figures; commit 47c901e's changes above answer part of
+each, and are not yet through a release run):
 
 - `make boundary-models`: release-10's views fail on 9 rows of the
   partitions' (at most 1.6 ps optimistic, and 4.0 ps on the one shift path
   from `rst_n` through a bucket to `ing1_ready`) and 3 of the block's (7.5 ps
-  in setup at FF at `scan_out[20]`). The remaining optimism comes from
-  partition outputs that drive long top wires: a Liberty pin has no
-  resistance for the partition's inner wire, so the top's wire degrades the
-  edge less in the model (`views-pad-1`, integration notes 9.1). The clock
-  pad as an instance in the view session did not change the arcs and was not
-  kept.
-- Slew margins. Every level is within the 320 ps limit, but two keep less
-  than the flow's 10% (288 ps): the switch 294.7 ps at SS (`place5539/A`) and
-  301.5 ps at FF (`_21185_/B1`), the top 304.8 ps at SS (`wire2106/A`, a
-  placement buffer on the `scan_in[19]` input wire). The bucket keeps it
-  (257.3 ps). The switch's FF misses sit on `net5516` (43 loads, 26.4 fF of
-  wire), which the resizer repairs at the slow scene only and, at the fast
-  one, judges on estimated wires; a touch-up after the last route fixed the
-  SS net and not this one (`switch-slew-1`), and was not kept.
+  in setup at FF at `scan_out[20]`). The causes, read on the paths: the
+  views' load tables missed the resistance of the wire to an output port
+  (the block's row), an input pin lumps its inner net (the hold row into
+  the switch), and a through arc is measured at one input slew (the shift
+  path, integration notes 9.1). The first two are answered by commit
+  47c901e (`boundary-2`, `boundary-3`); the third is not, and neither is a
+  hold row of 1.1 ps at FF through the switch to `egr1_valid`. The clock pad
+  as an instance in the view session (`views-pad-1`) did not change the arcs
+  and was not kept.
+- Slew margins. Every level is within the 320 ps limit, but in release-10
+  two keep less than the flow's 10% (288 ps): the switch 301.5 ps at FF
+  (`_21185_/B1`, on `net5516`, 43 loads, which the resizer repairs at the
+  slow corner only) and the top 304.8 ps at SS (`wire2106/A`, on the
+  `scan_in[19]` input wire). The bucket keeps it (257.3 ps). The touch-up of
+  commit 47c901e keeps it on copies of both (`slew-touch-1`).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -126,9 +148,11 @@ section 4), which synthesis leaves out (the netlist is unchanged).
 Known weaknesses of the tests: two switch mutants survive (draws 2 and 7),
 both only under reports that break the rules of interface section 4.2, which
 the switch's assertions check in every bench run; the sufficiency of those
-rules is argued, not proved; and the Liberty views stay up to 1.8 ps
-(partitions) and 4.7 ps (block) optimistic on a few boundary classes, from
-partition outputs that drive long top wires (integration notes 9.1).
+rules is argued, not proved; and the Liberty views stay optimistic on a few
+boundary rows: in release-10 up to 4.0 ps (partitions) and 7.5 ps (block),
+and with commit 47c901e's views on release-10's databases up to 3.6 ps on
+paths through a partition, whose through arcs are measured at one input
+slew (integration notes 9.1, `boundary-3`).
 
 ## Tools
 
@@ -163,8 +187,11 @@ prints each level's verdict as its own report gives it (PASS, OPEN, FAIL),
 each check's pass or FAIL, and a last line that says whether the block is
 signed off: every level SIGNOFF PASS and every check passed. make exits 0
 only then.
-It takes hours and runs outside CI; the release run used
-`make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`.
+It takes hours and runs outside CI; `release-10` used
+`make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`,
+and `release-11` the same flow thread counts with `SIGNOFF_CORES=8
+CHECK_JOBS=5 HANDOFF_JOBS=6`, which change only how many checks run side by
+side.
 `make handoff` writes GDS, DEF, LEF, Liberty per corner and mode, netlists
 with and without physical cells, SPEF per corner and SDC per mode into
 `build/handoff/`, from the databases that sign-off judged. `make
