@@ -14,7 +14,8 @@
 #   - setup and hold constraints with the SDC's derates, as tables of data
 #     slew, since the top derates no constraint;
 #   - the earliest and latest clock-to-output and through delays without
-#     derates, since the top derates them.
+#     derates, since the top derates them, the through delays as tables of
+#     the input's slew as well.
 # Liberty holds one delay per arc, so each delay arc is written twice, under
 # complementary conditions on the clock pin. The timer takes the earlier arc
 # for hold and the later one for setup.
@@ -151,6 +152,11 @@ proc partition_model::values {row} {
 
 proc partition_model::table {indent kind template row} {
   return [join [list "$indent$kind\($template\) \{" "$indent  values(\"[values $row]\");" "$indent\}"] \n]
+}
+
+proc partition_model::table_rows {indent kind template rows} {
+  set text [join [lmap row $rows {format {"%s"} [values $row]}] ", \\\n$indent         "]
+  return [join [list "$indent$kind\($template\) \{" "$indent  values($text);" "$indent\}"] \n]
 }
 
 # Slack and slew of every pin, for rise and fall, early and late
@@ -350,22 +356,30 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
       if {$input in $asynchronous} {
         set_input_delay 0 -clock $clock [get_ports $input]
       }
-      foreach side {min max} {
-        foreach edge {rise fall} {
-          set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
-            -path_delay $side -group_path_count 1 -endpoint_path_count 1 -unconstrained]
-          if {[llength $ends] == 0 && $side eq "min" && $input in $asynchronous} {
+      # At each of the constraints' data slews, since the input's edge moves
+      # the delay of the cells behind it: measured at 10 ps alone, the arc
+      # from u_bucket1's run pin to ing_ready was 1.9 ps short for the
+      # 26.6 ps edge that the top gives that pin (boundary-3).
+      foreach data_slew $data_slews {
+        set_input_transition $data_slew [get_ports $input]
+        foreach side {min max} {
+          foreach edge {rise fall} {
             set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
-              -path_delay max -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+              -path_delay $side -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+            if {[llength $ends] == 0 && $side eq "min" && $input in $asynchronous} {
+              set ends [find_timing_paths -from [get_ports $input] -${edge}_to [get_ports $name] \
+                -path_delay max -group_path_count 1 -endpoint_path_count 1 -unconstrained]
+            }
+            if {[llength $ends] == 0} {
+              error "partition_model: no $side $edge path from $input to $name"
+            }
+            set last [lindex [get_property [lindex $ends 0] points] end]
+            dict set through $name $input $data_slew $side $edge [list [get_property $last arrival] \
+              [get_property [get_ports $name] slew_${side}_$edge]]
           }
-          if {[llength $ends] == 0} {
-            error "partition_model: no $side $edge path from $input to $name"
-          }
-          set last [lindex [get_property [lindex $ends 0] points] end]
-          dict set through $name $input $side $edge [list [get_property $last arrival] \
-            [get_property [get_ports $name] slew_${side}_$edge]]
         }
       }
+      set_input_transition [lindex $data_slews 0] [get_ports $input]
     }
   }
 
@@ -479,13 +493,23 @@ proc partition_model::delay_groups {indent name pin delays through offset period
             error "partition_model: the probe session found no $side $edge path to $name"
           }
           set probe_delay [expr {($side eq "max" ? $period - $probe_slack : $probe_slack) - $offset}]
+          lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
+          lappend tables [table "$indent    " cell_$edge model_load $cell]
+          lappend tables [table "$indent    " ${edge}_transition model_load $transition]
         } else {
-          lassign [dict get $through $name [dict get $group related] $side $edge] delay slew
-          lassign [dict get $::partition_model::probed through $name [dict get $group related] $side $edge] probe_delay probe_slew
+          # A row of the load table at each data slew
+          set cells {}
+          set transitions {}
+          foreach data_slew $::partition_model::data_slews {
+            lassign [dict get $through $name [dict get $group related] $data_slew $side $edge] delay slew
+            lassign [dict get $::partition_model::probed through $name [dict get $group related] $data_slew $side $edge] probe_delay probe_slew
+            lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
+            lappend cells $cell
+            lappend transitions $transition
+          }
+          lappend tables [table_rows "$indent    " cell_$edge model_through $cells]
+          lappend tables [table_rows "$indent    " ${edge}_transition model_through $transitions]
         }
-        lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
-        lappend tables [table "$indent    " cell_$edge model_load $cell]
-        lappend tables [table "$indent    " ${edge}_transition model_load $transition]
       }
       set lines [list "${indent}timing() \{" "$indent  related_pin : \"[dict get $group related]\";"]
       if {$type eq "combinational"} {
@@ -517,6 +541,12 @@ proc partition_model::write_liberty {liberty structure clock_pin offset period c
     "  lu_table_template(model_load) \{" \
     "    variable_1 : total_output_net_capacitance;" \
     "    index_1(\"[values $loads]\");" \
+    "  \}" \
+    "  lu_table_template(model_through) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"[values $data_slews]\");" \
+    "    index_2(\"[values $loads]\");" \
     "  \}"] \n]
 
   set output   {}
