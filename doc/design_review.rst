@@ -120,21 +120,28 @@ No.  Severity  Failing case                                 Fix                 
                within two seconds.
 20   high      The partitions' Liberty views were up to     Views with earliest and latest delay    ``make boundary-models``
                23.1 ps optimistic in hold against flat      arcs, derated constraints and the       (partitions and the block,
-               timing (between partitions at SS), and the   top's clock pad as clock driver         every mode, SS and FF);
-               block had no view of its own for the chip.   (integration notes 9), and a view of    still fails in ``release-10``
-                                                            the whole block.                        on rows of at most 1.6 ps
-                                                                                                    (partitions) and 7.5 ps
-                                                                                                    (block)
+               timing (between partitions at SS), and the   top's clock pad as clock driver, a      every mode, SS and FF):
+               block had no view of its own for the chip.   view of the whole block, and since      failed in ``release-10`` on
+                                                            release-10 load tables drawn through a  rows of at most 4.0 ps
+                                                            10 fF probe, early input capacitance    (partitions) and 7.5 ps
+                                                            of the load pins and through arcs       (block); passes on
+                                                            tabled over input slew (integration     release-10's databases with
+                                                            notes 9).                               the new views
+                                                                                                    (``boundary-4``), not yet
+                                                                                                    in a release run
 21   medium    ``make signoff`` printed ``pass`` for a      Each level's verdict is read from its   ``make verdicts-selftest``
                level that was SIGNOFF OPEN and exited 0.    own report, and the last line says
                                                             whether the block is signed off;
                                                             make's exit status follows it.
 22   medium    The top's worst slew was 318.5 ps against    Repeaters on the wire from each         ``top-slew-1``,
                320 ps on ``scan_out_buffer_2/A``, where     chain's last flop to its scan-out       ``top-views-1`` and
-               every other net kept the flow's 10%          buffer (``SCAN_TAIL_STEP``,             ``release-10``; the margin
-               margin.                                      specification 11.4).                    is still missed elsewhere
-                                                                                                    (304.8 ps top, 301.5 ps
-                                                                                                    switch, ``switch-slew-1``)
+               every other net kept the flow's 10% margin.  buffer (``SCAN_TAIL_STEP``,             ``release-10`` (the margin
+                                                            specification 11.4), and a touch-up     was then missed elsewhere:
+                                                            after the ECO round's last route that   304.8 ps top, 301.5 ps
+                                                            repairs and splits nets still over the  switch); ``slew-touch-1``
+                                                            margin at either corner (specification  keeps it on release-10's
+                                                            11.3).                                  switch and top, not yet in
+                                                                                                    a release run
 23   medium    The testbench ran 943 ps as 944 ps, checked  Exact half periods, checked at every    scratch faults of the
                the rotation step of the allocation and not  rising edge; the fill-in step           bench record
                its fill-in step, and caught a broken drain  predicted from the bases; each tile     (``runs/bench-3.txt``)

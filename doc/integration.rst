@@ -357,7 +357,9 @@ of its load pins alone for early analysis (``rise_capacitance_range`` and
 ``fall_capacitance_range``), since flat timing sees the inner wire behind its
 resistance; a timer that reads one capacitance takes the larger, and is then
 up to 1.6 ps optimistic in hold into a partition (section 9.1). The chip's
-timer must read both Liberty attributes.
+timer must read both Liberty attributes. The through arcs are tables of the
+input's slew (10, 50, 100 and 200 ps) and the load, as the constraints are of
+the data pin's slew.
 
 The views are rebuilt from a clean checkout by ``make signoff``, which builds
 every level to GDS, runs the sign-off and the project's own checks, and ends
@@ -438,14 +440,18 @@ partition's inner net; inputs now take their load pins alone as early
 capacitance. The row between partitions, 23 ps pessimistic, is that same
 lumped capacitance seen late: the two top buffers that drive a bucket's
 ``drain_done`` pin each read 12.7 ps slower in the model. With both changes,
-on release-10's databases (``boundary-3``), the block's view read flat
-timing's slack at every row, and the partitions' views failed 3 rows: +1.1 ps
+on release-10's databases (``boundary-3``), the block's view was nowhere
+optimistic (at most 2.3 ps pessimistic), and the partitions' views failed 3 rows: +1.1 ps
 in hold at FF through ``u_switch`` to ``egr1_valid`` (``func`` and
 ``bist``), and +3.6 ps in setup at SS from ``rst_n`` through ``u_bucket1`` to
-``ing1_ready`` (``shift``), whose through arc is measured at 10 ps of input
-slew where the pin sees 26.6 ps. The early input capacitance made the hold
+``ing1_ready`` (``shift``), whose through arc was measured at 10 ps of input
+slew where the pin sees 26.6 ps. With the through arcs tabled over the
+input's slew as well (``boundary-4``), those rows read +0.4 ps and -0.2 ps,
+and ``make boundary-models`` passed on release-10's databases for the
+partitions' views and the block's. The early input capacitance made the hold
 rows into partitions pessimistic by up to 19.7 ps at SS, and the row between
-partitions stays 24.5 ps pessimistic in setup, within its 25 ps bound.
+partitions stays 24.5 ps pessimistic in setup, within its 25 ps bound and
+nearest to it.
 
 The block's view against flat timing, as model less flat in ps, was as
 follows in ``func`` (``bist`` and ``shift`` alike), on release-9's databases
@@ -484,20 +490,25 @@ Item                Figure
 Boundary models     ``make boundary-models`` fails on 9 rows of the partitions'
                     views and 3 of the block's, at most 1.6 ps (4.0 ps on one
                     shift path through a bucket) and 7.5 ps optimistic
-                    (section 9.1)
+                    (section 9.1); the views of commit 81e1d29 pass it on
+                    release-10's databases, not yet in a release run
 Reset X             the RTL view of ``reset-x`` could not be built in
                     ``release-10`` (Icarus and the switch's concurrent
                     assertions); mended by commit a02692c and passing on the
                     same RTL, not yet in a release run
 Slew margins        the switch keeps 25.3 ps to the 320 ps limit at SS and
                     18.5 ps at FF, the top 15.2 ps at SS, less than the flow's
-                    10% margin (32 ps); the bucket keeps it
+                    10% margin (32 ps); the bucket keeps it; the ECO touch-up
+                    of commit 47c901e keeps it on release-10's switch and top,
+                    not yet in a release run
 ==================  ==============================================================
 
-The chip may time the block with its own Liberty views (``dobelet_a2a``,
+The chip may time release 1.1 with its own Liberty views (``dobelet_a2a``,
 every mode and corner in ``build/handoff``) if it adds 7.5 ps of setup margin
 on the scan outputs at FF and 1.6 ps elsewhere, the largest optimism that
 ``release-10``'s comparison found; or it may time the block flat from its
-netlists and SPEF. The switch's two surviving mutants need report inputs
+netlists and SPEF. The views that commit 81e1d29 writes are nowhere optimistic
+and at most 2.3 ps pessimistic in the block's comparison on release-10's
+databases (``boundary-4``); they need a timer that reads capacitance ranges. The switch's two surviving mutants need report inputs
 that the switch's interface rules exclude, and six assertions check those
 rules in every bench run.

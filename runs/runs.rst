@@ -61,10 +61,10 @@ are unchanged from release-9, so ``doc/layout_bucket.png`` and
 ``doc/layout_switch.png`` stand for both.
 ``slew-touch-1`` ran the ECO step's new touch-up on copies of release-10's
 switch and top (``slew-touch-1.txt``; the WNS there is the flow's own on the
-touch-up's extraction, not sign-off's), and ``boundary-2`` and
-``boundary-3`` compared the views of this work's generator with flat timing
-on release-10's databases (``boundary-2.txt``). None of the four wrote a GDS,
-so none has a picture.
+touch-up's extraction, not sign-off's), and ``boundary-2`` to
+``boundary-4`` compared the views of this work's generator, change by
+change, with flat timing on release-10's databases (``boundary-2.txt``).
+None of them wrote a GDS, so none has a picture.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -140,6 +140,7 @@ slew-touch-1 switch    switch     5_4_eco   +21.7    0      --        0      -- 
 slew-touch-1 top       top        5_4_eco   +8.4     0      --        0      --           ``closure.rst``
 boundary-2             all        6_final   --       --     --        --     --           ``closure.rst``
 boundary-3             all        6_final   --       --     --        --     --           ``closure.rst``
+boundary-4             all        6_final   --       --     --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

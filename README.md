@@ -48,8 +48,9 @@ does (commit a02692c), and its RTL view passes both runs on release 1.1's
 RTL (`runs/release-10.txt`); that change has not been through a release
 run.
 
-Commit 47c901e adds two changes for the items still open, each tried on
-copies of release-10's databases and not yet through a release run:
+Commits 47c901e and 81e1d29 add three changes for the items still open, each
+tried on copies of release-10's databases and none yet through a release
+run:
 
 - The ECO round ends with a touch-up (specification 11.3): pins over the
   flow's 10% slew margin at either corner are repaired, a net that the
@@ -58,39 +59,24 @@ copies of release-10's databases and not yet through a release run:
   (FF) to 282.4 ps, on its top from 304.8 ps to 275.0 ps, with setup and hold
   as before (`slew-touch-1`).
 - The Liberty views draw their load tables through a second measurement at
-  10 fF on every output, and give each input its load pins alone as early
-  capacitance (integration notes 9). On release-10's databases the block's
-  view then matched flat timing on every row (it was 7.5 ps optimistic at
-  `scan_out[20]`), and the partitions' views failed 3 rows instead of 9, at
-  most 3.6 ps optimistic, all on paths through a partition (`boundary-3`).
+  10 fF on every output, give each input its load pins alone as early
+  capacitance, and table each through arc over the input's slew
+  (integration notes 9). On release-10's databases `make boundary-models`
+  then passed for the partitions' views and the block's; the row nearest a
+  bound is 24.5 ps pessimistic against 25 (`boundary-2` to `boundary-4`).
 
-Its release run, `release-11` (`make signoff` from a clean checkout of
-commit 47c901e), was started at 06:31 UTC with the thread counts of the Test
-section; its results are not in this commit.
-
-Since release 1.0 (commit 00e0f2a, run `release-9`), release 1.1 adds:
-
-- `test=bist` ends with reads cut by a core reset and shown by two edges of
-  `test_mode`, which catches the switch's three single-iteration capture
-  mutants (design review section 4, `bench-4`). The switch's mutants rose
-  from 25 to 28 of 30, and the top's `levels` followed.
-- The partitions' Liberty views carry earliest and latest delay arcs,
-  derated constraints and the top's clock pad as clock driver, and the
-  block has a view of its own (integration notes 9). On release-9's
-  databases their worst optimism against flat timing fell from 23.1 to
-  1.8 ps (`boundary-1`).
-- Repeaters on the top's scan tail wires (specification 11.4).
-- `make signoff` prints each level's own verdict and ends with one line that
-  says whether the block is signed off; make's exit status follows it.
-- The testbench runs exactly the 943 ps period, checks the allocation's
-  fill-in step and varies which tile closes its fill last (`bench-3`).
+`release-11`, `make signoff` from a clean checkout of commit 47c901e (the
+touch-up, the load probe and the early input capacitance, without the slew
+tables of the through arcs, which came after it), was started at 06:31 UTC and was still running when this commit
+was made; its results are not in it. The release run of all three changes
+is still to be made.
 
 The bucket and switch partitions came out of release-10 figure for figure as
 in release-9 (their flows are unchanged); the top was rebuilt with the new
 views and repeaters and repeats the scratch run `top-views-1`.
 
-Open (release-10's figures; commit 47c901e's changes above answer part of
-each, and are not yet through a release run):
+Open (release-10's figures; the changes above answer each on copies of
+release-10's databases, and are not yet through a release run):
 
 - `make boundary-models`: release-10's views fail on 9 rows of the
   partitions' (at most 1.6 ps optimistic, and 4.0 ps on the one shift path
@@ -98,12 +84,11 @@ each, and are not yet through a release run):
   in setup at FF at `scan_out[20]`). The causes, read on the paths: the
   views' load tables missed the resistance of the wire to an output port
   (the block's row), an input pin lumps its inner net (the hold row into
-  the switch), and a through arc is measured at one input slew (the shift
-  path, integration notes 9.1). The first two are answered by commit
-  47c901e (`boundary-2`, `boundary-3`); the third is not, and neither is a
-  hold row of 1.1 ps at FF through the switch to `egr1_valid`. The clock pad
-  as an instance in the view session (`views-pad-1`) did not change the arcs
-  and was not kept.
+  the switch), and a through arc was measured at one input slew (the shift
+  path, integration notes 9.1). The three changes above answer them on
+  release-10's databases (`boundary-4`); they have not been through a
+  release run. The clock pad as an instance in the view session
+  (`views-pad-1`) did not change the arcs and was not kept.
 - Slew margins. Every level is within the 320 ps limit, but in release-10
   two keep less than the flow's 10% (288 ps): the switch 301.5 ps at FF
   (`_21185_/B1`, on `net5516`, 43 loads, which the resizer repairs at the
@@ -148,11 +133,10 @@ section 4), which synthesis leaves out (the netlist is unchanged).
 Known weaknesses of the tests: two switch mutants survive (draws 2 and 7),
 both only under reports that break the rules of interface section 4.2, which
 the switch's assertions check in every bench run; the sufficiency of those
-rules is argued, not proved; and the Liberty views stay optimistic on a few
-boundary rows: in release-10 up to 4.0 ps (partitions) and 7.5 ps (block),
-and with commit 47c901e's views on release-10's databases up to 3.6 ps on
-paths through a partition, whose through arcs are measured at one input
-slew (integration notes 9.1, `boundary-3`).
+rules is argued, not proved; and release-10's Liberty views stay optimistic
+on a few boundary rows, up to 4.0 ps (partitions) and 7.5 ps (block); the
+views of this commit passed the comparison on release-10's databases
+(integration notes 9.1, `boundary-4`), not yet in a release run.
 
 ## Tools
 
