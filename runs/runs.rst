@@ -64,7 +64,9 @@ switch and top (``slew-touch-1.txt``; the WNS there is the flow's own on the
 touch-up's extraction, not sign-off's), and ``boundary-2`` to
 ``boundary-4`` compared the views of this work's generator, change by
 change, with flat timing on release-10's databases (``boundary-2.txt``).
-None of them wrote a GDS, so none has a picture.
+None of them wrote a GDS, so none has a picture. ``release-11``
+had not finished when its excerpts were taken (``release-11.txt``), and no
+picture was drawn from it.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -141,6 +143,9 @@ slew-touch-1 top       top        5_4_eco   +8.4     0      --        0      -- 
 boundary-2             all        6_final   --       --     --        --     --           ``closure.rst``
 boundary-3             all        6_final   --       --     --        --     --           ``closure.rst``
 boundary-4             all        6_final   --       --     --        --     --           ``closure.rst``
+release-11 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
+release-11 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
+release-11 top         top        6_final   +21.3    0      0         0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -67,9 +67,23 @@ run:
 
 `release-11`, `make signoff` from a clean checkout of commit 47c901e (the
 touch-up, the load probe and the early input capacitance, without the slew
-tables of the through arcs, which came after it), was started at 06:31 UTC and was still running when this commit
-was made; its results are not in it. The release run of all three changes
-is still to be made.
+tables of the through arcs, which came after it), was started at 06:31 UTC
+and had not finished when this commit was made. By then (`runs/release-11.txt`):
+
+- `a2a_bucket`: SIGNOFF PASS, figure for figure as in release-10 (its
+  touch-up found no pin over the margin);
+- `a2a_switch`: SIGNOFF PASS, setup +21.7 ps, hold +5.4 ps, worst slew
+  282.4 ps at SS and 259.1 ps at FF, inside the flow's 10% margin;
+- `dobelet_a2a`: SIGNOFF PASS (29 checks, `levels` among them), rebuilt
+  with the new views: setup +21.3 ps at SS (release-10 +8.6 ps), hold
+  +11.8 ps at FF (+7.3 ps), shift hold +11.5 ps at FF, worst slew 262.0 ps
+  at FF and 80% of the views' 200 ps pin limit at SS, port skew 26.0 ps,
+  20,455 placed cells, 172.1 mW; its second ECO round found no pin over the
+  margin, so its touch-up had nothing to do.
+
+The own checks, the hand-off and `make boundary-models` were still running.
+
+The release run of all three changes is still to be made.
 
 The bucket and switch partitions came out of release-10 figure for figure as
 in release-9 (their flows are unchanged); the top was rebuilt with the new
