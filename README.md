@@ -81,7 +81,12 @@ and had not finished when this commit was made. By then (`runs/release-11.txt`):
   20,455 placed cells, 172.1 mW; its second ECO round found no pin over the
   margin, so its touch-up had nothing to do.
 
-The own checks, the hand-off and `make boundary-models` were still running.
+Every own check then passed: `scan-shift`, `reset-x` (its RTL view now
+built, both views 2 of 2 runs), `netlist-bist`, `flat-timing` (setup
++20.2 ps at SS, hold +7.0 ps at FF), `clock-tree` (`clk` skew 80.6 ps and
+insertion 449.3 ps at SS), `sram-paths`, `utilization`, `vt-share` and
+`hold-buffers`. The hand-off and `make boundary-models` were still running
+at 11:14 UTC.
 
 The release run of all three changes is still to be made.
 
