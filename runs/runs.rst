@@ -65,8 +65,11 @@ touch-up's extraction, not sign-off's), and ``boundary-2`` to
 ``boundary-4`` compared the views of this work's generator, change by
 change, with flat timing on release-10's databases (``boundary-2.txt``).
 None of them wrote a GDS, so none has a picture. ``release-11``
-had not finished when its excerpts were taken (``release-11.txt``), and no
-picture was drawn from it.
+had not finished when its excerpts were taken (``release-11.txt``); its
+routed block and switch are drawn in ``doc/layout_block_release-11.png``
+and ``doc/layout_switch_release-11.png`` by ``flow/scripts/layout_picture.py``
+(the layers and widths of ``make pictures``). Its bucket repeats release-9's
+and release-10's, so ``doc/layout_bucket.png`` stands for it.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -145,7 +148,7 @@ boundary-3             all        6_final   --       --     --        --     -- 
 boundary-4             all        6_final   --       --     --        --     --           ``closure.rst``
 release-11 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-11 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
-release-11 top         top        6_final   +21.3    0      0         0      --           ``closure.rst``
+release-11 top         top        6_final   +21.3    0      0         0      --           ``closure.rst``, picture
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

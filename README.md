@@ -88,7 +88,18 @@ insertion 449.3 ps at SS), `sram-paths`, `utilization`, `vt-share` and
 `hold-buffers`. The hand-off and `make boundary-models` were still running
 at 11:14 UTC.
 
-The release run of all three changes is still to be made.
+`release-11`'s routed block and switch are drawn in
+`doc/layout_block_release-11.png` and `doc/layout_switch_release-11.png`
+(`flow/scripts/layout_picture.py`, as `make pictures` draws them). Its
+hand-off and `make boundary-models` end with this session unfinished; on
+commit 47c901e's views the comparison is expected to fail on the
+through-partition rows that commit 81e1d29 answers (`boundary-3`).
+
+Closed since release-10, in `release-11` as far as it ran: `reset-x` (its
+RTL view builds and passes) and the 10% slew margin at every level. Open:
+a release run (`make signoff` from a clean checkout) of commit 81e1d29 or
+later, which alone can show `make boundary-models` passing in the same run
+as SIGNOFF PASS at every level and every other own check.
 
 The bucket and switch partitions came out of release-10 figure for figure as
 in release-9 (their flows are unchanged); the top was rebuilt with the new
