@@ -106,6 +106,11 @@ export CAP_MARGIN            = 10
 export ECO_TOUCH_UP          = 1
 export ECO_SPLIT_BUFFER      = BUFx4f_ASAP7_75t_L
 export ECO_SPLIT_RADIUS      = 15
+# The top's second ECO round (top.mk) reads the SDC on its first extraction
+# (ECO_LATE_SDC) and its touch-up repairs setup and hold under these margins
+# as well (ECO_TOUCH_TIMING), routing only the nets that it edits (eco.tcl).
+export ECO_TOUCH_SETUP_MARGIN = 5
+export ECO_TOUCH_HOLD_MARGIN  = 5
 
 # ----------------------------------------------------------------------------
 # Floorplan

@@ -8,8 +8,18 @@
 # repaired, and every signal net is routed again.
 # ECO_INPUT names the database that a round starts from: 5_3_fillcell.odb
 # for the first round, the first round's result for a second one.
+# With ECO_LATE_SDC = 1 the flow's SDC is read after the first extraction
+# (see "Routed parasitics" below).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}] 5_1_grt.sdc
+set late_sdc [env_var_equals ECO_LATE_SDC 1]
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_3_fillcell.odb"}]
+if {$late_sdc} {
+  # load_design reads an SDC: this one is empty.
+  close [open $::env(RESULTS_DIR)/5_4_eco_empty.sdc w]
+  load_design $eco_input 5_4_eco_empty.sdc
+} else {
+  load_design $eco_input 5_1_grt.sdc
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -17,8 +27,13 @@ if {![env_var_exists_and_non_empty ECO_TOUCH_UP] || $::env(ECO_TOUCH_UP) ni {0 1
   utl::error FLW 976 "ECO_TOUCH_UP must be 0 or 1."
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+proc read_flow_sdc {} {
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+if {!$late_sdc} {
+  read_flow_sdc
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -66,6 +81,21 @@ if {[env_var_equals ECO_ESTIMATE_EDITS 1]} {
 }
 define_process_corner -ext_model_index 0 X
 load_parasitics 5_4_eco_before
+# The port budgets count from the registers' mean clock arrival
+# (at_mean_arrival), and the SDC names the register nearest it as each
+# port's reference pin when it is read. Read ahead of the extraction, it
+# picks on estimated wires: in release-12's second round the top's reference
+# pin for clk stood 5.2 ps behind the mean of the extracted wires at SS
+# (7.4 ps on the final route), so hold from the inputs read up to 7 ps
+# better than in sign-off, which picks the register at the mean on the
+# routed tree. Read after it (ECO_LATE_SDC, for a round that doesn't rebuild
+# the tree), the pick is on the routed wires.
+# The SDC's output loads count only once the wires are read again after it.
+if {$late_sdc} {
+  read_flow_sdc
+  read_spef -corner slow $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 report_state "before the round"
 
 # ----------------------------------------------------------------------------
@@ -833,10 +863,39 @@ proc split_slow_nets {block} {
 dict for {name value} $flow_margins {
   set ::env($name) $value
 }
+
+# Routing every net again moves timing too, and nothing repaired it after
+# the round's last route: in release-12 the top's second round repaired hold
+# to +15.0 ps, and its route took 27 ps of wire off the net from
+# port_buffer_26309 to u_ring.g_entry[1].stored[25]/SI, which sign-off then
+# read at -10.2 ps hold (SS). With ECO_TOUCH_TIMING = 1, setup or hold under
+# ECO_TOUCH_SETUP_MARGIN or ECO_TOUCH_HOLD_MARGIN ps on the last extraction
+# is repaired in the touch-up as well.
+proc timing_misses {} {
+  set misses {}
+  if {![env_var_equals ECO_TOUCH_TIMING 1]} {
+    return $misses
+  }
+  sta::find_timing
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup < $::env(ECO_TOUCH_SETUP_MARGIN)} {
+    lappend misses [format "setup %.2f ps" $setup]
+  }
+  if {$hold < $::env(ECO_TOUCH_HOLD_MARGIN)} {
+    lappend misses [format "hold %.2f ps" $hold]
+  }
+  return $misses
+}
+
 set misses [margin_misses]
 puts "eco: worst pins over the flow's margins: [expr {[llength $misses] ? [join $misses {, }] : "none"}]"
+set timing [timing_misses]
+if {[env_var_equals ECO_TOUCH_TIMING 1]} {
+  puts "eco: timing under the touch-up's margins ($::env(ECO_TOUCH_SETUP_MARGIN) ps setup, $::env(ECO_TOUCH_HOLD_MARGIN) ps hold): [expr {[llength $timing] ? [join $timing {, }] : "none"}]"
+}
 
-if {$::env(ECO_TOUCH_UP) == 1 && [llength $misses]} {
+if {$::env(ECO_TOUCH_UP) == 1 && ([llength $misses] || [llength $timing])} {
   set touch_start [clock seconds]
   remove_fillers
 
@@ -852,6 +911,12 @@ if {$::env(ECO_TOUCH_UP) == 1 && [llength $misses]} {
   global_route -start_incremental
   repair_design_free
   split_slow_nets $block
+  if {[llength $timing]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_TOUCH_SETUP_MARGIN)
+    set ::env(HOLD_SLACK_MARGIN)  $::env(ECO_TOUCH_HOLD_MARGIN)
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+  }
 
   # Only new and resized cells may move
   set edited [dict create]
@@ -940,5 +1005,9 @@ if {$::env(ECO_TOUCH_UP) == 1 && [llength $misses]} {
   # reported, and the README gives the worst slew of each level.
   if {[llength $misses]} {
     utl::warn FLW 981 "Pins stay over the flow's margins after the touch-up: [join $misses {, }]."
+  }
+  set timing [timing_misses]
+  if {[llength $timing]} {
+    utl::warn FLW 984 "Timing stays under the touch-up's margins: [join $timing {, }]."
   }
 }
