@@ -200,3 +200,29 @@ of the interface document (a drain started by ``rpt_done`` with no beats, or
 a beat that reaches the table while a drain runs), and six assertions in
 ``a2a_switch`` check those rules in every run of the testbench; the
 synthesized netlist is the same with and without them.
+
+5 Findings of the release runs after release 1.1
+================================================
+
+The release runs of the later commits (``runs/closure.rst``) found the
+following.
+
+===  ========  ===========================================  ======================================  ===========================
+No.  Severity  Failing case                                 Fix                                     Covered by
+===  ========  ===========================================  ======================================  ===========================
+24   high      ``release-12``: the top failed hold by       The top's second ECO round reads the    ``top-touch-2`` on a copy
+               10.2 ps at SS on ``scan_in[2]`` to           SDC after its first extraction, and     of release-12's top: hold
+               ``u_ring.g_entry[1].stored[25]/SI``. Its     its touch-up repairs setup and hold     +14.2 ps; setup -13.6 ps
+               second ECO round repaired hold to +15.0 ps,  under 5 ps after the last route,        left on the ring input
+               then routed every net again, which took      routing only the nets that it edits
+               27 ps of wire off that net, and it had       (specification 11.3).                   (open); no release run yet
+               read its input budgets from a register
+               7.4 ps behind the routed tree's mean
+               clock arrival.
+25   medium    ``release-12``: the partitions' views were   None yet. Read on the path, the view    ``make boundary-models``
+               1.2 ps optimistic in setup from the          gives 0.9 ps less than flat timing      (open)
+               switch's ``top_rpt_valid[3]`` to the top     from the input of the top's trunk
+               at SS, against the 1.0 ps bound.             buffer ahead of the switch's ``clk``
+                                                            pin to the output pin (integration
+                                                            notes 9.1).
+===  ========  ===========================================  ======================================  ===========================

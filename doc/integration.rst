@@ -482,25 +482,27 @@ of commit b7ee495 the top's sign-off on release-9's routed top read hold
 Release 1.1 (commit be711a7, run ``release-10``) is SIGNOFF PASS at
 ``a2a_bucket``, ``a2a_switch`` and ``dobelet_a2a``, and ``signoff/pending``
 is empty. The block is not signed off, because two of the project's checks
-failed in that run. The items left are listed below.
+failed in that run. In the release run of commit 32dec76 (``release-12``)
+``reset-x`` passed, ``make boundary-models`` failed on one row and the top
+failed on hold. The items left are listed below.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Boundary models     ``make boundary-models`` fails on 9 rows of the partitions'
-                    views and 3 of the block's, at most 1.6 ps (4.0 ps on one
-                    shift path through a bucket) and 7.5 ps optimistic
-                    (section 9.1); the views of commit 81e1d29 pass it on
-                    release-10's databases, not yet in a release run
-Reset X             the RTL view of ``reset-x`` could not be built in
-                    ``release-10`` (Icarus and the switch's concurrent
-                    assertions); mended by commit a02692c and passing on the
-                    same RTL, not yet in a release run
-Slew margins        the switch keeps 25.3 ps to the 320 ps limit at SS and
-                    18.5 ps at FF, the top 15.2 ps at SS, less than the flow's
-                    10% margin (32 ps); the bucket keeps it; the ECO touch-up
-                    of commit 47c901e keeps it on release-10's switch and top,
-                    not yet in a release run
+Top hold            ``release-12``: -10.2 ps at SS, -6.9 ps at FF, one endpoint
+                    (``scan_in[2]`` to ``u_ring.g_entry[1].stored[25]/SI``),
+                    left by the second ECO round's route; the round's late
+                    SDC and timing touch-up (specification 11.3) are tried on
+                    a copy of release-12's top (``top-touch-2``), not yet in a
+                    release run
+Boundary models     ``release-12``: the block's views pass; the partitions'
+                    fail on one row, setup from ``u_switch``'s
+                    ``top_rpt_valid[3]`` to the top, 1.2 ps optimistic at SS
+                    (section 9.1); release-10's failed on 9 rows (at most
+                    4.0 ps) and 3 of the block's (7.5 ps)
+Reset X             closed: its RTL view builds and passes in ``release-12``
+Slew margins        closed: every level keeps the flow's 10% in
+                    ``release-12`` (257.3, 282.4 and 262.2 ps against 320 ps)
 ==================  ==============================================================
 
 The chip may time release 1.1 with its own Liberty views (``dobelet_a2a``,
@@ -509,6 +511,7 @@ on the scan outputs at FF and 1.6 ps elsewhere, the largest optimism that
 ``release-10``'s comparison found; or it may time the block flat from its
 netlists and SPEF. The views that commit 81e1d29 writes are nowhere optimistic
 and at most 2.3 ps pessimistic in the block's comparison on release-10's
-databases (``boundary-4``); they need a timer that reads capacitance ranges. The switch's two surviving mutants need report inputs
+databases (``boundary-4``), and they passed ``make boundary-models`` in
+``release-12``; they need a timer that reads capacitance ranges. The switch's two surviving mutants need report inputs
 that the switch's interface rules exclude, and six assertions check those
 rules in every bench run.

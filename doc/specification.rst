@@ -779,6 +779,26 @@ touch-up split ``net5516`` (16 of its 43 loads) and the top's repair
 buffered the net into ``wire2106/A``; the worst slews fell to 282.4 ps and
 275.0 ps, with setup and hold as before (``runs/slew-touch-1.txt``).
 
+The same route moves timing. In ``release-12`` the top's second round
+repaired hold to +15.0 ps in its own view, and its route took 27 ps of wire
+off the net from ``port_buffer_26309`` to ``u_ring.g_entry[1].stored[25]/SI``,
+which sign-off then read at -10.2 ps of hold at SS. The round had also read
+the SDC ahead of its extraction, so the reference pin of its input budgets,
+the register nearest the mean clock arrival when the SDC is read
+(``at_mean_arrival``), stood 7.4 ps behind the mean of the routed tree, and
+hold from the inputs read that much better than in sign-off. The top's
+second round therefore reads the SDC after its first extraction
+(``ECO_LATE_SDC``; the first round rebuilds part of the tree after reading
+it and keeps the old order), and its touch-up also repairs setup and hold
+that the last extraction reads under ``ECO_TOUCH_SETUP_MARGIN`` and
+``ECO_TOUCH_HOLD_MARGIN`` (5 ps each, ``ECO_TOUCH_TIMING``), with the same
+rules: only edited cells move and only their nets are routed again. The
+partitions' rounds are unchanged. On a copy of release-12's top
+(``top-touch-2``) this closed the hold miss (+14.2 ps at worst in sign-off)
+and left setup -13.6 ps at SS on the count ring's input paths, whose last
+net, 56 loads on one ``BUFx24``, came out about 26 ps slower after each
+route than the repair ahead of it had read (``runs/closure.rst``).
+
 11.4 Scan order
 ---------------
 
@@ -1265,3 +1285,12 @@ partitions repeat release 1.0 (commit 00e0f2a, ``release-9``) figure for
 figure; the top was rebuilt with the views of integration notes 9 and the
 scan tail repeaters of section 11.4, and its setup margin fell from +24.9 ps
 to +8.6 ps.
+
+The release run of commit 32dec76 (``release-12``, 285 minutes) gave SIGNOFF
+PASS at ``a2a_bucket`` and ``a2a_switch``, with the same databases as the
+unfinished ``release-11`` of commit 47c901e, and SIGNOFF FAIL at
+``dobelet_a2a`` on hold alone (-10.2 ps at SS on one endpoint, section
+11.3); ``flat-timing`` failed on the same endpoint and ``make
+boundary-models`` on one row (integration notes 10). Every other project
+check passed, ``reset-x`` among them, and every level kept the flow's 10%
+slew margin. Release 1.1 stays commit be711a7.

@@ -70,6 +70,12 @@ routed block and switch are drawn in ``doc/layout_block_release-11.png``
 and ``doc/layout_switch_release-11.png`` by ``flow/scripts/layout_picture.py``
 (the layers and widths of ``make pictures``). Its bucket repeats release-9's
 and release-10's, so ``doc/layout_bucket.png`` stands for it.
+``release-12`` ran to its end (``release-12.txt``); its partitions are bit
+for bit release-11's, so ``doc/layout_switch_release-11.png`` stands for its
+switch, and its routed block is drawn in ``doc/layout_block_release-12.png``
+the same way. ``top-touch-1`` and ``top-touch-2`` are ECO sessions on a copy
+of release-12's top (``top-touch.txt``): the first, a touch-up in a session
+of its own, stopped in its route; the second is the change that was kept.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -149,6 +155,11 @@ boundary-4             all        6_final   --       --     --        --     -- 
 release-11 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
 release-11 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
 release-11 top         top        6_final   +21.3    0      0         0      --           ``closure.rst``, picture
+release-12 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
+release-12 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
+release-12 top         top        6_final   +3.2     0      0         0      --           ``closure.rst``, picture
+top-touch-1            top        5_4_eco   --       --     --        --     --           ``closure.rst``
+top-touch-2            top        6_final   -13.6    -46.8  --        0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

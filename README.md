@@ -20,111 +20,67 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 ## Status
 
 **Release 1.1 is commit be711a7, and every level is SIGNOFF PASS. The block
-is not signed off as a whole**: in the release run two of the project's own
-checks failed, `reset-x` (its RTL view could not be built, fixed since by
-commit a02692c and passing on the same RTL) and `make boundary-models` (the
-views' last picoseconds of optimism, see Open below). `signoff/pending` is
-empty.
+is not signed off as a whole**: in its release run, `release-10`, two of the
+project's own checks failed, `reset-x` and `make boundary-models`.
+`signoff/pending` is empty. The table below gives release-10's figures
+(`runs/release-10.txt`, `runs/signoff.csv`).
 
-The release run is `release-10`: `make signoff` from a clean checkout of
-commit be711a7 with an empty `build/`, recorded in `runs/closure.rst` with
-report excerpts in `runs/release-10.txt` and its figures in
-`runs/signoff.csv`. The figures below are release-10's unless a row names
-another run. It gave:
+Two release runs of later commits followed, each `make signoff` from a
+clean checkout with an empty `build/` (`runs/closure.rst`):
 
-- `a2a_bucket`: SIGNOFF PASS (27 checks passed);
-- `a2a_switch`: SIGNOFF PASS (26 checks passed; mutants 28 of 30);
-- `dobelet_a2a`: SIGNOFF PASS (29 checks passed, `levels` among them);
-- own checks: `scan-shift`, `netlist-bist`, `flat-timing`, `clock-tree`,
-  `sram-paths`, `utilization`, `vt-share`, `hold-buffers` and `handoff` (56
-  views) passed; `reset-x` failed, because Icarus could not parse the
-  switch's concurrent assertions in the RTL view (its netlist view passed);
-  `boundary-models` failed;
-- last line: `signoff: the block is NOT signed off: reset-x failed,
-  boundary-models failed` (exit 2), after 256 minutes.
+- `release-11` (commit 47c901e) was stopped before its end, after SIGNOFF
+  PASS at all three levels and every own check up to the hand-off
+  (`runs/release-11.txt`).
+- `release-12` (commit 32dec76, the views of integration notes 9 and the
+  touch-up of specification 11.3) ran to its end in 285 minutes
+  (`runs/release-12.txt`): `a2a_bucket` SIGNOFF PASS (27 checks) and
+  `a2a_switch` SIGNOFF PASS (26 checks, mutants 28 of 30), both bit for bit
+  as in release-11; `dobelet_a2a` SIGNOFF FAIL on `slack` alone, with hold
+  -10.2 ps at SS (-6.9 ps at FF) on one endpoint, `scan_in[2]` to
+  `u_ring.g_entry[1].stored[25]/SI`, and setup +3.2 ps at SS; `flat-timing`
+  failed on the same endpoint (-13.5 ps at SS); `make boundary-models`
+  failed on one row of the partitions' views (setup from the switch's
+  `top_rpt_valid[3]` to the top, 1.2 ps optimistic against 1.0 ps) and
+  passed for the block's views; every other own check passed, `reset-x`,
+  `clock-tree` (`clk` skew 77.6 ps, insertion 426.0 ps at SS) and `handoff`
+  among them. Each level kept the flow's 10% slew margin: worst slews
+  257.3 ps (bucket, SS), 282.4 ps (switch, SS) and 262.2 ps (top, FF),
+  against 320 ps. Last line: `signoff: the block is NOT signed off:
+  dobelet_a2a FAIL, flat-timing failed, boundary-models failed`.
 
-`reset-x` now reads the RTL without its concurrent assertions, as synthesis
-does (commit a02692c), and its RTL view passes both runs on release 1.1's
-RTL (`runs/release-10.txt`); that change has not been through a release
-run.
+The top's hold miss came from its second ECO round, which routes every net
+again after its repair: that route took 27 ps of wire off the net into the
+`SI` pin, and nothing repaired timing after it. The round had also read the
+SDC before its extraction, so its input budgets counted from a register
+7.4 ps behind the routed tree's mean clock arrival, where sign-off counts
+from the mean (`runs/closure.rst`, "Release run 12"). Commit 08947b0
+reads the SDC after the extraction in that round and lets its touch-up
+repair setup and hold under 5 ps as well as slew, routing only the nets that
+it edits (specification 11.3). On a copy of release-12's top (`top-touch-2`,
+`runs/top-touch.txt`) the hold miss closed: sign-off read hold +14.2 ps
+at worst. Setup then failed by 13.6 ps at SS on five registers of the count
+ring's entry 0, from `ring_in_valid` through `place3328`, a `BUFx24` that
+drives 56 loads over up to 62 ps of wire; each route moved the path's setup
+by about 26 ps from what the repair ahead of it had read.
+The top is not closed by that change alone.
 
-Commits 47c901e and 81e1d29 add three changes for the items still open, each
-tried on copies of release-10's databases and none yet through a release
-run:
+Open:
 
-- The ECO round ends with a touch-up (specification 11.3): pins over the
-  flow's 10% slew margin at either corner are repaired, a net that the
-  resizer leaves gets a buffer for its far loads, and only the edited nets
-  are routed again. On release-10's switch the worst slew fell from 301.5 ps
-  (FF) to 282.4 ps, on its top from 304.8 ps to 275.0 ps, with setup and hold
-  as before (`slew-touch-1`).
-- The Liberty views draw their load tables through a second measurement at
-  10 fF on every output, give each input its load pins alone as early
-  capacitance, and table each through arc over the input's slew
-  (integration notes 9). On release-10's databases `make boundary-models`
-  then passed for the partitions' views and the block's; the row nearest a
-  bound is 24.5 ps pessimistic against 25 (`boundary-2` to `boundary-4`).
-
-`release-11`, `make signoff` from a clean checkout of commit 47c901e (the
-touch-up, the load probe and the early input capacitance, without the slew
-tables of the through arcs, which came after it), was started at 06:31 UTC
-and had not finished when this commit was made. By then (`runs/release-11.txt`):
-
-- `a2a_bucket`: SIGNOFF PASS, figure for figure as in release-10 (its
-  touch-up found no pin over the margin);
-- `a2a_switch`: SIGNOFF PASS, setup +21.7 ps, hold +5.4 ps, worst slew
-  282.4 ps at SS and 259.1 ps at FF, inside the flow's 10% margin;
-- `dobelet_a2a`: SIGNOFF PASS (29 checks, `levels` among them), rebuilt
-  with the new views: setup +21.3 ps at SS (release-10 +8.6 ps), hold
-  +11.8 ps at FF (+7.3 ps), shift hold +11.5 ps at FF, worst slew 262.0 ps
-  at FF and 80% of the views' 200 ps pin limit at SS, port skew 26.0 ps,
-  20,455 placed cells, 172.1 mW; its second ECO round found no pin over the
-  margin, so its touch-up had nothing to do.
-
-Every own check then passed: `scan-shift`, `reset-x` (its RTL view now
-built, both views 2 of 2 runs), `netlist-bist`, `flat-timing` (setup
-+20.2 ps at SS, hold +7.0 ps at FF), `clock-tree` (`clk` skew 80.6 ps and
-insertion 449.3 ps at SS), `sram-paths`, `utilization`, `vt-share` and
-`hold-buffers`. The hand-off and `make boundary-models` were still running
-at 11:14 UTC.
-
-`release-11`'s routed block and switch are drawn in
-`doc/layout_block_release-11.png` and `doc/layout_switch_release-11.png`
-(`flow/scripts/layout_picture.py`, as `make pictures` draws them). Its
-hand-off and `make boundary-models` end with this session unfinished; on
-commit 47c901e's views the comparison is expected to fail on the
-through-partition rows that commit 81e1d29 answers (`boundary-3`).
-
-Closed since release-10, in `release-11` as far as it ran: `reset-x` (its
-RTL view builds and passes) and the 10% slew margin at every level. Open:
-a release run (`make signoff` from a clean checkout) of commit 81e1d29 or
-later, which alone can show `make boundary-models` passing in the same run
-as SIGNOFF PASS at every level and every other own check.
-
-The bucket and switch partitions came out of release-10 figure for figure as
-in release-9 (their flows are unchanged); the top was rebuilt with the new
-views and repeaters and repeats the scratch run `top-views-1`.
-
-Open (release-10's figures; the changes above answer each on copies of
-release-10's databases, and are not yet through a release run):
-
-- `make boundary-models`: release-10's views fail on 9 rows of the
-  partitions' (at most 1.6 ps optimistic, and 4.0 ps on the one shift path
-  from `rst_n` through a bucket to `ing1_ready`) and 3 of the block's (7.5 ps
-  in setup at FF at `scan_out[20]`). The causes, read on the paths: the
-  views' load tables missed the resistance of the wire to an output port
-  (the block's row), an input pin lumps its inner net (the hold row into
-  the switch), and a through arc was measured at one input slew (the shift
-  path, integration notes 9.1). The three changes above answer them on
-  release-10's databases (`boundary-4`); they have not been through a
-  release run. The clock pad as an instance in the view session
-  (`views-pad-1`) did not change the arcs and was not kept.
-- Slew margins. Every level is within the 320 ps limit, but in release-10
-  two keep less than the flow's 10% (288 ps): the switch 301.5 ps at FF
-  (`_21185_/B1`, on `net5516`, 43 loads, which the resizer repairs at the
-  slow corner only) and the top 304.8 ps at SS (`wire2106/A`, on the
-  `scan_in[19]` input wire). The bucket keeps it (257.3 ps). The touch-up of
-  commit 47c901e keeps it on copies of both (`slew-touch-1`).
+- The top's timing after its last route: the ring input paths through
+  `place3328` (setup -13.6 ps in `top-touch-2`), then a release run, which
+  alone can show SIGNOFF PASS at every level with every own check passed.
+- `make boundary-models`: one partition row 1.2 ps optimistic on
+  release-12's top. Read on the path (`runs/release-12.txt`): from the input
+  of the top's `clock_trunk_12`, which drives the switch's `clk` pin, to the
+  switch's `top_rpt_valid[3]` pin the view reads 0.9 ps less than flat
+  timing, and the wire from that pin to `eco_out_buffer_85` 0.3 ps less.
+  The views measure the clock arcs through a `BUFx12` that drives the pin
+  from a 15 ps edge, less that buffer's delay into the lumped pin
+  (integration notes 9); the trunk buffer there drives 17.9 fF and takes
+  27.5 ps in the model against 24.1 ps in flat timing. Not yet changed.
+- The partition-to-partition setup row stays 23.7 ps pessimistic at SS
+  against its 25 ps bound (lumped input capacitance of the buckets'
+  `drain_done` pins, integration notes 9.1).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -132,7 +88,7 @@ release-10's databases, and are not yet through a release run):
 | BIST of all macros | within 20,000 cycles | 5,172 cycles | `signoff` `bench`, `make netlist-bist` | met |
 | Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top +8.6 ps (all at SS) | `signoff run` per level | met |
 | Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +7.3 ps (all at FF) | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | met at every level; worst 257.3 ps (bucket), 301.5 ps (switch, FF), 304.8 ps (top, SS), limit 320 | `signoff` `electrical` | met; 10% flow margin open at switch and top |
+| Slew, capacitance | Liberty and SDC limits | met at every level; worst 257.3 ps (bucket), 301.5 ps (switch, FF), 304.8 ps (top, SS), limit 320 | `signoff` `electrical` | met; release-12 keeps the 10% flow margin at every level (257.3, 282.4 and 262.2 ps) |
 | Clock port skew | 5% of the period | met at every level; top 17.0 ps | `signoff` `clocks` | met |
 | Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 69.7 ps at SS, 67.2 at TT, 67.1 at FF, insertion 440.3 ps; `axi_clk` 20.0 ps, 410.7 ps | `make clock-tree` | met |
 | Flat timing over both levels | slack not negative | setup +7.2 ps at SS; hold +7.0 ps at FF | `make flat-timing` | met |
@@ -144,7 +100,8 @@ release-10's databases, and are not yet through a release run):
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 172.0 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-`release-10` took 256 minutes with the thread counts of the Test section.
+`release-10` took 256 minutes and `release-12` 285 minutes with the thread
+counts of the Test section.
 The layout pictures (`make pictures`) are drawn from release-10's build;
 the floorplan figure, the IR map and the hand-off tables in `doc/handoff`
 from release-9's, whose partitions release-10 repeats. The earlier release runs, `release-1`
@@ -163,10 +120,10 @@ section 4), which synthesis leaves out (the netlist is unchanged).
 Known weaknesses of the tests: two switch mutants survive (draws 2 and 7),
 both only under reports that break the rules of interface section 4.2, which
 the switch's assertions check in every bench run; the sufficiency of those
-rules is argued, not proved; and release-10's Liberty views stay optimistic
-on a few boundary rows, up to 4.0 ps (partitions) and 7.5 ps (block); the
-views of this commit passed the comparison on release-10's databases
-(integration notes 9.1, `boundary-4`), not yet in a release run.
+rules is argued, not proved; and the partitions' Liberty views are 1.2 ps
+optimistic on one boundary row in `release-12` (setup from the switch's
+`top_rpt_valid[3]` to the top, bound 1.0 ps), where the block's views
+passed (integration notes 9.1 and 10).
 
 ## Tools
 
@@ -203,9 +160,9 @@ signed off: every level SIGNOFF PASS and every check passed. make exits 0
 only then.
 It takes hours and runs outside CI; `release-10` used
 `make -j3 signoff NUM_CORES=10 NUM_CORES_a2a_bucket=4 NUM_CORES_a2a_switch=10 SIGNOFF_CORES=5 CHECK_JOBS=3 HANDOFF_JOBS=3`,
-and `release-11` the same flow thread counts with `SIGNOFF_CORES=8
-CHECK_JOBS=5 HANDOFF_JOBS=6`, which change only how many checks run side by
-side.
+and `release-11` and `release-12` the same flow thread counts with
+`SIGNOFF_CORES=8 CHECK_JOBS=5 HANDOFF_JOBS=6`, which change only how many
+checks run side by side.
 `make handoff` writes GDS, DEF, LEF, Liberty per corner and mode, netlists
 with and without physical cells, SPEF per corner and SDC per mode into
 `build/handoff/`, from the databases that sign-off judged. `make
