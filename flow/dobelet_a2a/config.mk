@@ -111,6 +111,9 @@ export ECO_SPLIT_RADIUS      = 15
 # as well (ECO_TOUCH_TIMING), routing only the nets that it edits (eco.tcl).
 export ECO_TOUCH_SETUP_MARGIN = 5
 export ECO_TOUCH_HOLD_MARGIN  = 5
+# Nets of more than this many loads keep their routed wires through the
+# touch-up's timing repair (eco.tcl).
+export ECO_TOUCH_KEEP_FANOUT  = 16
 
 # ----------------------------------------------------------------------------
 # Floorplan

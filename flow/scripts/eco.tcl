@@ -895,7 +895,12 @@ if {[env_var_equals ECO_TOUCH_TIMING 1]} {
   puts "eco: timing under the touch-up's margins ($::env(ECO_TOUCH_SETUP_MARGIN) ps setup, $::env(ECO_TOUCH_HOLD_MARGIN) ps hold): [expr {[llength $timing] ? [join $timing {, }] : "none"}]"
 }
 
-if {$::env(ECO_TOUCH_UP) == 1 && ([llength $misses] || [llength $timing])} {
+# ECO_TOUCH_ROUNDS touch-ups at most (1 unless set) run while a miss stays.
+set touch_rounds [expr {[env_var_exists_and_non_empty ECO_TOUCH_ROUNDS] ? $::env(ECO_TOUCH_ROUNDS) : 1}]
+set touch_round 0
+while {$::env(ECO_TOUCH_UP) == 1 && ([llength $misses] || [llength $timing]) && $touch_round < $touch_rounds} {
+  incr touch_round
+  puts "eco: touch-up $touch_round of at most $touch_rounds"
   set touch_start [clock seconds]
   remove_fillers
 
@@ -912,9 +917,39 @@ if {$::env(ECO_TOUCH_UP) == 1 && ([llength $misses] || [llength $timing])} {
   repair_design_free
   split_slow_nets $block
   if {[llength $timing]} {
+    # The resizer times a net that it edits on placement estimates, and an
+    # edit at any of a net's pins routes the whole net again. In top-touch-2
+    # one pin swap read +15.2 ps of setup on those estimates and -10.6 ps
+    # once routed, on paths through place3328's net (56 loads), whose wire
+    # to its far load took 62 ps; the first move tried on it with the net
+    # kept was a pin swap at its load _19840_. Nets with more than
+    # ECO_TOUCH_KEEP_FANOUT loads are therefore kept as routed (dont_touch)
+    # while timing is repaired, so that the resizer keeps their extracted
+    # wires and edits around them.
+    set kept {}
+    if {[env_var_exists_and_non_empty ECO_TOUCH_KEEP_FANOUT]} {
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && ![$net isDoNotTouch] && [llength [$net getITerms]] > $::env(ECO_TOUCH_KEEP_FANOUT) + 1
+            && [$net getSigType] eq "SIGNAL"} {
+          $net setDoNotTouch 1
+          lappend kept $net
+        }
+      }
+      puts "eco: [llength $kept] nets of more than $::env(ECO_TOUCH_KEEP_FANOUT) loads kept as routed"
+    }
     set ::env(SETUP_SLACK_MARGIN) $::env(ECO_TOUCH_SETUP_MARGIN)
     set ::env(HOLD_SLACK_MARGIN)  $::env(ECO_TOUCH_HOLD_MARGIN)
-    repair_timing_helper -setup
+    if {[llength $kept]} {
+      # A pin swap, a clone or a buffer removal at a kept net stops the
+      # database (ODB-0372, a dont_touch net's pin disconnected).
+      repair_timing_helper -setup -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    } else {
+      repair_timing_helper -setup
+    }
+    foreach net $kept {
+      $net setDoNotTouch 0
+    }
+    # Hold buffers go at the loads, which a kept net would refuse.
     repair_timing_helper -hold
   }
 
@@ -1000,14 +1035,14 @@ if {$::env(ECO_TOUCH_UP) == 1 && ([llength $misses] || [llength $timing])} {
   load_parasitics 5_4_eco_after
   report_state "after the touch-up"
   set misses [margin_misses]
-  puts "eco: touch-up took [expr {[clock seconds] - $touch_start}] s"
-  # Sign-off judges the limits themselves; a margin still missed is
-  # reported, and the README gives the worst slew of each level.
-  if {[llength $misses]} {
-    utl::warn FLW 981 "Pins stay over the flow's margins after the touch-up: [join $misses {, }]."
-  }
   set timing [timing_misses]
-  if {[llength $timing]} {
-    utl::warn FLW 984 "Timing stays under the touch-up's margins: [join $timing {, }]."
-  }
+  puts "eco: touch-up took [expr {[clock seconds] - $touch_start}] s"
+}
+# Sign-off judges the limits themselves; a margin still missed is reported,
+# and the README gives the worst slew of each level.
+if {$touch_round > 0 && [llength $misses]} {
+  utl::warn FLW 981 "Pins stay over the flow's margins after the touch-up: [join $misses {, }]."
+}
+if {$touch_round > 0 && [llength $timing]} {
+  utl::warn FLW 984 "Timing stays under the touch-up's margins: [join $timing {, }]."
 }
