@@ -212,12 +212,12 @@ No.  Severity  Failing case                                 Fix                 
 ===  ========  ===========================================  ======================================  ===========================
 24   high      ``release-12``: the top failed hold by       The top's second ECO round reads the    ``top-touch-2`` on a copy
                10.2 ps at SS on ``scan_in[2]`` to           SDC after its first extraction, and     of release-12's top: hold
-               ``u_ring.g_entry[1].stored[25]/SI``. Its     its touch-up repairs setup and hold     +14.2 ps; setup -13.6 ps
-               second ECO round repaired hold to +15.0 ps,  under 5 ps after the last route,        left on the ring input
-               then routed every net again, which took      routing only the nets that it edits
-               27 ps of wire off that net, and it had       (specification 11.3).                   (open); no release run yet
-               read its input budgets from a register
-               7.4 ps behind the routed tree's mean
+               ``u_ring.g_entry[1].stored[25]/SI``. Its     its touch-up repairs setup and hold     +14.2 ps, setup -13.6 ps;
+               second ECO round repaired hold to +15.0 ps,  under 5 ps after the last route,        ``top-touch-4``: setup
+               then routed every net again, which took      routing only the nets that it edits,    +6.2 ps, hold +14.2 ps in
+               27 ps of wire off that net, and it had       with nets of more than 16 loads kept    sign-off's timing; no
+               read its input budgets from a register       as routed through its setup repair      release run yet
+               7.4 ps behind the routed tree's mean         (specification 11.3).
                clock arrival.
 25   medium    ``release-12``: the partitions' views were   None yet. Read on the path, the view    ``make boundary-models``
                1.2 ps optimistic in setup from the          gives 0.9 ps less than flat timing      (open)

@@ -491,9 +491,10 @@ Item                Figure
 ==================  ==============================================================
 Top hold            ``release-12``: -10.2 ps at SS, -6.9 ps at FF, one endpoint
                     (``scan_in[2]`` to ``u_ring.g_entry[1].stored[25]/SI``),
-                    left by the second ECO round's route; the round's late
-                    SDC and timing touch-up (specification 11.3) are tried on
-                    a copy of release-12's top (``top-touch-2``), not yet in a
+                    left by the second ECO round's route; with the round's
+                    late SDC and timing touch-up (specification 11.3) a copy
+                    of release-12's top read setup +6.2 ps and hold +14.2 ps
+                    in sign-off's timing (``top-touch-4``), not yet in a
                     release run
 Boundary models     ``release-12``: the block's views pass; the partitions'
                     fail on one row, setup from ``u_switch``'s

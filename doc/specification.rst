@@ -797,7 +797,14 @@ partitions' rounds are unchanged. On a copy of release-12's top
 (``top-touch-2``) this closed the hold miss (+14.2 ps at worst in sign-off)
 and left setup -13.6 ps at SS on the count ring's input paths, whose last
 net, 56 loads on one ``BUFx24``, came out about 26 ps slower after each
-route than the repair ahead of it had read (``runs/closure.rst``).
+route than the repair ahead of it had read (``runs/closure.rst``). The
+touch-up therefore keeps every net of more than ``ECO_TOUCH_KEEP_FANOUT``
+loads (16 at the top) as routed through its setup repair, so that the
+resizer times it on its extracted wires, without pin swaps, clones or
+buffer removals then, which the database refuses at such a net; and the top
+allows two touch-ups (``ECO_TOUCH_ROUNDS``). On the same copy
+(``top-touch-4``) the repair and its route agreed within 2 ps, and sign-off's
+timing read setup +6.2 ps and hold +14.2 ps.
 
 11.4 Scan order
 ---------------

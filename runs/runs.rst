@@ -73,9 +73,12 @@ and release-10's, so ``doc/layout_bucket.png`` stands for it.
 ``release-12`` ran to its end (``release-12.txt``); its partitions are bit
 for bit release-11's, so ``doc/layout_switch_release-11.png`` stands for its
 switch, and its routed block is drawn in ``doc/layout_block_release-12.png``
-the same way. ``top-touch-1`` and ``top-touch-2`` are ECO sessions on a copy
+the same way. ``top-touch-1`` to ``top-touch-4`` are ECO sessions on a copy
 of release-12's top (``top-touch.txt``): the first, a touch-up in a session
-of its own, stopped in its route; the second is the change that was kept.
+of its own, stopped in its route; the second is commit 08947b0's second
+round, the third stopped on ODB-0372, and the fourth is commit ec238f8's
+second round, judged by sign-off's ``slack``, ``electrical`` and ``clocks``
+checks. None was drawn.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -160,6 +163,8 @@ release-12 switch      switch     6_final   +21.7    0      0         0      4,5
 release-12 top         top        6_final   +3.2     0      0         0      --           ``closure.rst``, picture
 top-touch-1            top        5_4_eco   --       --     --        --     --           ``closure.rst``
 top-touch-2            top        6_final   -13.6    -46.8  --        0      --           ``closure.rst``
+top-touch-3            top        5_4_eco   --       --     --        --     --           ``closure.rst``
+top-touch-4            top        6_final   +6.2     0      --        0      --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

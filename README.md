@@ -61,14 +61,22 @@ it edits (specification 11.3). On a copy of release-12's top (`top-touch-2`,
 at worst. Setup then failed by 13.6 ps at SS on five registers of the count
 ring's entry 0, from `ring_in_valid` through `place3328`, a `BUFx24` that
 drives 56 loads over up to 62 ps of wire; each route moved the path's setup
-by about 26 ps from what the repair ahead of it had read.
-The top is not closed by that change alone.
+by about 26 ps from what the repair ahead of it had read. Commit ec238f8
+therefore keeps every net of more than 16 loads as routed (dont_touch)
+through the touch-up's setup repair, so that the resizer times it on its
+extracted wires and edits around it, and lets the touch-up run twice. On
+the same copy (`top-touch-4`) the repair and the route then agreed within
+2 ps, and sign-off's `slack`, `electrical` and `clocks` checks passed on the
+result: setup +6.2 ps at SS (+90.6 ps TT, +128.8 ps FF), hold +14.3 ps at SS
+and +14.4 ps at FF (+14.2 ps in `shift`), worst slew 266.6 ps (TT) against
+320 ps, port skew 23.6 ps. A full sign-off run of that copy was still running when this was written.
 
 Open:
 
-- The top's timing after its last route: the ring input paths through
-  `place3328` (setup -13.6 ps in `top-touch-2`), then a release run, which
-  alone can show SIGNOFF PASS at every level with every own check passed.
+- A release run (`make signoff` from a clean checkout) of commit ec238f8 or
+  later: only it can show SIGNOFF PASS at every level with every own check
+  passed, `flat-timing` and `boundary-models` among them, in one run. The
+  touch-up's changes were tried on a copy of release-12's top only.
 - `make boundary-models`: one partition row 1.2 ps optimistic on
   release-12's top. Read on the path (`runs/release-12.txt`): from the input
   of the top's `clock_trunk_12`, which drives the switch's `clk` pin, to the
