@@ -69,7 +69,13 @@ the same copy (`top-touch-4`) the repair and the route then agreed within
 2 ps, and sign-off's `slack`, `electrical` and `clocks` checks passed on the
 result: setup +6.2 ps at SS (+90.6 ps TT, +128.8 ps FF), hold +14.3 ps at SS
 and +14.4 ps at FF (+14.2 ps in `shift`), worst slew 266.6 ps (TT) against
-320 ps, port skew 23.6 ps. A full sign-off run of that copy was still running when this was written.
+320 ps, port skew 23.6 ps. A full sign-off run of that copy passed 28 checks, `drc`, `lvs` and `ir`
+among them, and failed `levels` and `record` only because the scratch
+build held no sign-off run of the partitions (its `ir`, 0.74%, lacked their
+power for the same reason); with release-12's partition
+runs linked in, `levels`, `record` and `power` (172.07 mW) passed. `make
+flat-timing` on it passed: setup +12.0 ps at SS, hold +7.0 ps at FF. These
+are scratch results, not a release run.
 
 Open:
 
