@@ -77,8 +77,10 @@ the same way. ``top-touch-1`` to ``top-touch-4`` are ECO sessions on a copy
 of release-12's top (``top-touch.txt``): the first, a touch-up in a session
 of its own, stopped in its route; the second is commit 08947b0's second
 round, the third stopped on ODB-0372, and the fourth is commit ec238f8's
-second round, judged by sign-off's ``slack``, ``electrical`` and ``clocks``
-checks. None was drawn.
+second round, judged by a full sign-off run and ``make flat-timing`` on the
+scratch copy. Only the fourth wrote a GDS; its routed block, merged with
+release-12's partitions, is drawn in ``doc/layout_block_top-touch-4.png`` the
+same way.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -164,7 +166,7 @@ release-12 top         top        6_final   +3.2     0      0         0      -- 
 top-touch-1            top        5_4_eco   --       --     --        --     --           ``closure.rst``
 top-touch-2            top        6_final   -13.6    -46.8  --        0      --           ``closure.rst``
 top-touch-3            top        5_4_eco   --       --     --        --     --           ``closure.rst``
-top-touch-4            top        6_final   +6.2     0      --        0      --           ``closure.rst``
+top-touch-4            top        6_final   +6.2     0      --        0      --           ``closure.rst``, picture
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -75,7 +75,9 @@ build held no sign-off run of the partitions (its `ir`, 0.74%, lacked their
 power for the same reason); with release-12's partition
 runs linked in, `levels`, `record` and `power` (172.07 mW) passed. `make
 flat-timing` on it passed: setup +12.0 ps at SS, hold +7.0 ps at FF. These
-are scratch results, not a release run.
+are scratch results, not a release run. Its routed block is drawn in
+`doc/layout_block_top-touch-4.png`, release-12's in
+`doc/layout_block_release-12.png`.
 
 Open:
 
