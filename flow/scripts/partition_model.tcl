@@ -29,9 +29,17 @@
 # sees the pin's wire as a lumped capacitance in the model and as an RC
 # network in flat timing, 3.4 ps slower at SS in the model. The clock arcs
 # are therefore measured through that buffer as the port's driving cell,
-# less the delay that the buffer has into the model's lumped pin. Its input
-# slew of 15 ps is about what the top's clock spine gives it (11 ps at SS,
-# 8 ps at FF), and moved the arcs by less than 0.1 ps between 5 and 15 ps.
+# less the delay that the buffer has into the model's lumped pin.
+#
+# The top's wire from that buffer to the pin slows the pin's edge further,
+# and the registers inside then clock later: in release-12 the top read
+# 27.3 ps at u_switch/clk where the view had been measured at the 23.9 ps
+# that the buffer gives the lumped pin from a 15 ps edge, and the view's
+# arc to top_rpt_valid[3] was 0.9 ps short of flat timing at SS. The clock
+# arcs and the constraints are therefore tables of the clock pin's edge as
+# well: they are measured at several input slews of the buffer (clock_slews),
+# each indexed by the slew that the buffer gives the lumped pin, which is
+# what the top's timer reads there.
 
 #
 # The timer's load tables see a load at the output's driver, not at the end
@@ -48,12 +56,15 @@
 namespace eval partition_model {
   variable scripts      [file dirname [file normalize [info script]]]
   variable driver_slew  15.0
+  variable clock_slews  {5.0 30.0 70.0 120.0}
   variable data_slews   {10.0 50.0 100.0 200.0}
   variable infinite     1e20
   variable probe_load   10.0
   variable probed       {}
   variable rebuild      {}
   variable pin_loads    {}
+  variable offsets      {}
+  variable pin_slews    {}
 }
 
 # In the probe session (PARTITION_PROBE_OUT set), every output gets the
@@ -104,7 +115,8 @@ proc partition_model::probe {script} {
   if {![dict exists $probed load] || ![dict exists $probed delays] || ![dict exists $probed through]} {
     error "partition_model: the probe session's delays are incomplete"
   }
-  puts "partition_model: probe session measured [dict size [dict get $probed delays]] outputs at [dict get $probed load] fF"
+  set first [lindex [dict keys [dict get $probed delays]] 0]
+  puts "partition_model: probe session measured [dict size [dict get $probed delays $first]] outputs at [dict get $probed load] fF and [dict size [dict get $probed delays]] clock edges"
 }
 
 # Port delays, drivers and loads of the SDC are left out while it is read.
@@ -123,11 +135,11 @@ proc partition_model::without_ports {script {commands {set_input_delay set_outpu
   }
 }
 
-# Rising delay of the clock driver into a lumped load, from a session of its
-# own. The driver's delay at no load is left out, as the timer leaves it out
-# of a port's driving cell.
-proc partition_model::drive {cell libraries load} {
-  variable driver_slew
+# Rising delay and slew of the clock driver into a lumped load at each of
+# the input slews, from a session of its own, as a dictionary of the input
+# slew. The driver's delay at no load is left out, as the timer leaves it
+# out of a port's driving cell.
+proc partition_model::drive {cell libraries load slews} {
   variable scripts
   set folder [file join [pwd] partition_drive_[pid]]
   file mkdir $folder
@@ -135,15 +147,23 @@ proc partition_model::drive {cell libraries load} {
   set ::env(DRIVE_CELL)      $cell
   set ::env(DRIVE_LIBRARIES) $libraries
   set ::env(DRIVE_LOAD)      $load
-  set ::env(DRIVE_SLEWS)     $driver_slew
+  set ::env(DRIVE_SLEWS)     $slews
   set failed [catch {exec sta -no_splash -exit $scripts/partition_drive.tcl 2>@1} output]
   file delete -force $folder
+  set found {}
   foreach line [split $output \n] {
-    if {[regexp {^drive \S+ rise (\S+) \S+$} $line -> delay]} {
-      return $delay
+    if {[regexp {^drive (\S+) rise (\S+) (\S+)$} $line -> slew delay edge]} {
+      foreach wanted $slews {
+        if {abs($wanted - $slew) < 1e-6} {
+          dict set found $wanted [list $delay $edge]
+        }
+      }
     }
   }
-  error "partition_model: no delay of $cell into $load fF:\n$output"
+  if {[dict size $found] != [llength $slews]} {
+    error "partition_model: no delay of $cell into $load fF at each of $slews ps:\n$output"
+  }
+  return $found
 }
 
 proc partition_model::values {row} {
@@ -253,6 +273,7 @@ proc partition_model::interpolate {loads row load} {
 proc partition_model::write {design library liberty driver libraries {asynchronous {}} {structure_file ""}} {
   variable driver_slew
   variable data_slews
+  variable clock_slews
 
   if {$structure_file eq ""} {
     write_timing_model -library_name $library -cell_name $design $liberty.structure
@@ -321,8 +342,21 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold  0 [all_clocks]
 
-  # Clock driver, less its delay into the model's pin
-  set offset [drive $driver $libraries [dict get $structure pins $clock_pin capacitance]]
+  # Clock driver at each of its input slews: its delay into the model's pin,
+  # which each measurement leaves out (offsets), and its edge there, which
+  # indexes the clock's tables (pin_slews)
+  set drives [drive $driver $libraries [dict get $structure pins $clock_pin capacitance] \
+    [lsort -unique -real [concat $clock_slews [list $driver_slew]]]]
+  set ::partition_model::offsets   {}
+  set ::partition_model::pin_slews {}
+  foreach clock_slew $clock_slews {
+    lassign [dict get $drives $clock_slew] delay edge
+    dict set ::partition_model::offsets $clock_slew $delay
+    if {[llength $::partition_model::pin_slews] > 0 && $edge <= [lindex $::partition_model::pin_slews end]} {
+      error "partition_model: $driver gives the clock pin no slower edge from $clock_slew ps ($edge ps)"
+    }
+    lappend ::partition_model::pin_slews $edge
+  }
   set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $driver_slew \
     -input_transition_fall $driver_slew $clock_ports
 
@@ -334,10 +368,16 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
   slacks $inputs
   set checks {}
   if {![probing]} {
-    foreach data_slew $data_slews {
-      set_input_transition $data_slew $inputs
-      dict set checks $data_slew [slacks $inputs]
+    foreach clock_slew $clock_slews {
+      set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $clock_slew \
+        -input_transition_fall $clock_slew $clock_ports
+      foreach data_slew $data_slews {
+        set_input_transition $data_slew $inputs
+        dict set checks $clock_slew $data_slew [slacks $inputs]
+      }
     }
+    set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $driver_slew \
+      -input_transition_fall $driver_slew $clock_ports
   }
   set_input_transition [lindex $data_slews 0] $inputs
 
@@ -383,9 +423,17 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
     }
   }
 
-  # Clock-to-output delays, without derates, with the inputs unconstrained
+  # Clock-to-output delays at each clock edge, without derates, with the
+  # inputs unconstrained
   unset_input_delay -clock $clock $inputs
-  set delays [slacks $outputs]
+  set delays {}
+  foreach clock_slew $clock_slews {
+    set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $clock_slew \
+      -input_transition_fall $clock_slew $clock_ports
+    dict set delays $clock_slew [slacks $outputs]
+  }
+  set_driving_cell -lib_cell $driver -pin Y -input_transition_rise $driver_slew \
+    -input_transition_fall $driver_slew $clock_ports
 
   if {[probing]} {
     variable probe_load
@@ -394,14 +442,14 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
     close $channel
     file rename -force $::env(PARTITION_PROBE_OUT).new $::env(PARTITION_PROBE_OUT)
     file delete $liberty.structure
-    return [dict create checks 0 delays [dict size $delays] through [dict size $through]]
+    return [dict create checks 0 delays [dict size [dict get $delays [lindex $clock_slews 0]]] through [dict size $through]]
   }
   variable probed
   if {$probed eq ""} {
     error "partition_model: no probe session ran ahead of the view (partition_model::probe)"
   }
 
-  set counts [write_liberty $liberty $structure $clock_pin $offset $period $checks $delays $through]
+  set counts [write_liberty $liberty $structure $clock_pin $period $checks $delays $through]
   file delete $liberty.structure
   return $counts
 }
@@ -410,33 +458,42 @@ proc partition_model::write {design library liberty driver libraries {asynchrono
 # Liberty
 # ============================================================================
 
-proc partition_model::check_groups {indent name checks offset period} {
+# A row of data slews at each clock edge
+proc partition_model::check_groups {indent name checks period} {
   variable data_slews
-  if {![dict exists [dict get $checks [lindex $data_slews 0]] $name]} {
+  variable clock_slews
+  variable offsets
+  if {![dict exists [dict get $checks [lindex $clock_slews 0] [lindex $data_slews 0]] $name]} {
     return {}
   }
   set groups {}
+  set expected [expr {2 * [llength $data_slews] * [llength $clock_slews]}]
   foreach {type side} {setup_rising max hold_rising min} {
     set tables {}
     set found 0
     foreach {kind edge} {rise_constraint rise fall_constraint fall} {
-      set row {}
-      foreach data_slew $data_slews {
-        set slack [dict get $checks $data_slew $name slack_${side}_$edge]
-        if {$slack eq ""} {
-          lappend row 0.0
-          continue
+      set rows {}
+      foreach clock_slew $clock_slews {
+        set offset [dict get $offsets $clock_slew]
+        set row {}
+        foreach data_slew $data_slews {
+          set slack [dict get $checks $clock_slew $data_slew $name slack_${side}_$edge]
+          if {$slack eq ""} {
+            lappend row 0.0
+            continue
+          }
+          incr found
+          lappend row [expr {$side eq "max" ? $period - $slack + $offset : -$slack - $offset}]
         }
-        incr found
-        lappend row [expr {$side eq "max" ? $period - $slack + $offset : -$slack - $offset}]
+        lappend rows $row
       }
-      lappend tables [table "$indent    " $kind model_check $row]
+      lappend tables [table_rows "$indent    " $kind model_check $rows]
     }
     if {$found == 0} {
       continue
     }
-    if {$found != 2 * [llength $data_slews]} {
-      error "partition_model: $type of $name found at $found of [expr {2 * [llength $data_slews]}] slews and edges"
+    if {$found != $expected} {
+      error "partition_model: $type of $name found at $found of $expected slews and edges"
     }
     lappend groups [join [list "${indent}timing() \{" \
       "$indent  related_pin : \"$::partition_model::clock_pin\";" \
@@ -466,7 +523,7 @@ proc partition_model::shifted {loads capacitance group edge delay slew probe_del
   return [list $cells $transitions]
 }
 
-proc partition_model::delay_groups {indent name pin delays through offset period loads} {
+proc partition_model::delay_groups {indent name pin delays through period loads} {
   set groups {}
   set capacitance [dict get $pin capacitance]
   foreach group [dict get $pin groups] {
@@ -478,24 +535,35 @@ proc partition_model::delay_groups {indent name pin delays through offset period
       set tables {}
       foreach edge {rise fall} {
         if {$type eq "rising_edge"} {
-          if {![dict exists $delays $name]} {
-            error "partition_model: no clock-to-output delay of $name"
+          # A row of the load table at each clock edge
+          set cells {}
+          set transitions {}
+          foreach clock_slew $::partition_model::clock_slews {
+            set offset [dict get $::partition_model::offsets $clock_slew]
+            if {![dict exists $delays $clock_slew $name]} {
+              error "partition_model: no clock-to-output delay of $name"
+            }
+            set slack [dict get $delays $clock_slew $name slack_${side}_$edge]
+            set slew  [dict get $delays $clock_slew $name slew_${side}_$edge]
+            if {$slack eq ""} {
+              error "partition_model: $name has a clock-to-output arc in the timer's model and no $side $edge path"
+            }
+            set delay [expr {($side eq "max" ? $period - $slack : $slack) - $offset}]
+            if {![dict exists $::partition_model::probed delays $clock_slew $name]} {
+              error "partition_model: the probe session measured no delay of $name"
+            }
+            set probe_slack [dict get $::partition_model::probed delays $clock_slew $name slack_${side}_$edge]
+            set probe_slew  [dict get $::partition_model::probed delays $clock_slew $name slew_${side}_$edge]
+            if {$probe_slack eq "" || $probe_slew eq ""} {
+              error "partition_model: the probe session found no $side $edge path to $name"
+            }
+            set probe_delay [expr {($side eq "max" ? $period - $probe_slack : $probe_slack) - $offset}]
+            lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
+            lappend cells $cell
+            lappend transitions $transition
           }
-          set slack [dict get $delays $name slack_${side}_$edge]
-          set slew  [dict get $delays $name slew_${side}_$edge]
-          if {$slack eq ""} {
-            error "partition_model: $name has a clock-to-output arc in the timer's model and no $side $edge path"
-          }
-          set delay [expr {($side eq "max" ? $period - $slack : $slack) - $offset}]
-          set probe_slack [dict get $::partition_model::probed delays $name slack_${side}_$edge]
-          set probe_slew  [dict get $::partition_model::probed delays $name slew_${side}_$edge]
-          if {$probe_slack eq "" || $probe_slew eq ""} {
-            error "partition_model: the probe session found no $side $edge path to $name"
-          }
-          set probe_delay [expr {($side eq "max" ? $period - $probe_slack : $probe_slack) - $offset}]
-          lassign [shifted $loads $capacitance $group $edge $delay $slew $probe_delay $probe_slew] cell transition
-          lappend tables [table "$indent    " cell_$edge model_load $cell]
-          lappend tables [table "$indent    " ${edge}_transition model_load $transition]
+          lappend tables [table_rows "$indent    " cell_$edge model_clock $cells]
+          lappend tables [table_rows "$indent    " ${edge}_transition model_clock $transitions]
         } else {
           # A row of the load table at each data slew
           set cells {}
@@ -523,7 +591,7 @@ proc partition_model::delay_groups {indent name pin delays through offset period
 }
 
 # The timer's file with its timing groups replaced, except the clock pin's
-proc partition_model::write_liberty {liberty structure clock_pin offset period checks delays through} {
+proc partition_model::write_liberty {liberty structure clock_pin period checks delays through} {
   variable data_slews
   set ::partition_model::clock_pin $clock_pin
   set loads [dict get $structure loads]
@@ -535,12 +603,16 @@ proc partition_model::write_liberty {liberty structure clock_pin offset period c
 
   set templates [join [list \
     "  lu_table_template(model_check) \{" \
-    "    variable_1 : constrained_pin_transition;" \
-    "    index_1(\"[values $data_slews]\");" \
+    "    variable_1 : related_pin_transition;" \
+    "    variable_2 : constrained_pin_transition;" \
+    "    index_1(\"[values $::partition_model::pin_slews]\");" \
+    "    index_2(\"[values $data_slews]\");" \
     "  \}" \
-    "  lu_table_template(model_load) \{" \
-    "    variable_1 : total_output_net_capacitance;" \
-    "    index_1(\"[values $loads]\");" \
+    "  lu_table_template(model_clock) \{" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"[values $::partition_model::pin_slews]\");" \
+    "    index_2(\"[values $loads]\");" \
     "  \}" \
     "  lu_table_template(model_through) \{" \
     "    variable_1 : input_net_transition;" \
@@ -597,10 +669,10 @@ proc partition_model::write_liberty {liberty structure clock_pin offset period c
         # such a port a finite slack once.
         set pin_checks {}
         if {[dict get $pins $pin capacitance] ne "" && [dict get $pins $pin capacitance] > 0.0} {
-          set pin_checks [check_groups $pin_indent $pin $checks $offset $period]
+          set pin_checks [check_groups $pin_indent $pin $checks $period]
         }
         set groups [concat $pin_checks \
-                           [delay_groups $pin_indent $pin [dict get $pins $pin] $delays $through $offset $period $loads]]
+                           [delay_groups $pin_indent $pin [dict get $pins $pin] $delays $through $period $loads]]
         foreach group $groups {
           lappend output $group
           if {[regexp {timing_type : (setup|hold)_rising} $group]} {
