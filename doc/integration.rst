@@ -342,7 +342,13 @@ count from the clock pin as driven by a ``BUFx12_ASAP7_75t_SL`` beside it
 (the partitions, as the top's ECO places one at each) or by a
 ``BUFx4_ASAP7_75t_R`` (the block, as its SDC drives its inputs); a clock
 driver of another strength moves them by the difference of its delay into
-the pin's capacitance. ``rst_n`` and ``axi_rst_n`` have no arc in the block's
+the pin's capacitance. The clock-to-output arcs and the constraints are also
+tables of the clock pin's slew: each is measured with the driver's input at
+5, 30, 70 and 120 ps, and indexed by the slew that the driver then gives the
+lumped pin (23.8 to 30.1 ps for ``u_switch`` at SS), which is what a timer
+reads at the pin. The chip's timer must read the clock pin's slew into
+these tables (``input_net_transition`` of the clock arcs and
+``related_pin_transition`` of the constraints). ``rst_n`` and ``axi_rst_n`` have no arc in the block's
 view: they are asynchronous, and the chip must keep the SDC's bounds on them.
 
 The load tables of the delay arcs pass through two measurements of each
@@ -475,6 +481,23 @@ and 4.0 ps on the shift path from ``rst_n`` through a bucket to
 of commit b7ee495 the top's sign-off on release-9's routed top read hold
 +8.5 ps at FF instead of +12.1 ps, and setup unchanged at +24.9 ps
 (``runs/top-views-0.txt``); flat timing of that top reads +7.0 ps.
+
+In ``release-12`` the comparison failed on one row of the partitions'
+views: setup from ``u_switch``'s ``top_rpt_valid[3]`` to the top, 1.2 ps
+optimistic at SS in every mode. The view's arc to that pin was 0.9 ps short
+of flat timing, because it had been measured at the 23.9 ps edge that the
+clock driver gives the lumped pin from a 15 ps input, while the top's own
+wire to ``u_switch/clk`` slows the edge there to 27.3 ps, and the registers
+inside then clock later. With the clock arcs and constraints tabled over
+the clock pin's slew (section 9; ``runs/boundary-5.txt``, release-12's
+databases, views written afresh), that row reads -0.2 ps and every row of
+both comparisons passes. The arc to ``top_rpt_valid[3]`` then grows 0.42 ps
+for each ps of the pin's slew. The row between partitions reads 24.5 ps
+pessimistic in setup at SS (-23.7 before), still the nearest to its bound;
+its cause is the lumped late capacitance of the buckets' ``drain_done``
+pins, whose inner wire is long, and it is not changed. The ``shift`` setup
+row from top registers into partitions reads +0.4 ps at SS and +0.3 ps at FF
+(-1.0 and -0.5 before), within the 1 ps bound.
 
 10 Open items
 =============
