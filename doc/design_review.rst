@@ -214,15 +214,25 @@ No.  Severity  Failing case                                 Fix                 
                10.2 ps at SS on ``scan_in[2]`` to           SDC after its first extraction, and     of release-12's top: hold
                ``u_ring.g_entry[1].stored[25]/SI``. Its     its touch-up repairs setup and hold     +14.2 ps, setup -13.6 ps;
                second ECO round repaired hold to +15.0 ps,  under 5 ps after the last route,        ``top-touch-4``: setup
-               then routed every net again, which took      routing only the nets that it edits,    +6.2 ps, hold +14.2 ps in
-               27 ps of wire off that net, and it had       with nets of more than 16 loads kept    sign-off's timing; no
-               read its input budgets from a register       as routed through its setup repair      release run yet
-               7.4 ps behind the routed tree's mean         (specification 11.3).
+               then routed every net again, which took      routing only the nets that it edits,    +6.2 ps, hold +14.2 ps;
+               27 ps of wire off that net, and it had       with nets of more than 16 loads kept    ``release-13``: SIGNOFF
+               read its input budgets from a register       as routed through its setup repair      PASS, hold +14.3 ps,
+               7.4 ps behind the routed tree's mean         (specification 11.3).                   setup +14.4 ps
                clock arrival.
-25   medium    ``release-12``: the partitions' views were   None yet. Read on the path, the view    ``make boundary-models``
-               1.2 ps optimistic in setup from the          gives 0.9 ps less than flat timing      (open)
-               switch's ``top_rpt_valid[3]`` to the top     from the input of the top's trunk
-               at SS, against the 1.0 ps bound.             buffer ahead of the switch's ``clk``
-                                                            pin to the output pin (integration
-                                                            notes 9.1).
+25   medium    ``release-12``: the partitions' views were   The views give the clock arcs and the   ``boundary-5`` on
+               1.2 ps optimistic in setup from the          pins' setup and hold constraints as     release-12's databases:
+               switch's ``top_rpt_valid[3]`` to the top     tables over the slew that the driver    the row read -0.2 ps;
+               at SS, against the 1.0 ps bound. Read on     gives the lumped clock pin, measured    ``release-13``: -0.2 ps,
+               the path, the view gave 0.9 ps less than     from four driver input slews (5, 30,    no partition row more than
+               flat timing from the input of the top's      70 and 120 ps), where they had been     0.4 ps optimistic
+               trunk buffer ahead of the switch's ``clk``   measured from one 15 ps edge
+               pin to the output pin: the arcs were         (commit f63ffa3, integration notes 9).
+               measured from a 15 ps edge, and the trunk
+               buffer there gives the pin 27 ps.
+26   low       ``release-13``: the partitions' views were   None yet. The view lumps the bucket's   ``make boundary-models``
+               25.1 ps pessimistic in setup from            long inner ``drain_done`` wire into     (open)
+               ``u_switch/u_sched.layer_done`` to           the pin's late capacitance
+               ``u_bucket3``'s ``drain_done_q`` at SS,      (integration notes 9.1); the row read
+               against the 25 ps bound (every mode).        -23.3 ps in ``release-10`` and
+                                                            -24.5 ps in ``boundary-5``.
 ===  ========  ===========================================  ======================================  ===========================

@@ -499,43 +499,68 @@ pins, whose inner wire is long, and it is not changed. The ``shift`` setup
 row from top registers into partitions reads +0.4 ps at SS and +0.3 ps at FF
 (-1.0 and -0.5 before), within the 1 ps bound.
 
+In ``release-13`` (commit 0ab2623, the top rebuilt on those views) the
+block's views passed, at most +0.0 ps optimistic and 2.3 ps pessimistic
+(setup, input to register, SS), and the partitions' views failed on one
+row in each mode: setup from ``u_switch/u_sched.layer_done`` to
+``u_bucket3/u_ingress.drain_done_q`` at SS, model +79.3 ps against flat
++104.3 ps, 25.1 ps pessimistic against the 25 ps bound. It is the same
+class as above, read on the new top's databases, 0.6 ps further than in
+``boundary-5``; its cause was not traced again there. Elsewhere the
+partitions' views were at most 0.4 ps optimistic (hold, port to
+partition, FF) and 17.5 ps pessimistic (hold between partitions, SS). The
+table gives ``release-13``'s figures in ``func``; ``bist`` gave the same,
+and ``shift`` the same within 0.8 ps (no hold path through a partition
+there).
+
+=======  ===============================  ==========  ==========
+Check    Class                            SS          FF
+=======  ===============================  ==========  ==========
+setup    top register to partition        -0.4        -0.9
+setup    partition to top register        -0.2        +0.1
+setup    partition to partition           -25.1       -15.9
+setup    port to partition                -0.7        -0.9
+setup    partition to port                -0.0        +0.3
+setup    through a partition              -0.4        -0.5
+hold     top register to partition        -9.7        -2.4
+hold     partition to top register        +0.0        +0.0
+hold     partition to partition           -17.5       -9.4
+hold     port to partition                -0.8        +0.4
+hold     partition to port                +0.3        -0.1
+hold     through a partition              -0.2        +0.4
+=======  ===============================  ==========  ==========
+
 10 Open items
 =============
 
-Release 1.1 (commit be711a7, run ``release-10``) is SIGNOFF PASS at
+Release 1.1 (commit 0ab2623, run ``release-13``) is SIGNOFF PASS at
 ``a2a_bucket``, ``a2a_switch`` and ``dobelet_a2a``, and ``signoff/pending``
-is empty. The block is not signed off, because two of the project's checks
-failed in that run. In the release run of commit 32dec76 (``release-12``)
-``reset-x`` passed, ``make boundary-models`` failed on one row and the top
-failed on hold. The items left are listed below.
+is empty. The block is not signed off, because one of the project's checks,
+``make boundary-models``, failed in that run. The items left are listed
+below.
 
 ==================  ==============================================================
 Item                Figure
 ==================  ==============================================================
-Top hold            ``release-12``: -10.2 ps at SS, -6.9 ps at FF, one endpoint
-                    (``scan_in[2]`` to ``u_ring.g_entry[1].stored[25]/SI``),
-                    left by the second ECO round's route; with the round's
-                    late SDC and timing touch-up (specification 11.3) a copy
-                    of release-12's top read setup +6.2 ps and hold +14.2 ps
-                    in sign-off's timing (``top-touch-4``), not yet in a
-                    release run
-Boundary models     ``release-12``: the block's views pass; the partitions'
+Boundary models     ``release-13``: the block's views pass; the partitions'
                     fail on one row, setup from ``u_switch``'s
-                    ``top_rpt_valid[3]`` to the top, 1.2 ps optimistic at SS
-                    (section 9.1); release-10's failed on 9 rows (at most
-                    4.0 ps) and 3 of the block's (7.5 ps)
+                    ``layer_done`` to ``u_bucket3``'s ``drain_done_q``,
+                    25.1 ps pessimistic at SS against 25 ps (section 9.1),
+                    and are at most 0.4 ps optimistic elsewhere
+Top hold            closed: ``release-13`` reads +14.3 ps at FF and +19.4 ps
+                    at SS (``release-12``: -10.2 ps at SS)
 Reset X             closed: its RTL view builds and passes in ``release-12``
+                    and ``release-13``
 Slew margins        closed: every level keeps the flow's 10% in
-                    ``release-12`` (257.3, 282.4 and 262.2 ps against 320 ps)
+                    ``release-13`` (257.3, 282.4 and 284.2 ps against 320 ps)
 ==================  ==============================================================
 
 The chip may time release 1.1 with its own Liberty views (``dobelet_a2a``,
-every mode and corner in ``build/handoff``) if it adds 7.5 ps of setup margin
-on the scan outputs at FF and 1.6 ps elsewhere, the largest optimism that
-``release-10``'s comparison found; or it may time the block flat from its
-netlists and SPEF. The views that commit 81e1d29 writes are nowhere optimistic
-and at most 2.3 ps pessimistic in the block's comparison on release-10's
-databases (``boundary-4``), and they passed ``make boundary-models`` in
-``release-12``; they need a timer that reads capacitance ranges. The switch's two surviving mutants need report inputs
+every mode and corner in ``build/handoff``): in ``release-13`` they were
+nowhere optimistic against flat timing and at most 2.3 ps pessimistic, and
+they need a timer that reads capacitance ranges. It may also time the block
+flat from its netlists and SPEF. The partitions' views serve the top's own
+sign-off; they are at most 0.4 ps optimistic and, on one row between
+partitions, 25.1 ps pessimistic. The switch's two surviving mutants need report inputs
 that the switch's interface rules exclude, and six assertions check those
 rules in every bench run.

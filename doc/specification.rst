@@ -805,6 +805,11 @@ buffer removals then, which the database refuses at such a net; and the top
 allows two touch-ups (``ECO_TOUCH_ROUNDS``). On the same copy
 (``top-touch-4``) the repair and its route agreed within 2 ps, and sign-off's
 timing read setup +6.2 ps and hold +14.2 ps.
+In the release run of commit 0ab2623 (``release-13``) the top's second round
+repaired to +27.5 ps of setup and +15.0 ps of hold and routed to +14.4 and
++14.3 ps, with no pin over the flow's margins and no endpoint under the
+touch-up's margins, so the touch-up edited nothing; sign-off read setup
++14.4 ps at SS and hold +14.3 ps at FF.
 
 11.4 Scan order
 ---------------
@@ -1263,41 +1268,38 @@ since the SRAM macros give 143.5 mW of it (83%). The workload takes
 16 Release
 ==========
 
-Release 1.1 is commit be711a7. Its release run, ``release-10``, is ``make
+Release 1.1 is commit 0ab2623. Its release run, ``release-13``, is ``make
 signoff`` from a clean checkout of that commit with an empty ``build/``
-(``runs/closure.rst``, with excerpts in ``runs/release-10.txt``). The
-sign-off gave SIGNOFF PASS at ``a2a_bucket``, ``a2a_switch`` and
-``dobelet_a2a``. The block is not signed off: two of the project's checks
-failed in that run, ``reset-x``, whose RTL view could not be built because
-Icarus cannot parse the switch's concurrent assertions (mended since, and
-passing on the same RTL), and ``make boundary-models`` (integration notes
-9.1). Every other project check passed, flat timing among them.
+(287 minutes; ``runs/closure.rst``, with excerpts in
+``runs/release-13.txt``). The sign-off gave SIGNOFF PASS at ``a2a_bucket``,
+``a2a_switch`` and ``dobelet_a2a``. The block is not signed off: one of the
+project's checks failed, ``make boundary-models``, on one row of the
+partitions' views, 25.1 ps pessimistic against its 25 ps bound (integration
+notes 9.1). Every other project check passed, flat timing and ``reset-x``
+among them, and every level kept the flow's 10% slew margin.
 
 ===================  ==============  ==============  ==============
 Figure               ``a2a_bucket``  ``a2a_switch``  ``dobelet_a2a``
 ===================  ==============  ==============  ==============
-Setup, worst, SS     +68.1 ps        +21.6 ps        +8.6 ps
-Hold, worst, FF      +9.2 ps         +5.2 ps         +7.3 ps
-Worst slew           257.3 ps (SS)   301.5 ps (FF)   304.8 ps (SS)
+Setup, worst, SS     +68.1 ps        +21.7 ps        +14.4 ps
+Hold, worst          +9.2 ps (FF)    +5.2 ps (SS)    +14.3 ps (FF)
+Worst slew           257.3 ps (SS)   282.4 ps (SS)   284.2 ps (SS)
 Static IR drop       0.752%          0.303%          1.738%
 Die area             13,946 um2      9,600 um2       91,864 um2
-Placed cells         12,218          28,586          20,282
+Placed cells         12,218          28,588          20,307
 Mutants caught       27 of 30        28 of 30        27 of 30
-Power at TT          39.228 mW       7.280 mW        172.033 mW (block)
+Power at TT          39.228 mW       7.280 mW        172.042 mW (block)
 ===================  ==============  ==============  ==============
 
-Over both levels, flat timing reads setup +7.2 ps at SS and hold +7.0 ps at
-FF, and ``clk`` has 69.7 ps of skew and 440.3 ps of insertion at SS. The
-partitions repeat release 1.0 (commit 00e0f2a, ``release-9``) figure for
-figure; the top was rebuilt with the views of integration notes 9 and the
-scan tail repeaters of section 11.4, and its setup margin fell from +24.9 ps
-to +8.6 ps.
+Over both levels, flat timing reads setup +14.4 ps at SS and hold +7.0 ps
+at FF, and ``clk`` has 71.0 ps of skew and 439.5 ps of insertion at SS. The
+partitions repeat the databases of ``release-11`` and ``release-12``; the
+top was rebuilt with the views of integration notes 9, tabled over the clock
+pin's slew, and the ECO round of section 11.3.
 
-The release run of commit 32dec76 (``release-12``, 285 minutes) gave SIGNOFF
-PASS at ``a2a_bucket`` and ``a2a_switch``, with the same databases as the
-unfinished ``release-11`` of commit 47c901e, and SIGNOFF FAIL at
-``dobelet_a2a`` on hold alone (-10.2 ps at SS on one endpoint, section
-11.3); ``flat-timing`` failed on the same endpoint and ``make
-boundary-models`` on one row (integration notes 10). Every other project
-check passed, ``reset-x`` among them, and every level kept the flow's 10%
-slew margin. Release 1.1 stays commit be711a7.
+Commit 0ab2623 replaces commit be711a7 as release 1.1. Its release run,
+``release-10``, gave SIGNOFF PASS at every level too, with the top's setup
+at +8.6 ps and hold at +7.3 ps, and failed ``reset-x`` and ``make
+boundary-models``. The release run of commit 32dec76 (``release-12``, 285
+minutes) gave SIGNOFF FAIL at ``dobelet_a2a`` on hold alone (-10.2 ps at SS
+on one endpoint, section 11.3).

@@ -167,6 +167,10 @@ top-touch-1            top        5_4_eco   --       --     --        --     -- 
 top-touch-2            top        6_final   -13.6    -46.8  --        0      --           ``closure.rst``
 top-touch-3            top        5_4_eco   --       --     --        --     --           ``closure.rst``
 top-touch-4            top        6_final   +6.2     0      --        0      --           ``closure.rst``, picture
+boundary-5             all        6_final   --       --     --        --     --           ``boundary-5.txt``
+release-13 bucket      bucket     6_final   +68.1    0      0         0      1,636 um2    ``closure.rst``
+release-13 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
+release-13 top         top        6_final   +14.4    0      0         0      2,630 um2    ``closure.rst``, picture
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

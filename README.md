@@ -19,95 +19,68 @@ cell rows (the kit's `fakeram_256x64` has no layout of its own), the
 
 ## Status
 
-**Release 1.1 is commit be711a7, and every level is SIGNOFF PASS. The block
-is not signed off as a whole**: in its release run, `release-10`, two of the
-project's own checks failed, `reset-x` and `make boundary-models`.
-`signoff/pending` is empty. The table below gives release-10's figures
-(`runs/release-10.txt`, `runs/signoff.csv`).
+**Release 1.1 is commit 0ab2623, and every level is SIGNOFF PASS. The
+block is not signed off as a whole**: in its release run, `release-13`
+(`make signoff` from a clean checkout with an empty `build/`, 287 minutes),
+every project check passed but `make boundary-models`, which failed on one
+row of the partitions' Liberty views: setup from the switch's
+`u_sched.layer_done` to `u_bucket3`'s `drain_done_q` at SS reads 25.1 ps
+pessimistic against flat timing, over the 25 ps bound (the same row in
+every mode). Its last line reads `signoff: the block is NOT signed off:
+boundary-models failed`. `signoff/pending` is empty. The table below gives
+release-13's figures (`runs/release-13.txt`, `runs/signoff.csv`), and the
+layout pictures and the IR map are drawn from its build. Commit 0ab2623
+replaces commit be711a7 (`release-10`, which failed `reset-x` and `make
+boundary-models`) as release 1.1.
 
-Two release runs of later commits followed, each `make signoff` from a
-clean checkout with an empty `build/` (`runs/closure.rst`):
+In `release-13` the partitions came out as in `release-11` and
+`release-12` (the same figures, mutants 27 and 28 of 30), and the top,
+rebuilt with the views tabled over the clock pin's slew (integration notes
+9) and the ECO round of specification 11.3, passed 29 checks: setup
++14.4 ps at SS, hold +14.3 ps at FF (+17.2 ps in `shift` at SS), worst slew
+284.2 ps at SS against 320 ps, port skew 17.6 ps. Its second ECO round left
+no pin over the flow's margins and no timing under the touch-up's 5 ps, so
+the touch-up edited nothing. Flat timing over both levels passed (setup
++14.4 ps at SS, hold +7.0 ps at FF), and the clock tree check too (`clk`
+skew 71.0 ps and insertion 439.5 ps at SS).
 
-- `release-11` (commit 47c901e) was stopped before its end, after SIGNOFF
-  PASS at all three levels and every own check up to the hand-off
-  (`runs/release-11.txt`).
-- `release-12` (commit 32dec76, the views of integration notes 9 and the
-  touch-up of specification 11.3) ran to its end in 285 minutes
-  (`runs/release-12.txt`): `a2a_bucket` SIGNOFF PASS (27 checks) and
-  `a2a_switch` SIGNOFF PASS (26 checks, mutants 28 of 30), both bit for bit
-  as in release-11; `dobelet_a2a` SIGNOFF FAIL on `slack` alone, with hold
-  -10.2 ps at SS (-6.9 ps at FF) on one endpoint, `scan_in[2]` to
-  `u_ring.g_entry[1].stored[25]/SI`, and setup +3.2 ps at SS; `flat-timing`
-  failed on the same endpoint (-13.5 ps at SS); `make boundary-models`
-  failed on one row of the partitions' views (setup from the switch's
-  `top_rpt_valid[3]` to the top, 1.2 ps optimistic against 1.0 ps) and
-  passed for the block's views; every other own check passed, `reset-x`,
-  `clock-tree` (`clk` skew 77.6 ps, insertion 426.0 ps at SS) and `handoff`
-  among them. Each level kept the flow's 10% slew margin: worst slews
-  257.3 ps (bucket, SS), 282.4 ps (switch, SS) and 262.2 ps (top, FF),
-  against 320 ps. Last line: `signoff: the block is NOT signed off:
-  dobelet_a2a FAIL, flat-timing failed, boundary-models failed`.
+The Liberty views against flat timing, model less flat (a positive figure is
+optimistic), over `func`, `bist` and `shift` at SS and FF in `release-13`:
 
-The top's hold miss came from its second ECO round, which routes every net
-again after its repair: that route took 27 ps of wire off the net into the
-`SI` pin, and nothing repaired timing after it. The round had also read the
-SDC before its extraction, so its input budgets counted from a register
-7.4 ps behind the routed tree's mean clock arrival, where sign-off counts
-from the mean (`runs/closure.rst`, "Release run 12"). Commit 08947b0
-reads the SDC after the extraction in that round and lets its touch-up
-repair setup and hold under 5 ps as well as slew, routing only the nets that
-it edits (specification 11.3). On a copy of release-12's top (`top-touch-2`,
-`runs/top-touch.txt`) the hold miss closed: sign-off read hold +14.2 ps
-at worst. Setup then failed by 13.6 ps at SS on five registers of the count
-ring's entry 0, from `ring_in_valid` through `place3328`, a `BUFx24` that
-drives 56 loads over up to 62 ps of wire; each route moved the path's setup
-by about 26 ps from what the repair ahead of it had read. Commit ec238f8
-therefore keeps every net of more than 16 loads as routed (dont_touch)
-through the touch-up's setup repair, so that the resizer times it on its
-extracted wires and edits around it, and lets the touch-up run twice. On
-the same copy (`top-touch-4`) the repair and the route then agreed within
-2 ps, and sign-off's `slack`, `electrical` and `clocks` checks passed on the
-result: setup +6.2 ps at SS (+90.6 ps TT, +128.8 ps FF), hold +14.3 ps at SS
-and +14.4 ps at FF (+14.2 ps in `shift`), worst slew 266.6 ps (TT) against
-320 ps, port skew 23.6 ps. A full sign-off run of that copy passed 28 checks, `drc`, `lvs` and `ir`
-among them, and failed `levels` and `record` only because the scratch
-build held no sign-off run of the partitions (its `ir`, 0.74%, lacked their
-power for the same reason); with release-12's partition
-runs linked in, `levels`, `record` and `power` (172.07 mW) passed. `make
-flat-timing` on it passed: setup +12.0 ps at SS, hold +7.0 ps at FF. These
-are scratch results, not a release run. Its routed block is drawn in
-`doc/layout_block_top-touch-4.png`, release-12's in
-`doc/layout_block_release-12.png`.
+| Views | Most optimistic | Most pessimistic | Bounds | Result |
+|---|---|---|---|---|
+| The block's (`dobelet_a2a`) | +0.0 ps | -2.3 ps (setup, input to register, SS) | +1.0 / -25.0 ps | pass |
+| The partitions' | +0.4 ps (hold, port to partition, FF) | -25.1 ps (setup, partition to partition, SS) | +1.0 / -25.0 ps | fails on that row |
+
+The release 1.0 views failed 17 rows, up to 23.1 ps optimistic
+(`runs/boundary-1.txt`). The pessimistic row is the buckets' `drain_done`
+input: its view lumps the long wire inside the bucket into the pin's late
+capacitance, and the two top buffers that drive it read 12.7 and 12.8 ps
+slower than in flat timing on release-12's databases (integration notes
+9.1). It read -23.3 ps
+in `release-10`, -23.7 ps in `release-12` and -24.5 ps on release-12's
+databases with the clock-slew tables (`boundary-5`).
 
 Open:
 
-- A release run (`make signoff` from a clean checkout) of commit ec238f8 or
-  later: only it can show SIGNOFF PASS at every level with every own check
-  passed, `flat-timing` and `boundary-models` among them, in one run. The
-  touch-up's changes were tried on a copy of release-12's top only.
-- `make boundary-models`: one partition row 1.2 ps optimistic on
-  release-12's top. Read on the path (`runs/release-12.txt`): from the input
-  of the top's `clock_trunk_12`, which drives the switch's `clk` pin, to the
-  switch's `top_rpt_valid[3]` pin the view reads 0.9 ps less than flat
-  timing, and the wire from that pin to `eco_out_buffer_85` 0.3 ps less.
-  The views measure the clock arcs through a `BUFx12` that drives the pin
-  from a 15 ps edge, less that buffer's delay into the lumped pin
-  (integration notes 9); the trunk buffer there drives 17.9 fF and takes
-  27.5 ps in the model against 24.1 ps in flat timing. Not yet changed.
-- The partition-to-partition setup row stays 23.7 ps pessimistic at SS
-  against its 25 ps bound (lumped input capacitance of the buckets'
-  `drain_done` pins, integration notes 9.1).
+- `make boundary-models`: the partition-to-partition setup row, 25.1 ps
+  pessimistic at SS against 25 ps. The views are safe there (pessimistic);
+  the bound fails. Not yet changed.
+- The partitions' ECO rounds read their SDC ahead of the extraction (the
+  top's second round no longer does), and the top's first ECO round times
+  its edited nets by wire-load models; both passed sign-off with their
+  margins.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
 | Egress throughput, uniform layer | at least 3.2 flits per cycle | 3.988 | bench `test=workload` | met |
 | BIST of all macros | within 20,000 cycles | 5,172 cycles | `signoff` `bench`, `make netlist-bist` | met |
-| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.6 ps; top +8.6 ps (all at SS) | `signoff run` per level | met |
-| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps; switch +5.2 ps; top +7.3 ps (all at FF) | `signoff run` per level | met |
-| Slew, capacitance | Liberty and SDC limits | met at every level; worst 257.3 ps (bucket), 301.5 ps (switch, FF), 304.8 ps (top, SS), limit 320 | `signoff` `electrical` | met; release-12 keeps the 10% flow margin at every level (257.3, 282.4 and 262.2 ps) |
-| Clock port skew | 5% of the period | met at every level; top 17.0 ps | `signoff` `clocks` | met |
-| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 69.7 ps at SS, 67.2 at TT, 67.1 at FF, insertion 440.3 ps; `axi_clk` 20.0 ps, 410.7 ps | `make clock-tree` | met |
-| Flat timing over both levels | slack not negative | setup +7.2 ps at SS; hold +7.0 ps at FF | `make flat-timing` | met |
+| Setup, every mode, SS/TT/FF, extracted | slack not negative | bucket +68.1 ps; switch +21.7 ps; top +14.4 ps (all at SS) | `signoff run` per level | met |
+| Hold, every mode, SS/TT/FF, extracted | slack not negative | bucket +9.2 ps (FF); switch +5.2 ps (SS); top +14.3 ps (FF) | `signoff run` per level | met |
+| Slew, capacitance | Liberty and SDC limits | met at every level; worst 257.3 ps (bucket, SS), 282.4 ps (switch, SS), 284.2 ps (top, SS), limit 320 | `signoff` `electrical` | met, within the flow's 10% margin (288 ps) at every level |
+| Clock port skew | 5% of the period | met at every level; top 17.6 ps | `signoff` `clocks` | met |
+| Clock skew and insertion over both levels | 100 ps skew per clock; 590 ps (`clk`), 710 ps (`axi_clk`) | `clk` 71.0 ps at SS, 66.1 at TT, 64.7 at FF, insertion 439.5 ps; `axi_clk` 14.8 ps, 402.0 ps | `make clock-tree` | met |
+| Flat timing over both levels | slack not negative | setup +14.4 ps at SS; hold +7.0 ps at FF | `make flat-timing` | met |
 | Static IR drop | 3% per rail (1% bucket, 2% top) | bucket 0.75%, switch 0.30%, top 1.74% | `signoff` `ir` | met |
 | DRC and LVS | as a stock block | pass at every level | `signoff` `drc`, `lvs` | met |
 | Die area at RTL freeze | bucket 14,436, switch 10,901, top 96,239 um2 | 13,946, 9,600, 91,864 | `signoff` `goals` | met |
@@ -116,14 +89,15 @@ Open:
 | Cell counts | bucket 19,000, switch 22,000, top 12,000 (estimates) | 7,255, 20,356, 15,477 logic cells | `signoff` `size` | bucket and top off their estimates (specification 10) |
 | Power, workload at TT | reported | 172.0 mW for the block (SRAM figure an estimate) | `signoff` `power` | reported |
 
-`release-10` took 256 minutes and `release-12` 285 minutes with the thread
-counts of the Test section.
-The layout pictures (`make pictures`) are drawn from release-10's build;
-the floorplan figure, the IR map and the hand-off tables in `doc/handoff`
-from release-9's, whose partitions release-10 repeats. The earlier release runs, `release-1`
-(c05d001), `release-2` (bf7ecdc), `release-6` (4924df3) and `release-9`
-(00e0f2a), are recorded beside it; `release-5`, `release-7` and `release-8`
-were stopped (`runs/closure.rst`).
+`release-10` took 256 minutes, `release-12` 285 and `release-13` 287
+with the thread counts of the Test section.
+The layout pictures (`make pictures`) and the IR map (`make ir-map`) are
+drawn from release-13's build, the floorplan figure and the hand-off tables in
+`doc/handoff` from release-9's. The earlier release runs, `release-1`
+(c05d001), `release-2` (bf7ecdc), `release-6` (4924df3), `release-9`
+(00e0f2a), `release-10` (be711a7) and `release-12` (32dec76), are recorded
+beside it; `release-5`, `release-7`, `release-8` and `release-11` were
+stopped (`runs/closure.rst`).
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. Two such changes were made: each
@@ -136,10 +110,10 @@ section 4), which synthesis leaves out (the netlist is unchanged).
 Known weaknesses of the tests: two switch mutants survive (draws 2 and 7),
 both only under reports that break the rules of interface section 4.2, which
 the switch's assertions check in every bench run; the sufficiency of those
-rules is argued, not proved; and the partitions' Liberty views are 1.2 ps
-optimistic on one boundary row in `release-12` (setup from the switch's
-`top_rpt_valid[3]` to the top, bound 1.0 ps), where the block's views
-passed (integration notes 9.1 and 10).
+rules is argued, not proved; and the partitions' Liberty views are 25.1 ps
+pessimistic on one boundary row in `release-13` (setup from the switch's
+`u_sched.layer_done` to `u_bucket3`'s `drain_done_q` at SS, bound 25 ps),
+where the block's views passed (integration notes 9.1 and 10).
 
 ## Tools
 
