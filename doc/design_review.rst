@@ -230,9 +230,12 @@ No.  Severity  Failing case                                 Fix                 
                measured from a 15 ps edge, and the trunk
                buffer there gives the pin 27 ps.
 26   low       ``release-13``: the partitions' views were   None yet. The view lumps the bucket's   ``make boundary-models``
-               25.1 ps pessimistic in setup from            long inner ``drain_done`` wire into     (open)
-               ``u_switch/u_sched.layer_done`` to           the pin's late capacitance
-               ``u_bucket3``'s ``drain_done_q`` at SS,      (integration notes 9.1); the row read
-               against the 25 ps bound (every mode).        -23.3 ps in ``release-10`` and
-                                                            -24.5 ps in ``boundary-5``.
+               25.1 ps pessimistic in setup from            long inner ``drain_done`` wire into     (open); ``boundary-6``
+               ``u_switch/u_sched.layer_done`` to           the pin's late capacitance (23.3 fF,    traced it
+               ``u_bucket3``'s ``drain_done_q`` at SS,      an effective 15.1 fF in flat timing),
+               against the 25 ps bound (every mode).        and two top buffers read 12.7 and
+                                                            13.1 ps slower (integration notes
+                                                            9.1). Input buffers at the bucket's
+                                                            pins would shorten the wire; not
+                                                            tried.
 ===  ========  ===========================================  ======================================  ===========================

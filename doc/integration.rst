@@ -506,7 +506,16 @@ row in each mode: setup from ``u_switch/u_sched.layer_done`` to
 ``u_bucket3/u_ingress.drain_done_q`` at SS, model +79.3 ps against flat
 +104.3 ps, 25.1 ps pessimistic against the 25 ps bound. It is the same
 class as above, read on the new top's databases, 0.6 ps further than in
-``boundary-5``; its cause was not traced again there. Elsewhere the
+``boundary-5``. Traced there (``runs/boundary-6.txt``), the two analyses
+agree within 0.2 ps up to the bucket's pin, and the difference lies in two
+``BUFx3`` of the top's ``drain_done`` tree, each driving one bucket's
+``drain_done`` pin: the view gives that pin 23.3 fF of late capacitance,
+nearly all of it the bucket's wire to its input buffer (33 ps of wire at
+SS), where flat timing sees that wire behind 1.4 kOhm, an effective
+15.1 fF, so each buffer reads 12.1 to 12.5 ps slower in the model (12.7 to
+13.1 ps derated). A smaller late capacitance would make the view optimistic
+behind weaker drivers; the remedy lies in the bucket, whose input buffer
+would stand at its pin, and needs a release run. Elsewhere the
 partitions' views were at most 0.4 ps optimistic (hold, port to
 partition, FF) and 17.5 ps pessimistic (hold between partitions, SS). The
 table gives ``release-13``'s figures in ``func``; ``bist`` gave the same,

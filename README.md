@@ -56,8 +56,8 @@ The release 1.0 views failed 17 rows, up to 23.1 ps optimistic
 (`runs/boundary-1.txt`). The pessimistic row is the buckets' `drain_done`
 input: its view lumps the long wire inside the bucket into the pin's late
 capacitance, and the two top buffers that drive it read 12.7 and 12.8 ps
-slower than in flat timing on release-12's databases (integration notes
-9.1). It read -23.3 ps
+slower than in flat timing on release-12's databases, and 12.7 and 13.1 ps
+on release-13's (`runs/boundary-6.txt`, integration notes 9.1). It read -23.3 ps
 in `release-10`, -23.7 ps in `release-12` and -24.5 ps on release-12's
 databases with the clock-slew tables (`boundary-5`).
 
@@ -65,7 +65,13 @@ Open:
 
 - `make boundary-models`: the partition-to-partition setup row, 25.1 ps
   pessimistic at SS against 25 ps. The views are safe there (pessimistic);
-  the bound fails. Not yet changed.
+  the bound fails. Traced on release-13's databases (`runs/boundary-6.txt`):
+  two top buffers that each drive a bucket's `drain_done` pin read 12.7 and
+  13.1 ps slower in the model, which lumps the bucket's 23.3 fF inner wire
+  at the pin where flat timing sees an effective 15.1 fF behind the wire's
+  resistance. The bucket's input buffer stands 33 ps of wire from that pin;
+  placing input buffers at the partitions' pins would shorten it and needs
+  a release run. Not yet changed.
 - The partitions' ECO rounds read their SDC ahead of the extraction (the
   top's second round no longer does), and the top's first ECO round times
   its edited nets by wire-load models; both passed sign-off with their
