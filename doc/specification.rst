@@ -945,7 +945,7 @@ final databases and floorplan logs.
 .. figure:: floorplan.png
    :width: 60%
 
-   Routed top level of ``release-9``, M4 and M5 only, drawn by
+   Routed top level of ``release-13``, M4 and M5 only, drawn by
    ``flow/scripts/floorplan_figure.tcl``. Each partition is a labelled
    outline, and the diagonal in one of its corners marks its orientation
    (lower left for R0, upper left for MX). The top's own logic stands in the

@@ -97,9 +97,10 @@ Open:
 
 `release-10` took 256 minutes, `release-12` 285 and `release-13` 287
 with the thread counts of the Test section.
-The layout pictures (`make pictures`) and the IR map (`make ir-map`) are
-drawn from release-13's build, the floorplan figure and the hand-off tables in
-`doc/handoff` from release-9's. The earlier release runs, `release-1`
+The layout pictures (`make pictures`), the IR map (`make ir-map`), the
+floorplan figure (`make floorplan-figure`) and the hand-off tables in
+`doc/handoff` (`make handoff-tables`) are drawn from release-13's build;
+of the tables only the top's scan chain ends changed from release-9's. The earlier release runs, `release-1`
 (c05d001), `release-2` (bf7ecdc), `release-6` (4924df3), `release-9`
 (00e0f2a), `release-10` (be711a7) and `release-12` (32dec76), are recorded
 beside it; `release-5`, `release-7`, `release-8` and `release-11` were
