@@ -29,7 +29,7 @@ pessimistic against flat timing, over the 25 ps bound (the same row in
 every mode). Its last line reads `signoff: the block is NOT signed off:
 boundary-models failed`. `signoff/pending` is empty. The table below gives
 release-13's figures (`runs/release-13.txt`, `runs/signoff.csv`), and the
-layout pictures and the IR map are drawn from its build. Commit 0ab2623
+pictures, the IR map and the hand-off tables are drawn from its build. Commit 0ab2623
 replaces commit be711a7 (`release-10`, which failed `reset-x` and `make
 boundary-models`) as release 1.1.
 
@@ -55,9 +55,9 @@ optimistic), over `func`, `bist` and `shift` at SS and FF in `release-13`:
 The release 1.0 views failed 17 rows, up to 23.1 ps optimistic
 (`runs/boundary-1.txt`). The pessimistic row is the buckets' `drain_done`
 input: its view lumps the long wire inside the bucket into the pin's late
-capacitance, and the two top buffers that drive it read 12.7 and 12.8 ps
-slower than in flat timing on release-12's databases, and 12.7 and 13.1 ps
-on release-13's (`runs/boundary-6.txt`, integration notes 9.1). It read -23.3 ps
+capacitance, and the two top buffers on the path, each driving one
+bucket's `drain_done` pin, read 12.7 and 12.8 ps slower than in flat timing
+on release-12's databases, and 12.7 and 13.1 ps on release-13's (`runs/boundary-6.txt`, integration notes 9.1). It read -23.3 ps
 in `release-10`, -23.7 ps in `release-12` and -24.5 ps on release-12's
 databases with the clock-slew tables (`boundary-5`).
 
