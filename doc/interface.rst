@@ -169,7 +169,10 @@ Address    Name                Type  Reset        Fields
                                                   ``EVENT`` bits 2:0
 0x020      ``BIST_FAIL0``      RO    0            fail bits of macros 31:0
 0x024      ``BIST_FAIL1``      RO    0            fail bits of macros 47:32 (15:0)
-0x100+4d   ``TOTAL[d]``        RO    0            12:0 own ``T[d]`` of the last exchanged layer
+0x100+4d   ``TOTAL[d]``        RO    0            12:0 own ``T[d]`` of the layer formed last
+                                                  (specification 2.2), which may still wait
+                                                  for its set; ``TOTAL``, ``OFFSET`` and
+                                                  ``OFFSET3`` change when a layer is formed
 0x140+4d   ``OFFSET[d]``       RO    0            12:0 ``O[1][d]``; 28:16 ``O[2][d]``
 0x180+4d   ``OFFSET3[d]``      RO    0            12:0 ``O[3][d]``
 0x200+4c   ``RX0[c]``          RO    0            12:0 total received from cluster ``c`` in set

@@ -104,7 +104,8 @@ partition reports its sixteen written counts and bases to the switch (section
 4.4). A bank therefore never sees a read and a write in one cycle, and a drain
 never reads a slot before its write. The report is the fill's completion.
 
-While a fill is closed and its layer has not drained, ``ingN_ready`` is low.
+While a fill is closed and its layer has not drained, or the count unit holds
+the bucket partitions after the drain (section 2.2), ``ingN_ready`` is low.
 
 2.2 Count exchange
 ------------------
@@ -136,6 +137,18 @@ them.
 The exchange is independent of the drain. The drain of a layer starts when all
 four local fills have completed, and never waits for remote totals.
 
+The count unit holds two layers: the layer that it has formed, until its
+messages have all been injected, and one reported layer, whose four reports
+have arrived and which it forms next. The fills and drains can therefore run
+one layer ahead of the exchange. The count unit forms layer ``n+1`` in the
+cycle after the last message of layer ``n`` is injected into the ring unit's
+output buffer (section 6.2), which may hold it for some cycles before it leaves
+on ``ring_out_*``. When the drain of layer ``n+1`` ends before that, the bucket
+partitions stay in their drained state, with every ``ingN_ready`` low, so the
+header of layer ``n+2`` waits in its tile. The count unit releases them in the
+cycle after it forms layer ``n+1``. ``STATUS.LAYERS`` and ``EVENT.LAYER_DONE``
+count a drain when it ends, not when the bucket partitions are released.
+
 2.3 Drain
 ---------
 
@@ -157,8 +170,9 @@ Every cycle the allocator matches the ``NUM_BANKS`` banks to the four ports
 
 The drain ends when all sixteen destinations have been assigned and released
 and the last granted flit has left the egress register. The switch then tells
-the bucket partitions, which return to their idle state and accept the next
-header, and the count of drained layers (``STATUS.LAYERS``) increments.
+the bucket partitions, through the count unit (section 2.2), which return to
+their idle state and accept the next header, and the count of drained layers
+(``STATUS.LAYERS``) increments.
 
 2.4 Throughput
 --------------

@@ -58,7 +58,7 @@ $$($(2)_STAMPS)/floorplan.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,$(SCRIPTS_$(1))))
 
 $$($(2)_STAMPS)/place.sha256: FORCE
-	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl fanout_tree.tcl place_repair.tcl))
+	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,scan_stitch.tcl fanout_tree.tcl port_buffers.tcl place_repair.tcl))
 
 $$($(2)_STAMPS)/cts.sha256: FORCE
 	$$(call stamp,$(FLOW_DIR)/$(1)/config.mk $(addprefix $(FLOW_DIR)/scripts/,cts_prepare.tcl cts_repair.tcl scan_reorder.tcl) \

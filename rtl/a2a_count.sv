@@ -16,6 +16,10 @@ module a2a_count
   input  logic [SOURCES-1:0][CNT_W-1:0]            rpt_count,
   input  logic [SOURCES-1:0]                       rpt_done,
 
+  // Drain end from the switch, and its release to the bucket partitions
+  input  logic                                     drain_end,
+  output logic                                     drain_release,
+
   // Ring unit
   output logic                                     inject_valid,
   input  logic                                     inject_ready,
@@ -59,7 +63,8 @@ module a2a_count
   logic [1:0]         set_done_q;
   logic               form_start;
   logic               send_start;
-  logic               overrun;
+  logic               room;
+  logic               release_held;
   logic [DESTS-1:0]   own;
 
   logic [TOTAL_W-1:0] count0;
@@ -91,10 +96,6 @@ module a2a_count
 
   assign form_start = (state == COLLECT) & (&reported);
 
-  // A report of a source whose previous report has not been formed yet
-  // overwrites it, which only a cluster two layers behind on the ring causes.
-  assign overrun = |(rpt_valid & reported);
-
   always_ff @(posedge clk) begin
     if (rst) begin
       reported <= '0;
@@ -102,6 +103,25 @@ module a2a_count
       reported <= (reported & ~{SOURCES{form_start}}) | rpt_done;
     end
   end
+
+  // ==========================================================================
+  // Tile release
+  // ==========================================================================
+
+  // The count registers hold one layer that is not formed yet. A drain that
+  // ends while they hold one keeps the bucket partitions drained until it is
+  // formed, so the next fill's reports never overwrite it.
+  assign room = ~|reported;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_held <= 1'b0;
+    end else begin
+      release_held <= (release_held | drain_end) & ~room;
+    end
+  end
+
+  assign drain_release = (release_held | drain_end) & room;
 
   // ==========================================================================
   // Totals and offsets, one destination a cycle
@@ -264,6 +284,6 @@ module a2a_count
   end
 
   assign set_done_event = |(set_done & ~set_done_q);
-  assign ring_error     = (rx_valid & unexpected) | overrun;
+  assign ring_error     = rx_valid & unexpected;
 
 endmodule

@@ -172,6 +172,7 @@ module dobelet_a2a
   logic [SOURCES*BANK_W-1:0]         bkt_rpt_bank;
   logic [SOURCES-1:0]                bkt_rpt_done;
   logic                              bkt_drain_done;
+  logic                              drain_end;
   logic [SOURCES*4-1:0]              bkt_err;
   logic [SOURCES-1:0]                bkt_busy;
   logic                              bkt_hold;
@@ -397,7 +398,7 @@ module dobelet_a2a
     .bkt_rpt_row    (bkt_rpt_row),
     .bkt_rpt_bank   (bkt_rpt_bank),
     .bkt_rpt_done   (bkt_rpt_done),
-    .bkt_drain_done (bkt_drain_done),
+    .bkt_drain_done (drain_end),
     .bkt_err        (bkt_err),
     .bkt_busy       (bkt_busy),
     .bkt_hold       (bkt_hold),
@@ -489,6 +490,8 @@ module dobelet_a2a
     .rpt_dest       (top_rpt_dest),
     .rpt_count      (top_rpt_count),
     .rpt_done       (top_rpt_done),
+    .drain_end      (drain_end),
+    .drain_release  (bkt_drain_done),
     .inject_valid   (inject_valid),
     .inject_ready   (inject_ready),
     .inject_data    (inject_data),

@@ -110,6 +110,9 @@ export PDN_TCL               = $(TEAM_SCRIPTS)/pdn.tcl
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TEAM_SCRIPTS)/scan_stitch.tcl
+# Each input's port buffer stands at its pin (port_buffers.tcl), because the
+# top's timing view lumps the wire ahead of it at the pin.
+export PORT_BUFFERS_AT_PINS  = 1
 export POST_RESIZE_TCL       = $(TEAM_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS           = 8
 

@@ -229,3 +229,8 @@ puts "scan_stitch: $count flops in $chains chains, [llength $own] of them on the
 
 # Test input trees
 source [file join [file dirname [info script]] fanout_tree.tcl]
+
+# Input port buffers at their pins
+if {[env_var_equals PORT_BUFFERS_AT_PINS 1]} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
