@@ -116,6 +116,11 @@ every other port has the same budget in that mode. The resets ``rst_n`` and
 ``axi_rst_n`` are asynchronous. Their paths inside the block are bounded to
 one ``clk`` period (943 ps) and have no hold check.
 
+Chip-level timing of the block must keep one exception: the paths from the
+AXI4-Lite slave's request registers (``req_addr``, ``req_write``,
+``req_wdata``, ``req_wstrb``) into the register file are two-cycle
+multicycle paths on ``clk`` in ``func`` and ``bist`` (specification 5.1).
+
 The partitions are timed against budgets of their own, which split each path
 between partitions into 300 ps inside each partition and 313 ps of top-level
 wire (specification 12). The budget of every partition port group in each
@@ -202,8 +207,10 @@ with SLVERR.
 Two rules bind the chip. A core reset of one cluster must be applied together
 with a reset of the network's link receivers of its four egress links, and
 neither end may send until both are out of reset. A core reset of one cluster
-alone is allowed only while no layer is in count exchange on the chip,
-because the count ring needs all sixteen clusters to start from layer 0.
+alone is allowed only while no layer is in exchange on the chip and every
+cluster has exchanged an even number of layers (``STATUS.EXCH_PARITY`` = 0 in
+each), because the reset cluster restarts at layer 0 and the ring tells
+layers apart by their parity alone.
 
 6 Supplies and bumps
 ====================

@@ -108,8 +108,9 @@ in one handshake. A write counts as accepted from its first handshake, so a
 write whose address (or data) was taken before a core reset is answered with
 SLVERR and has no effect, even when its other handshake follows the reset.
 ``axi_bresp`` and ``axi_rresp`` are OKAY (0), SLVERR (2) while the core domain
-is in reset, or DECERR (3) for an address outside the map. A read of an
-address outside the map returns 0.
+is in reset, or DECERR (3) for an address outside the map. A response that
+is already valid when ``rst_n`` falls keeps its value until its handshake. A
+read of an address outside the map returns 0.
 
 2 Where requests meet
 =====================
@@ -126,15 +127,23 @@ AXI4-Lite write to a W1C bit in the cycle   The bit stays set: the new event win
 its event sets it
 Ring forward and own injection in one       The forward goes first; the injection waits for a cycle in
 cycle                                       which it leaves one buffer entry free.
-Ring arrival for this cluster and a full    An arrival for this cluster is consumed and never waits for
-output buffer                               the buffer.
+Ring arrival for this cluster and a full    The arrival waits like a forward: ``ring_in_ready`` is
+output buffer                               registered and is low while the output buffer may be full,
+                                            whatever the destination.
 Credit returned in the cycle of a grant     Both take effect; the count is unchanged.
 BIST start and a header in one cycle        The header is accepted if the bucket had not yet seen the
                                             hold; its bucket then answers busy and the BIST start is
                                             ignored (``ERROR.BIST``). Otherwise the header waits.
-BIST start during a fill or a drain         Ignored, ``ERROR.BIST``.
+BIST start during a fill or a drain         Ignored, ``ERROR.BIST``. The start is judged when the hold
+                                            reaches the buckets, 7 cycles after the write's W
+                                            handshake. A start whose W handshake comes 5 or more
+                                            cycles before a drain's last egress flit is ignored; one
+                                            that comes 4 or fewer cycles before it runs once the drain
+                                            has ended, with every flit intact.
+BIST start while a test runs                Ignored, without ``ERROR.BIST``.
 Header after a closed fill, before the      The header waits unaccepted at the ingress until the drain
-drain has ended                             has ended.
+drain has ended                             has ended and the count unit has released the bucket
+                                            partitions (specification 2.2).
 Header during an open fill                  The fill closes as a short fill (``ERROR.SHORT``); the
                                             header waits as above.
 Write of ``CONTROL.CLUSTER`` during a       Takes effect at once; the destination order of a drain
@@ -183,8 +192,40 @@ Address    Name                Type  Reset        Fields
                                                   last reported layer
 =========  ==================  ====  ===========  ===============================================
 
+Bits that the table does not list read as 0, and writes to them have no
+effect.
+
 ``axi_irq`` is high while any bit of ``ERROR`` or ``EVENT`` is set whose enable
-in ``IRQ_ENABLE`` is set.
+in ``IRQ_ENABLE`` is set. It rises one ``axi_clk`` cycle after such a bit is set
+and falls two ``axi_clk`` cycles after the W handshake of the write that
+clears the bit.
+
+The greatest latency from an event to the new value of a field is listed
+below, in core cycles, with ``axi_clk`` at half the core clock. The event's
+cycle is cycle 0, and the field holds its new value after the given number of
+``clk`` edges. A read returns the new value when its AR handshake comes that
+many cycles after the event.
+
+=======================================  ==============================================  ======
+Field                                    Event                                           Cycles
+=======================================  ==============================================  ======
+``ERROR.FULL``, ``SHORT``, ``NOHDR``     the flit's handshake at ``ingN``                5
+``ERROR.CAP``                            the second header flit's handshake              23
+``COUNT[16s+d]``                         the fill's close (last token flit's handshake)  9 + d
+``COUNT``, header total 0                the second header flit's handshake              42
+``STATUS.DRAIN`` falling                 the drain's last egress flit                    2
+``STATUS.LAYERS``, ``EVENT.LAYER_DONE``  the drain's last egress flit                    3
+``RX0``, ``RX1``, ``ERROR.RING``         the ring arrival                                2
+``STATUS.SET0_DONE``, ``SET1_DONE``      the ring arrival that completes the set         2
+``EVENT.SET_DONE``                       the ring arrival that completes the set         3
+``TOTAL[d]``, ``OFFSET``, ``OFFSET3``    the last of a layer's four fill closes, count   28 + d
+                                         unit idle
+``TOTAL[d]``, ``OFFSET``, ``OFFSET3``    the start of forming (specification 2.2)        3 + d
+``STATUS.BIST_BUSY`` rising              the W handshake of the start's write            5
+``STATUS.BIST_DONE``, ``BIST_PASS``      the W handshake of the start's write            13
+clearing
+``BIST_FAIL0``, ``BIST_FAIL1`` clearing  the W handshake of the start's write            19
+=======================================  ==============================================  ======
 
 4 Partition ports
 =================

@@ -79,7 +79,8 @@ Each tile sends a count header of two flits, both with ``ingN_head`` asserted,
 followed by its token flits, each with ``ingN_head`` low and tagged with
 ``ingN_dest``. The header carries sixteen 16-bit counts, count ``i`` of flit
 ``k`` in ``data[16i+15:16i]`` for destination ``8k+i``. ``ingN_dest`` is not
-read on header flits.
+read on header flits. A fill opens with its first header flit; a token flit
+before the second header flit discards it (section 2.5).
 
 The bucket partition checks the header (section 2.5), then forms the bucket
 bases by an exclusive prefix sum over the sixteen counts, ``base[0] = 0`` and
@@ -157,9 +158,11 @@ destinations to the four egress ports. The order of destinations starts at the
 cluster's own number (register ``CONTROL.CLUSTER``) and counts up modulo 16.
 Ports 0 to 3 take the first four destinations in that order in the first cycle
 of the drain. A port whose destination has no flit left takes the next
-unassigned destination in the following cycle, and the lowest-numbered port
-takes it where several are free in one cycle. A destination whose four
-buckets are empty is taken and released in one cycle and sends nothing.
+unassigned destination in the following cycle. Where several ports are free
+in one cycle, each takes one, in port order from the lowest. A port requests
+its new destination's banks from the cycle after it takes it. A destination
+whose four buckets are empty is taken and released in one cycle and sends
+nothing.
 
 Each port streams the four buckets of its destination. Flits of one bucket
 leave in bucket order, and sources may be interleaved flit by flit. Every
@@ -206,10 +209,10 @@ Short fill                        ``SHORT[s]``  A header flit arrived before the
 Flit before a header              ``NOHDR[s]``  A token flit with no open fill, or a token flit between the
                                                 two header flits (the partial header is discarded), is
                                                 dropped.
-Unexpected ring message           ``RING``      A message whose source is the own cluster, whose parity is
-                                                neither the current exchange layer's nor the next one's, or
-                                                whose source has already been received in its set, is
-                                                consumed and dropped.
+Unexpected ring message           ``RING``      A message for this cluster whose source is the own cluster,
+                                                that has parity 1 before this cluster has started to send
+                                                its layer 0, or whose source has already been received in
+                                                its set, is consumed and dropped.
 BIST start while busy             ``BIST``      A BIST start while any tile has a fill open or closed, or a
                                                 drain runs, is ignored (section 9.2).
 ================================  ============  ===========================================================
@@ -285,7 +288,8 @@ when bucket ``(s, d[p])`` has flits left and the port holds a credit; the bank
 it requests is the bank of that bucket's next flit. The match grants each port
 at most one bank and each bank at most one port, every cycle, in two steps:
 
-1. Rotation. A two-bit counter ``r`` counts up every cycle. Port ``p`` first
+1. Rotation. A two-bit counter ``r`` counts up every cycle, also between
+   drains, so its value when a drain starts is free. Port ``p`` first
    asks source ``(p + r) mod 4``. These four requests are to four different
    sources, so they never conflict, and every such valid request is granted.
 2. Fill-in. A port whose rotation request is not valid takes, among its other
@@ -360,7 +364,8 @@ no read at edge 5 name bank 0 of source 0. The tags move along the read path
 in every cycle and have no reset, so a read that a switch reset cuts shortly
 after its grant still brings its tags to edge 5, with its valid bit cleared
 and its capture edge skipped. This is the case when ``rst`` at the switch's
-pin rises in the cycle of the grant or in one of the two cycles after it.
+pin rises in the cycle before the grant, in the cycle of the grant, or in one
+of the two cycles after it.
 
 Two edges with a test pin high therefore show on ``egrP_data`` the capture
 register named by the tags at edge 5 in the cycle before the first of them, as
@@ -416,9 +421,13 @@ Clock          Source                                    Period                 
 ``axi_clk``    clock gate in ``a2a_clock_div``           1,887 ps                      710 ps
 =============  ========================================  ============================  =========
 
-``axi_clk`` is synchronous to ``clk``. Paths between the two are ordinary
-single-cycle paths, with no synchronizer and no exception. Skew within each
-clock is at most 100 ps in every mode.
+``axi_clk`` is synchronous to ``clk``. Paths between the two have no
+synchronizer. They are single-cycle paths, apart from those from the AXI4-Lite
+slave's request registers into the register file, which have two ``clk``
+cycles: the slave loads them one ``axi_clk`` period before it raises ``req``,
+and ``make handshake`` proves that they never change in the cycle before the
+register file reads them. Skew within each clock is at most 100 ps in every
+mode.
 
 5.2 The aclken relation
 -----------------------
@@ -485,9 +494,10 @@ Reset          Outcome
 A core reset of one cluster must be applied together with a reset of the
 network's link receivers for that cluster's four egress links, which discard
 their flits and pending credits; neither end sends until both are out of reset.
-The count ring needs all sixteen clusters to start from layer 0, so a core
-reset of one cluster alone is allowed only while no layer is in exchange on
-the chip.
+A core reset of one cluster alone is allowed only while no layer is in
+exchange on the chip and every cluster has exchanged an even number of layers
+(``STATUS.EXCH_PARITY`` = 0 in each), because the reset cluster restarts at
+layer 0 and the ring tells layers apart by their parity alone.
 
 5.4 Minimum reset lengths
 -------------------------
