@@ -163,8 +163,9 @@ Address    Name                Type  Reset        Fields
 0x000      ``ID``              RO    0xA2A0_0100  block identity and revision
 0x004      ``CONFIG``          RO    --           3:0 ``BANKS``; 15:8 macros (``NUM_MACROS``)
 0x008      ``CONTROL``         RW    0            3:0 ``CLUSTER``; 8 ``BIST_START`` (W1S)
-0x00C      ``STATUS``          RO    0            0 ``FILL`` (any tile has a fill open or
-                                                  closed); 1 ``DRAIN``; 2 ``BIST_BUSY``;
+0x00C      ``STATUS``          RO    0            0 ``FILL`` (any tile has a fill open, or
+                                                  closed and not yet released after its
+                                                  drain); 1 ``DRAIN``; 2 ``BIST_BUSY``;
                                                   3 ``BIST_DONE``; 4 ``BIST_PASS``;
                                                   8 ``SET0_DONE``; 9 ``SET1_DONE``;
                                                   10 ``EXCH_PARITY`` (parity of the next layer to

@@ -432,6 +432,13 @@ module a2a_tb;
   int          closed_last   [SOURCES] = '{default: 0};
   logic [31:0] tile_random   [SOURCES];
 
+  // Exchange hold at the ingress
+  bit          release_check = 1'b0;
+  longint      header_taken  [MAX_LAYERS][SOURCES];
+  int          headers_held  [SOURCES];
+  int          held_layer    [SOURCES];
+  int          release_late  [SOURCES];
+
   // Count ring
   ring_ready_t ring_ready_mode    = RING_READY_HIGH;
   int          ring_ready_percent = 70;
@@ -447,6 +454,14 @@ module a2a_tb;
   longint      ring_messages;
   longint      ring_forwards;
   logic [31:0] ring_random;
+  longint      ring_out_count;
+  longint      ring_out_leave [4];
+  longint      layer_left_cycle [MAX_LAYERS];
+
+  // Remote clusters that keep the exchange rules
+  bit          remote_prompt   = 1'b0;
+  bit          remote_forwards = 1'b0;
+  int          remote_next [DESTS];
 
   // Received totals, as the count unit must hold them
   bit          rx_flag  [2][DESTS];
@@ -579,6 +594,11 @@ module a2a_tb;
       gate_open[n]    = 0;
       gate_used[n]    = 0;
       tile_quiet[n]   = 1'b1;
+      headers_held[n] = 0;
+      held_layer[n]   = -1;
+      release_late[n] = -1;
+      for (int l = 0; l < MAX_LAYERS; l++)
+        header_taken[l][n] = -1;
     end
   endtask
 
@@ -1265,6 +1285,87 @@ module a2a_tb;
     endcase
   endtask
 
+  // Exchange hold at the ingress
+  // The count unit holds one formed and one reported layer, so the header of
+  // layer k may be taken only after the last message of layer k - 2 has been
+  // injected into the ring output buffer. The injection is not seen at the
+  // ports. The buffer keeps one entry free, so at most two messages are
+  // ahead of an injected one, and the message three places earlier on
+  // ring_out has left by then: its cycle is the bound checked.
+  //
+  // With release_check set, a header that still waits HOLD_MARGIN cycles
+  // after the drain of layer k - 1 counts as held by the exchange, and it
+  // must be taken within RELEASE_LIMIT cycles once that drain has ended and
+  // the last message of layer k - 2 has left on ring_out.
+  localparam int RELEASE_LIMIT = 64;
+  localparam int HOLD_MARGIN   = 32;
+
+  task automatic headers_after_layer(input int layer);
+    longint bound;
+
+    if (layer + 2 >= MAX_LAYERS)
+      return;
+    bound = (ring_out_count >= 3) ? ring_out_leave[(ring_out_count - 3) % 4] : core_release_cycle;
+    for (int n = 0; n < SOURCES; n++)
+      if (header_taken[layer + 2][n] >= 0 && header_taken[layer + 2][n] <= bound)
+        fail($sformatf("ing%0d: header of layer %0d accepted in cycle %0d, before the last ring message of layer %0d was injected (not before cycle %0d)",
+                       n, layer + 2, header_taken[layer + 2][n], layer, bound));
+  endtask
+
+  // An empty layer sends no flit, so its drain is taken to end
+  // CLOSE_TO_EGRESS cycles after its last fill closed.
+  function automatic longint drain_reference(input int layer);
+    longint latest;
+    if (layer >= layer_count || !layer_drained(layer))
+      return -1;
+    if (layer_flits[layer] > 0)
+      return last_flit[layer];
+    latest = -1;
+    for (int n = 0; n < SOURCES; n++) begin
+      if (layer_close[layer][n] < 0)
+        return -1;
+      if (layer_close[layer][n] > latest)
+        latest = layer_close[layer][n];
+    end
+    return latest + CLOSE_TO_EGRESS;
+  endfunction
+
+  task automatic header_monitor(input int n, input bit accepted);
+    logic [135:0] beat;
+    int           layer;
+    longint       left;
+    longint       drained;
+    longint       free_from;
+
+    beat  = tile_beat[n][beat_index[n]];
+    layer = fills_closed[n];
+    if (!judge || !beat[BEAT_HEAD] || layer < 2 || layer >= MAX_LAYERS
+        || (fill_state[n] != FILL_IDLE && fill_state[n] != FILL_CLOSED))
+      return;
+    if (accepted)
+      header_taken[layer][n] = cycle;
+    if (!release_check)
+      return;
+
+    // Hold and release
+    drained = drain_reference(layer - 1);
+    if (drained < 0)
+      return;
+    if (!accepted && cycle - drained > HOLD_MARGIN && held_layer[n] != layer) begin
+      headers_held[n]++;
+      held_layer[n] = layer;
+    end
+    left = layer_left_cycle[layer - 2];
+    if (left < 0)
+      return;
+    free_from = (left > drained) ? left : drained;
+    if (!accepted && cycle - free_from > RELEASE_LIMIT && release_late[n] != layer) begin
+      fail($sformatf("ing%0d: header of layer %0d still waits in cycle %0d, layer %0d drained by cycle %0d and layer %0d left by cycle %0d",
+                     n, layer, cycle, layer - 1, drained, layer - 2, left));
+      release_late[n] = layer;
+    end
+  endtask
+
   task automatic tile_drivers();
     for (int n = 0; n < SOURCES; n++) begin
       logic [135:0] beat;
@@ -1277,6 +1378,9 @@ module a2a_tb;
         tile_quiet[n]  = 1'b1;
         continue;
       end
+
+      if (presenting)
+        header_monitor(n, ing_ready[n] === 1'b1);
 
       // Accepted beat
       if (presenting && ing_ready[n] === 1'b1) begin
@@ -1393,8 +1497,43 @@ module a2a_tb;
     end
     ring_position++;
     if (ring_position == 15) begin
+      if (ring_layers_seen < MAX_LAYERS)
+        layer_left_cycle[ring_layers_seen] = cycle;
+      headers_after_layer(ring_layers_seen);
       ring_position = 0;
       ring_layers_seen++;
+    end
+  endtask
+
+  // Remote clusters
+  // Cluster c sends layer m to this cluster as soon as it holds this
+  // cluster's message of layer m - 1, as if every other total were already
+  // in. With remote_forwards set it then sends its messages of layer m to the
+  // clusters past this one, which this cluster must forward.
+  function automatic bit own_message_sent(input int layer, input int dest);
+    int position;
+    position = (dest - own_cluster + DESTS - 1) % DESTS;
+    return ring_layers_seen > layer || (ring_layers_seen == layer && position < ring_position);
+  endfunction
+
+  task automatic remote_agent();
+    int           layer;
+    int           past;
+    logic [127:0] word;
+
+    if (!remote_prompt)
+      return;
+    for (int c = 0; c < DESTS; c++) begin
+      layer = remote_next[c];
+      if (c == own_cluster || layer >= layer_count || (layer > 0 && !own_message_sent(layer - 1, c)))
+        continue;
+      ring_in_queue.push_back(remote_message(c, layer, 13'(draw(8192))));
+      past = (own_cluster - c + DESTS) % DESTS;
+      for (int k = past + 1; remote_forwards && k < DESTS; k++) begin
+        word = random_word();
+        ring_in_queue.push_back({4'((c + k) % DESTS), 4'(c), 1'(layer % 2), 3'b000, word[51:0]});
+      end
+      remote_next[c]++;
     end
   endtask
 
@@ -1402,8 +1541,11 @@ module a2a_tb;
     bit presenting;
 
     // Next cluster
-    if (judge && rst_n && ring_out_valid === 1'b1 && ring_out_ready)
+    if (judge && rst_n && ring_out_valid === 1'b1 && ring_out_ready) begin
       ring_out_message(ring_out_data);
+      ring_out_leave[ring_out_count % 4] = cycle;
+      ring_out_count++;
+    end
     ring_random = next_random(ring_random);
     case (ring_ready_mode)
       RING_READY_HIGH:   ring_out_ready <= 1'b1;
@@ -1417,6 +1559,7 @@ module a2a_tb;
       ring_in_valid <= 1'b0;
       return;
     end
+    remote_agent();
     if (presenting && ring_in_ready === 1'b1) begin
       ring_in_accept(ring_in_queue.pop_front());
       presenting = 1'b0;
@@ -1851,6 +1994,12 @@ module a2a_tb;
     expect_ring_error = 1'b0;
     expect_bist_error = 1'b0;
     expect_set_event  = 1'b0;
+    remote_prompt     = 1'b0;
+    for (int c = 0; c < DESTS; c++)
+      remote_next[c] = 0;
+    ring_out_count    = 0;
+    for (int l = 0; l < MAX_LAYERS; l++)
+      layer_left_cycle[l] = -1;
     irq_enable_known  = 1'b1;
     irq_enable_value  = '0;
     for (int p = 0; p < PORTS; p++)
@@ -2076,27 +2225,32 @@ module a2a_tb;
     free_at = dest_last[layer][dest] - GRANT_TO_EGRESS + 2;
   endtask
 
+  // Counts of the last reported layer, totals and offsets of the last formed
+  task automatic check_layer_tables(input int reported, input int formed);
+    logic [63:0] word;
+
+    for (int i = 0; i < 64; i++)
+      expect_register(ADDR_COUNT + 12'(4 * i), {16'b0, expected_count[reported * 64 + i]}, 32'hFFFF_FFFF,
+                      $sformatf("layer %0d COUNT[%0d]", reported, i));
+    for (int d = 0; d < DESTS; d++) begin
+      word = expected_total[formed * 16 + d];
+      expect_register(ADDR_TOTAL + 12'(4 * d), {19'b0, word[60:48]}, 32'hFFFF_FFFF,
+                      $sformatf("layer %0d TOTAL[%0d]", formed, d));
+      expect_register(ADDR_OFFSET + 12'(4 * d), {3'b0, word[28:16], 3'b0, word[44:32]}, 32'hFFFF_FFFF,
+                      $sformatf("layer %0d OFFSET[%0d]", formed, d));
+      expect_register(ADDR_OFFSET3 + 12'(4 * d), {19'b0, word[12:0]}, 32'hFFFF_FFFF,
+                      $sformatf("layer %0d OFFSET3[%0d]", formed, d));
+    end
+  endtask
+
   // Registers of a drained layer
   task automatic check_layer_registers(input int layer);
     logic [31:0] expected;
     logic [31:0] status;
-    logic [63:0] word;
     bit          fill_expected_low;
     int          parity;
 
-    // Counts, totals and offsets
-    for (int i = 0; i < 64; i++)
-      expect_register(ADDR_COUNT + 12'(4 * i), {16'b0, expected_count[layer * 64 + i]}, 32'hFFFF_FFFF,
-                      $sformatf("layer %0d COUNT[%0d]", layer, i));
-    for (int d = 0; d < DESTS; d++) begin
-      word = expected_total[layer * 16 + d];
-      expect_register(ADDR_TOTAL + 12'(4 * d), {19'b0, word[60:48]}, 32'hFFFF_FFFF,
-                      $sformatf("layer %0d TOTAL[%0d]", layer, d));
-      expect_register(ADDR_OFFSET + 12'(4 * d), {3'b0, word[28:16], 3'b0, word[44:32]}, 32'hFFFF_FFFF,
-                      $sformatf("layer %0d OFFSET[%0d]", layer, d));
-      expect_register(ADDR_OFFSET3 + 12'(4 * d), {19'b0, word[12:0]}, 32'hFFFF_FFFF,
-                      $sformatf("layer %0d OFFSET3[%0d]", layer, d));
-    end
+    check_layer_tables(layer, layer);
 
     // Received totals of both sets
     for (int c = 0; c < DESTS; c++) begin

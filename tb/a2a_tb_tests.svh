@@ -324,7 +324,7 @@ task automatic test_credits();
 endtask
 
 // ============================================================================
-// Ring: back-pressure, forwarding and a neighbour in reset
+// Ring: back-pressure, forwarding, a neighbour in reset, a late exchange
 // ============================================================================
 
 bit forwarding = 1'b0;
@@ -420,6 +420,100 @@ task automatic test_ring();
   wait_cycles(100);
   while (forward_queue.size() > 0 || ring_in_queue.size() > 0)
     @(posedge clk);
+
+  ring_slow_neighbours();
+  ring_back_to_back();
+endtask
+
+// Slow neighbours
+// The other clusters withhold layer 0 while the tiles send four layers.
+// Layer 0 leaves at once, so layer 1 is formed and waits for set 0, layer 2
+// drains as the reported layer, and the headers of layer 3 must wait in the
+// tiles until set 0 has arrived and layer 1 has been sent.
+task automatic ring_slow_neighbours();
+  start_run(draw(16));
+  clear_traffic();
+  for (int l = 0; l < 4; l++)
+    add_layer(8, 1'b0, -1, 1'b0);
+  close_traffic();
+  layers_released    = MAX_LAYERS;
+  release_check      = 1'b1;
+  ring_gap_percent   = 0;
+  ring_ready_mode    = RING_READY_RANDOM;
+  ring_ready_percent = 60;
+  start_traffic();
+
+  // Three layers drained, the fourth held
+  wait_drained(2, 20000);
+  wait_cycles(400);
+  expect_register(ADDR_STATUS, 32'(3) << 16, 32'hFFFF_0000, "STATUS.LAYERS with set 0 withheld");
+  for (int n = 0; n < SOURCES; n++)
+    if (fills_closed[n] != 3 || fill_state[n] != FILL_CLOSED || ing_valid[n] !== 1'b1 || ing_ready[n] !== 1'b0)
+      fail($sformatf("ing%0d: %0d fills closed, ing%0d_valid %b, ing%0d_ready %b with set 0 withheld, expected the header of layer 3 waiting",
+                     n, fills_closed[n], n, ing_valid[n], n, ing_ready[n]));
+  if (ring_layers_seen != 1 || ring_position != 0)
+    fail($sformatf("%0d layers and %0d messages sent with set 0 withheld, expected layer 0 alone",
+                   ring_layers_seen, ring_position));
+  check_layer_tables(2, 1);
+  expect_register(ADDR_ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR with set 0 withheld");
+
+  // The other clusters catch up
+  remote_prompt = 1'b1;
+  check_layer(3);
+  for (int l = 0; l < 3; l++)
+    check_order(l);
+  $display("slow neighbours: headers held by the exchange on tiles 0 to 3: %0d %0d %0d %0d", headers_held[0],
+           headers_held[1], headers_held[2], headers_held[3]);
+  for (int n = 0; n < SOURCES; n++)
+    if (headers_held[n] != 1)
+      fail($sformatf("ing%0d: %0d headers held by the exchange, expected that of layer 3 alone", n, headers_held[n]));
+  release_check = 1'b0;
+endtask
+
+// Short layers back to back
+// All sixteen clusters inject at once: the others send each layer as soon as
+// they hold this cluster's previous one, and this cluster forwards their
+// messages to the clusters past it. With ring_out_ready slowed, each layer's
+// injection is still running when the next layers have filled.
+task automatic ring_back_to_back();
+  localparam int LAYERS = 10;
+
+  int held;
+
+  start_run(draw(16));
+  clear_traffic();
+  for (int l = 0; l < LAYERS; l++) begin
+    for (int s = 0; s < SOURCES; s++)
+      for (int d = 0; d < DESTS; d++)
+        planned_count[s][d] = 0;
+    if (l != 2 && l != 5 && l != 6)
+      for (int s = 0; s < SOURCES; s++)
+        repeat (draw(25))
+          planned_count[s][draw(DESTS)]++;
+    add_planned_layer();
+  end
+  close_traffic();
+  layers_released    = MAX_LAYERS;
+  release_check      = 1'b1;
+  gap_percent        = 0;
+  ring_gap_percent   = 0;
+  ring_ready_mode    = RING_READY_RANDOM;
+  ring_ready_percent = 35;
+  remote_forwards    = 1'b1;
+  remote_prompt      = 1'b1;
+  start_traffic();
+
+  check_layer(LAYERS - 1);
+  for (int l = 0; l < LAYERS - 1; l++)
+    check_order(l);
+  held = 0;
+  for (int n = 0; n < SOURCES; n++)
+    held += headers_held[n];
+  $display("back-to-back layers: %0d headers waited for the exchange, %0d forwards", held, ring_forwards);
+  if (held == 0)
+    fail("no header of the back-to-back layers waited for the exchange");
+  remote_forwards = 1'b0;
+  release_check   = 1'b0;
 endtask
 
 // ============================================================================
