@@ -239,3 +239,31 @@ No.  Severity  Failing case                                 Fix                 
                                                             pins would shorten the wire; not
                                                             tried.
 ===  ========  ===========================================  ======================================  ===========================
+
+6 Findings of reading after release 1.1
+=======================================
+
+Reading the RTL and the documents after release 1.1 found the following.
+
+===  ========  ===========================================  ======================================  ===========================
+No.  Severity  Failing case                                 Fix                                     Covered by
+===  ========  ===========================================  ======================================  ===========================
+27   high      With the other clusters' layer 0 late, four  The count unit holds the bucket         ``test=ring`` (slow
+               local layers filled and drained: layer 3's   partitions after a drain while it       neighbours, ten short
+               reports overwrote the held layer 2, layer 2  holds a layer that is not formed, so    layers back to back);
+               was never sent, a later message carried      the tiles' next headers wait; the       ``bench-5``
+               layer 3's totals, ``ERROR.RING`` was set,    drain never waits (specification 2.2).
+               and the chip's exchange stopped. Short
+               layers back to back did the same with every
+               cluster prompt.
+28   medium    A core reset of one cluster alone after an   Allowed only with every cluster at an   Specification 5.3 and
+               odd number of exchanged layers restarts it   even number of exchanged layers         integration notes 5; not
+               at parity 0 while the others wait for        (``STATUS.EXCH_PARITY`` = 0).           simulated on a ring of
+               parity 1, and the exchange stops.                                                    blocks
+29   medium    The documents called every path between      Specification 5.1 and integration       ``make handshake`` (the
+               ``axi_clk`` and ``clk`` single-cycle, while  notes 3 give the two-cycle paths as     proof of the exception)
+               the top SDC gives the AXI4-Lite slave's      an exception that chip-level timing
+               request registers two ``clk`` cycles into    must keep.
+               the register file; as single-cycle paths
+               they fail by about 29 ps.
+===  ========  ===========================================  ======================================  ===========================

@@ -172,6 +172,7 @@ release-13 bucket      bucket     6_final   +68.1    0      0         0      1,6
 release-13 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``
 release-13 top         top        6_final   +14.4    0      0         0      2,630 um2    ``closure.rst``, picture
 boundary-6             all        6_final   --       --     --        --     --           ``boundary-6.txt``
+bench-5                top        RTL       --       --     --        --     --           ``bench-5.txt``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
