@@ -174,6 +174,109 @@ if {[llength $::macro_clocks]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock buffer spacing
+# ----------------------------------------------------------------------------
+
+# Tree buffers whose place lies over a macro are legalized to the ends of the
+# collar channels, beside the SRAM tap buffers. In release-14 three BUFx12 in
+# adjacent rows there, about 20 uW each, gave the bucket partition 1.05%
+# static IR drop against its 1% limit. Where there are SRAM taps, the clock
+# buffers are taken from the root down, after the taps, and one nearer than
+# 3 um in both x and y to one already kept moves along y, by at most 6 um, to
+# the nearest place clear of it and of the macros' halos.
+if {[llength $::macro_clocks]} {
+  set spacing [expr {round(3.0 * $dbu)}]
+  set reach   [expr {round(6.0 * $dbu)}]
+  set halo    [expr {round(2.0 * $dbu)}]
+  set core    [$block getCoreArea]
+  set pitch   [[[lindex [$block getRows] 0] getSite] getHeight]
+  set macros  {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+
+  # Clock buffers in tree order
+  set kept    {}
+  set ordered {}
+  set queue   [list [[$block findBTerm clk] getNet]]
+  set seen    [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend queue [$output getNet]
+      if {[[$inst getMaster] getName] ne $::env(CTS_BUF_LIST)} {
+        continue
+      }
+      if {[string match sram_clock_buffer_* [$inst getName]]} {
+        lappend kept [$inst getLocation]
+      } else {
+        lappend ordered $inst
+      }
+    }
+  }
+
+  proc clock_place_clear {x y width height kept macros core spacing} {
+    if {$y < [$core yMin] || $y + $height > [$core yMax]} {
+      return 0
+    }
+    foreach box $macros {
+      lassign $box x0 y0 x1 y1
+      if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+        return 0
+      }
+    }
+    foreach place $kept {
+      lassign $place kx ky
+      if {abs($x - $kx) < $spacing && abs($y - $ky) < $spacing} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  set moved 0
+  set left  {}
+  foreach inst $ordered {
+    lassign [$inst getLocation] x y
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best   ""
+    for {set dy 0} {$dy <= $reach && $best eq ""} {incr dy $pitch} {
+      foreach place [list [expr {$y + $dy}] [expr {$y - $dy}]] {
+        if {$best eq "" && [clock_place_clear $x $place $width $height $kept $macros $core $spacing]} {
+          set best $place
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend left [$inst getName]
+      set best $y
+    } elseif {$best != $y} {
+      $inst setLocation $x $best
+      $inst setPlacementStatus PLACED
+      puts [format "cts_repair: %-30s moved %.2f um in y" [$inst getName] [expr {double($best - $y) / $dbu}]]
+      incr moved
+    }
+    lappend kept [list $x $best]
+  }
+  puts "cts_repair: $moved clock buffers moved apart; [llength $left] left in place with no clear place within 6 um: $left"
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Scan order
 # ----------------------------------------------------------------------------
 
