@@ -229,15 +229,15 @@ No.  Severity  Failing case                                 Fix                 
                pin to the output pin: the arcs were         (commit f63ffa3, integration notes 9).
                measured from a 15 ps edge, and the trunk
                buffer there gives the pin 27 ps.
-26   low       ``release-13``: the partitions' views were   None yet. The view lumps the bucket's   ``make boundary-models``
-               25.1 ps pessimistic in setup from            long inner ``drain_done`` wire into     (open); ``boundary-6``
-               ``u_switch/u_sched.layer_done`` to           the pin's late capacitance (23.3 fF,    traced it
-               ``u_bucket3``'s ``drain_done_q`` at SS,      an effective 15.1 fF in flat timing),
-               against the 25 ps bound (every mode).        and two top buffers read 12.7 and
+26   low       ``release-13``: the partitions' views were   The view lumped the bucket's long       ``make boundary-models``
+               25.1 ps pessimistic in setup from            inner ``drain_done`` wire into the      (open); ``boundary-6``
+               ``u_switch/u_sched.layer_done`` to           pin's late capacitance (23.3 fF, an     traced it; ``release-14``'s
+               ``u_bucket3``'s ``drain_done_q`` at SS,      effective 15.1 fF in flat timing),      view: 3.63 fF; not yet
+               against the 25 ps bound (every mode).        and two top buffers read 12.7 and       compared on a routed top
                                                             13.1 ps slower (integration notes
-                                                            9.1). Input buffers at the bucket's
-                                                            pins would shorten the wire; not
-                                                            tried.
+                                                            9.1). The bucket's input port
+                                                            buffers now stand at their pins
+                                                            (specification 12).
 ===  ========  ===========================================  ======================================  ===========================
 
 6 Findings of reading after release 1.1

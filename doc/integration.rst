@@ -521,8 +521,12 @@ nearly all of it the bucket's wire to its input buffer (33 ps of wire at
 SS), where flat timing sees that wire behind 1.4 kOhm, an effective
 15.1 fF, so each buffer reads 12.1 to 12.5 ps slower in the model (12.7 to
 13.1 ps derated). A smaller late capacitance would make the view optimistic
-behind weaker drivers; the remedy lies in the bucket, whose input buffer
-would stand at its pin, and needs a release run. Elsewhere the
+behind weaker drivers. The bucket's input port buffers now stand at their
+pins (specification 12). In the view that ``release-14`` wrote (commit
+94e678b) ``drain_done`` has 0.52 to 3.63 fF of late capacitance, and the
+largest of any input but ``clk`` is 6.2 fF. The row has not been compared
+with flat timing again, because ``release-14`` was stopped before the top's
+layout. Elsewhere the
 partitions' views were at most 0.4 ps optimistic (hold, port to
 partition, FF) and 17.5 ps pessimistic (hold between partitions, SS). The
 table gives ``release-13``'s figures in ``func``; ``bist`` gave the same,
@@ -562,7 +566,9 @@ Boundary models     ``release-13``: the block's views pass; the partitions'
                     fail on one row, setup from ``u_switch``'s
                     ``layer_done`` to ``u_bucket3``'s ``drain_done_q``,
                     25.1 ps pessimistic at SS against 25 ps (section 9.1),
-                    and are at most 0.4 ps optimistic elsewhere
+                    and are at most 0.4 ps optimistic elsewhere. The bucket's
+                    port buffers at its pins remove the lumped wire from
+                    its view; not yet compared on a routed top
 Top hold            closed: ``release-13`` reads +14.3 ps at FF and +19.4 ps
                     at SS (``release-12``: -10.2 ps at SS)
 Reset X             closed: its RTL view builds and passes in ``release-12``

@@ -717,6 +717,16 @@ until release-1, whose SRAM clock pins were the earliest sinks of ``clk``
 (328 ps at SS, against registers from 354 to 451 ps), so the skew over both
 levels came out at 122.5 ps.
 
+Tree buffers whose place lies over a macro are legalized to the ends of the
+collar channels, beside the SRAM clock buffers. Three of them in adjacent rows
+there, about 20 uW each, gave the bucket partition 1.05% static IR drop
+against its 1% limit (``release-14``). After the SRAM clock buffers are
+placed, the clock buffers are therefore taken from the root down, and one
+within 3 um in both x and y of a buffer already kept moves along y by up to
+6 um to the nearest place clear of it and of the macros' halos. In
+``bucket-ir-1`` 27 buffers moved and 12 found no such place, and the drop
+came out at 0.73%.
+
 11.2 Top tree, trunks and balance
 ---------------------------------
 
@@ -896,7 +906,10 @@ Every partition port except ``run`` and the test inputs is registered next to
 its pin. Each side of a path between partitions gets 300 ps inside its
 partition, which leaves 943 - 30 - 2 x 300 = 313 ps for the top's wires. A
 partition port that meets a top-level pin takes that pin's budget plus 50 ps
-for its port buffer and band. For hold, a partition input counts on 30 ps of
+for its port buffer and band. In the bucket partition every input's port
+buffer is moved to its pin after global placement, or to the nearest collar
+channel where a macro lies under the pin, because the top's timing view
+lumps the wire ahead of that buffer at the pin (integration notes 9.1). For hold, a partition input counts on 30 ps of
 the sender's clock-to-output, and every partition output guarantees it (an
 output minimum of -30 ps). Ports that meet a top-level pin keep a minimum of 0.
 The budgets are in ``flow/constraints/a2a_bucket.sdc`` and

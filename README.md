@@ -25,24 +25,46 @@ block is not signed off as a whole**: in its release run, `release-13`
 every project check passed but `make boundary-models`, which failed on one
 row of the partitions' Liberty views: setup from the switch's
 `u_sched.layer_done` to `u_bucket3`'s `drain_done_q` at SS reads 25.1 ps
-pessimistic against flat timing, over the 25 ps bound (the same row in
-every mode). Its last line reads `signoff: the block is NOT signed off:
-boundary-models failed`. `signoff/pending` is empty. The table below gives
-release-13's figures (`runs/release-13.txt`, `runs/signoff.csv`), and the
-pictures, the IR map and the hand-off tables are drawn from its build. Commit 0ab2623
-replaces commit be711a7 (`release-10`, which failed `reset-x` and `make
-boundary-models`) as release 1.1.
+pessimistic against flat timing, over the 25 ps bound. `signoff/pending` is
+empty. The table below gives release-13's figures (`runs/release-13.txt`,
+`runs/signoff.csv`), and the pictures, the IR map and the hand-off tables
+are drawn from its build.
+
+**The current commit is not a release.** Three changes since release 1.1
+have not yet passed a release run:
+
+- The count unit (`rtl/a2a_count.sv`, top level) holds the bucket
+  partitions after a drain while it holds a reported layer that it has not
+  formed, so the tiles' next headers wait (`ingN_ready` low) and no layer's
+  reports are overwritten (specification 2.2). Before, fills and drains two
+  layers ahead of the exchange lost a layer, sent another layer's totals and
+  set `ERROR.RING`. `test=ring` checks it with neighbours that withhold
+  layer 0 and with short layers back to back on sixteen prompt clusters; it
+  fails on the earlier count unit and passes now (`runs/bench-5.txt`). The
+  top's bench, mutants (27/30, 17/20) and coverage pass on the new RTL.
+- The bucket's input port buffers stand at their pins
+  (`flow/scripts/port_buffers.tcl`), for the failing boundary row. In the
+  view that `release-14` wrote, `drain_done` has 3.63 fF of late capacitance
+  where release-13's had 23.34 fF.
+- The bucket's clock buffers are kept 3 um apart after the clock tree
+  (`flow/scripts/cts_repair.tcl`). `release-14` (commit 94e678b) judged its
+  bucket SIGNOFF FAIL on `ir` alone, 1.051% against 1%, where three BUFx12
+  clock buffers stood in adjacent rows at a collar channel's end.
+  `bucket-ir-1`, release-14's placed bucket through the clock tree again
+  with the spacing, is SIGNOFF PASS with 29 checks: IR 0.73%, setup
+  +55.4 ps at SS, hold +9.5 ps at FF (`runs/bucket-ir-1.txt`).
+
+`release-14` was stopped after 201 minutes, during the switch's ECO route,
+because its top could not finish in the time left. So the top with the new
+count unit, the switch on this commit, flat timing, the clock tree check and
+`make boundary-models` have not run on the current commit.
 
 In `release-13` the partitions came out as in `release-11` and
-`release-12` (the same figures, mutants 27 and 28 of 30), and the top,
-rebuilt with the views tabled over the clock pin's slew (integration notes
-9) and the ECO round of specification 11.3, passed 29 checks: setup
+`release-12` (mutants 27 and 28 of 30), and the top passed 29 checks: setup
 +14.4 ps at SS, hold +14.3 ps at FF (+17.2 ps in `shift` at SS), worst slew
-284.2 ps at SS against 320 ps, port skew 17.6 ps. Its second ECO round left
-no pin over the flow's margins and no timing under the touch-up's 5 ps, so
-the touch-up edited nothing. Flat timing over both levels passed (setup
-+14.4 ps at SS, hold +7.0 ps at FF), and the clock tree check too (`clk`
-skew 71.0 ps and insertion 439.5 ps at SS).
+284.2 ps at SS against 320 ps, port skew 17.6 ps. Flat timing over both
+levels passed (setup +14.4 ps at SS, hold +7.0 ps at FF), and the clock tree
+check too (`clk` skew 71.0 ps and insertion 439.5 ps at SS).
 
 The Liberty views against flat timing, model less flat (a positive figure is
 optimistic), over `func`, `bist` and `shift` at SS and FF in `release-13`:
@@ -52,30 +74,23 @@ optimistic), over `func`, `bist` and `shift` at SS and FF in `release-13`:
 | The block's (`dobelet_a2a`) | +0.0 ps | -2.3 ps (setup, input to register, SS) | +1.0 / -25.0 ps | pass |
 | The partitions' | +0.4 ps (hold, port to partition, FF) | -25.1 ps (setup, partition to partition, SS) | +1.0 / -25.0 ps | fails on that row |
 
-The release 1.0 views failed 17 rows, up to 23.1 ps optimistic
-(`runs/boundary-1.txt`). The pessimistic row is the buckets' `drain_done`
-input: its view lumps the long wire inside the bucket into the pin's late
-capacitance, and the two top buffers on the path, each driving one
-bucket's `drain_done` pin, read 12.7 and 12.8 ps slower than in flat timing
-on release-12's databases, and 12.7 and 13.1 ps on release-13's (`runs/boundary-6.txt`, integration notes 9.1). It read -23.3 ps
-in `release-10`, -23.7 ps in `release-12` and -24.5 ps on release-12's
-databases with the clock-slew tables (`boundary-5`).
+The pessimistic row is the buckets' `drain_done` input: release-13's view
+lumped the long wire inside the bucket into the pin's late capacitance, and
+the two top buffers on the path read 12.7 and 13.1 ps slower than in flat
+timing (`runs/boundary-6.txt`, integration notes 9.1).
 
 Open:
 
-- `make boundary-models`: the partition-to-partition setup row, 25.1 ps
-  pessimistic at SS against 25 ps. The views are safe there (pessimistic);
-  the bound fails. Traced on release-13's databases (`runs/boundary-6.txt`):
-  two top buffers that each drive a bucket's `drain_done` pin read 12.7 and
-  13.1 ps slower in the model, which lumps the bucket's 23.3 fF inner wire
-  at the pin where flat timing sees an effective 15.1 fF behind the wire's
-  resistance. The bucket's input buffer stands 33 ps of wire from that pin;
-  placing input buffers at the partitions' pins would shorten it and needs
-  a release run. Not yet changed.
-- The partitions' ECO rounds read their SDC ahead of the extraction (the
-  top's second round no longer does), and the top's first ECO round times
-  its edited nets by wire-load models; both passed sign-off with their
-  margins.
+- A release run of the current commit (about 290 minutes), to sign off the
+  three changes above at every level and to compare the boundary row again.
+- `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
+  25 ps in `release-13`; the bucket's port buffers at its pins are the
+  change made for it, not yet measured on a routed top.
+- The partitions' ECO rounds read their SDC ahead of the extraction, and the
+  top's first ECO round times its edited nets by wire-load models; both
+  passed sign-off with their margins in `release-13`.
+
+The table gives release-13's figures (release 1.1, commit 0ab2623).
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -100,27 +115,33 @@ with the thread counts of the Test section.
 The layout pictures (`make pictures`), the IR map (`make ir-map`), the
 floorplan figure (`make floorplan-figure`) and the hand-off tables in
 `doc/handoff` (`make handoff-tables`) are drawn from release-13's build;
-of the tables only the top's scan chain ends changed from release-9's. The earlier release runs, `release-1`
-(c05d001), `release-2` (bf7ecdc), `release-6` (4924df3), `release-9`
-(00e0f2a), `release-10` (be711a7) and `release-12` (32dec76), are recorded
-beside it; `release-5`, `release-7`, `release-8` and `release-11` were
-stopped (`runs/closure.rst`).
+`doc/layout_bucket_bucket-ir-1.png` is the bucket of `bucket-ir-1`. The
+earlier release runs, `release-1` (c05d001), `release-2` (bf7ecdc),
+`release-6` (4924df3), `release-9` (00e0f2a), `release-10` (be711a7) and
+`release-12` (32dec76), are recorded beside it; `release-5`, `release-7`,
+`release-8`, `release-11` and `release-14` were stopped
+(`runs/closure.rst`).
 
 The RTL is frozen (specification 13): a later change needs a reason from a
-report, a review or a failing test. Two such changes were made: each
+report, a review or a failing test. Three such changes were made: each
 partition takes `run` from its own copy of the core reset synchronizer's last
 stage, because the single output missed setup by 134 ps across the die in
-release-1 (specification 5.3); and `a2a_switch` gained assertions of its
+release-1 (specification 5.3); `a2a_switch` gained assertions of its
 report rules, from the review of the switch's mutant survivors (design review
-section 4), which synthesis leaves out (the netlist is unchanged).
+section 4), which synthesis leaves out (the netlist is unchanged); and the
+count unit holds the bucket partitions while it holds an unformed layer,
+from a case in which a layer was lost (design review item 27).
 
 Known weaknesses of the tests: two switch mutants survive (draws 2 and 7),
 both only under reports that break the rules of interface section 4.2, which
 the switch's assertions check in every bench run; the sufficiency of those
-rules is argued, not proved; and the partitions' Liberty views are 25.1 ps
+rules is argued, not proved; the partitions' Liberty views are 25.1 ps
 pessimistic on one boundary row in `release-13` (setup from the switch's
 `u_sched.layer_done` to `u_bucket3`'s `drain_done_q` at SS, bound 25 ps),
-where the block's views passed (integration notes 9.1 and 10).
+where the block's views passed (integration notes 9.1 and 10); and
+`test=ring` cannot see when a message enters the ring unit's output buffer,
+so its bound on the tiles' release may be up to three `ring_out` messages
+early (`runs/bench-5.txt`).
 
 ## Tools
 
