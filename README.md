@@ -89,6 +89,10 @@ Open:
 - The partitions' ECO rounds read their SDC ahead of the extraction, and the
   top's first ECO round times its edited nets by wire-load models; both
   passed sign-off with their margins in `release-13`.
+- `make ci` took 30 minutes on a clean clone of commit c640425 (16 passed,
+  0 failed), against about 20 aimed for: the `BANKS` runs build the
+  testbench four times, and its largest generated C++ file grew from 6.6 to
+  8.2 MB with the new parts of `test=ring`.
 
 The table gives release-13's figures (release 1.1, commit 0ab2623).
 
