@@ -83,7 +83,8 @@ release-12's partitions, is drawn in ``doc/layout_block_top-touch-4.png`` the
 same way.
 ``release-14`` (commit 94e678b) was stopped after 201 minutes, during the
 switch's ECO route, because the top could not have finished within the time
-left; only its bucket was judged (``release-14.txt``), so it has no picture.
+left; only its bucket was judged (``release-14.txt``), and its routed bucket
+is drawn in ``doc/layout_bucket_release-14.png``.
 ``bucket-ir-1`` took release-14's placed bucket through the clock tree again
 with the clock buffer spacing of ``flow/scripts/cts_repair.tcl`` to GDS and
 sign-off (``bucket-ir-1.txt``); its layout is
@@ -180,7 +181,7 @@ release-13 switch      switch     6_final   +21.7    0      0         0      4,5
 release-13 top         top        6_final   +14.4    0      0         0      2,630 um2    ``closure.rst``, picture
 boundary-6             all        6_final   --       --     --        --     --           ``boundary-6.txt``
 bench-5                top        RTL       --       --     --        --     --           ``bench-5.txt``
-release-14 bucket      bucket     6_final   +52.8    0      0         0      1,630 um2    ``release-14.txt``
+release-14 bucket      bucket     6_final   +52.8    0      0         0      1,630 um2    ``release-14.txt``, picture
 release-14 switch      switch     5_4_eco   --       --     --        --     --           ``release-14.txt``
 bucket-ir-1            bucket     6_final   +55.4    0      0         0      1,633 um2    ``bucket-ir-1.txt``, picture
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================

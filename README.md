@@ -51,8 +51,10 @@ have not yet passed a release run:
   bucket SIGNOFF FAIL on `ir` alone, 1.051% against 1%, where three BUFx12
   clock buffers stood in adjacent rows at a collar channel's end.
   `bucket-ir-1`, release-14's placed bucket through the clock tree again
-  with the spacing, is SIGNOFF PASS with 29 checks: IR 0.73%, setup
-  +55.4 ps at SS, hold +9.5 ps at FF (`runs/bucket-ir-1.txt`).
+  with the spacing of commit e6982a2, is SIGNOFF PASS with 29 checks: IR
+  0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF (`runs/bucket-ir-1.txt`,
+  `doc/layout_bucket_bucket-ir-1.png`; release-14's bucket is
+  `doc/layout_bucket_release-14.png`).
 
 `release-14` was stopped after 201 minutes, during the switch's ECO route,
 because its top could not finish in the time left. So the top with the new
@@ -83,6 +85,13 @@ Open:
 
 - A release run of the current commit (about 290 minutes), to sign off the
   three changes above at every level and to compare the boundary row again.
+  No run is going: `release-14` was stopped, and nothing else runs.
+
+Closed since release 1.1: the count unit's lost layer (RTL, test and
+specification; top sign-off still open, above), the bucket's IR drop with
+the port buffers at its pins (`bucket-ir-1`, bucket level only), and the
+document corrections of specification 2 to 5, interface 1 to 3 and
+integration notes 3 and 5 (register latencies measured on the current RTL).
 - `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
   25 ps in `release-13`; the bucket's port buffers at its pins are the
   change made for it, not yet measured on a routed top.
