@@ -98,10 +98,14 @@ integration notes 3 and 5 (register latencies measured on the current RTL).
 - The partitions' ECO rounds read their SDC ahead of the extraction, and the
   top's first ECO round times its edited nets by wire-load models; both
   passed sign-off with their margins in `release-13`.
-- `make ci` took 30 minutes on a clean clone of commit c640425 (16 passed,
-  0 failed), against about 20 aimed for: the `BANKS` runs build the
-  testbench four times, and its largest generated C++ file grew from 6.6 to
-  8.2 MB with the new parts of `test=ring`.
+- `make ci` took 30 minutes on a clean clone of commit c640425, against
+  about 20 aimed for, because the `BANKS` runs built the testbench four
+  times one after another (8 minutes each, most of it one 8.2 MB generated
+  file on one thread). They now build side by side (`tests/banks/run.sh`):
+  16 passed in 8 minutes on this machine, and `.ci/run` on a clean clone of
+  commit 76d433a with an empty HOME passed (exit 0) in 24 minutes at the
+  lowest priority beside a release run, the `BANKS` runs taking 16 of them.
+  CI on an otherwise idle machine has not been timed since.
 
 The table gives release-13's figures (release 1.1, commit 0ab2623).
 
