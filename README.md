@@ -85,7 +85,12 @@ Open:
 
 - A release run of the current commit (about 290 minutes), to sign off the
   three changes above at every level and to compare the boundary row again.
-  No run is going: `release-14` was stopped, and nothing else runs.
+  `release-15`, `make signoff` from a clean clone of commit 5bf7838 with
+  release-13's thread counts, started at 21:26 UTC and was still running
+  when this line was written, in the top's flow. Its bucket is SIGNOFF
+  PASS (27 checks: IR 0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF, the
+  figures of `bucket-ir-1`) and its switch SIGNOFF PASS (26 checks: setup
+  +21.7 ps at SS, hold +5.2 ps at SS, as in `release-13`).
 
 Closed since release 1.1: the count unit's lost layer (RTL, test and
 specification; top sign-off still open, above), the bucket's IR drop with
