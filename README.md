@@ -90,7 +90,12 @@ Open:
   when this line was written, in the top's flow. Its bucket is SIGNOFF
   PASS (27 checks: IR 0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF, the
   figures of `bucket-ir-1`) and its switch SIGNOFF PASS (26 checks: setup
-  +21.7 ps at SS, hold +5.2 ps at SS, as in `release-13`).
+  +21.7 ps at SS, hold +5.2 ps at SS, as in `release-13`). Its top
+  reached its second ECO round; after that round's routing the flow's own
+  timing read setup -58.3 ps and hold +4.4 ps, with 25 pins over the
+  320 ps slew limit (up to 421 ps), and the slew touch-up was routing
+  when this line was written. The top's sign-off has not given a verdict
+  (`runs/release-15.txt`).
 
 Closed since release 1.1: the count unit's lost layer (RTL, test and
 specification; top sign-off still open, above), the bucket's IR drop with
