@@ -94,14 +94,10 @@ Open:
   reached its second ECO round; after that round's routing the flow's own
   timing read setup -58.3 ps and hold +4.4 ps, with 25 pins over the
   320 ps slew limit (up to 421 ps). Its first touch-up left 3 (up to
-  411 ps), and the second was running when this line was written. The top's sign-off has not given a verdict
-  (`runs/release-15.txt`).
-
-Closed since release 1.1: the count unit's lost layer (RTL, test and
-specification; top sign-off still open, above), the bucket's IR drop with
-the port buffers at its pins (`bucket-ir-1`, bucket level only), and the
-document corrections of specification 2 to 5, interface 1 to 3 and
-integration notes 3 and 5 (register latencies measured on the current RTL).
+  411 ps), and the second was running when this line was written. The
+  top's sign-off has not given a verdict, and the top's setup after
+  routing, about 60 ps worse than in `release-13` on the same partitions,
+  has not been traced (`runs/release-15.txt`, `runs/closure.rst`).
 - `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
   25 ps in `release-13`; the bucket's port buffers at its pins are the
   change made for it, not yet measured on a routed top.
@@ -116,6 +112,12 @@ integration notes 3 and 5 (register latencies measured on the current RTL).
   commit 76d433a with an empty HOME passed (exit 0) in 24 minutes at the
   lowest priority beside a release run, the `BANKS` runs taking 16 of them.
   CI on an otherwise idle machine has not been timed since.
+
+Closed since release 1.1: the count unit's lost layer (RTL, test and
+specification; top sign-off still open, above), the bucket's IR drop with
+the port buffers at its pins (`bucket-ir-1`, bucket level only), and the
+document corrections of specification 2 to 5, interface 1 to 3 and
+integration notes 3 and 5 (register latencies measured on the current RTL).
 
 The table gives release-13's figures (release 1.1, commit 0ab2623).
 
