@@ -93,8 +93,8 @@ Open:
   +21.7 ps at SS, hold +5.2 ps at SS, as in `release-13`). Its top
   reached its second ECO round; after that round's routing the flow's own
   timing read setup -58.3 ps and hold +4.4 ps, with 25 pins over the
-  320 ps slew limit (up to 421 ps). Its first touch-up left 3 (up to
-  411 ps), and the second was running when this line was written. The
+  320 ps slew limit (up to 421 ps). Its first touch-up left setup at -35.4 ps
+  and 3 slew violators (up to 411 ps), and the second was running when this line was written. The
   top's sign-off has not given a verdict, and the top's setup after
   routing, about 60 ps worse than in `release-13` on the same partitions,
   has not been traced (`runs/release-15.txt`, `runs/closure.rst`).
