@@ -184,8 +184,8 @@ bench-5                top        RTL       --       --     --        --     -- 
 release-14 bucket      bucket     6_final   +52.8    0      0         0      1,630 um2    ``release-14.txt``, picture
 release-14 switch      switch     5_4_eco   --       --     --        --     --           ``release-14.txt``
 bucket-ir-1            bucket     6_final   +55.4    0      0         0      1,633 um2    ``bucket-ir-1.txt``, picture
-release-15 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-15.txt``
-release-15 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-15.txt``
+release-15 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``closure.rst``, picture
+release-15 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``, picture
 release-15 top         top        5_4_eco   -58.3    --     --        --     --           ``closure.rst``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 

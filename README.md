@@ -97,7 +97,10 @@ Open:
   and 3 slew violators (up to 411 ps), and the second was running when this line was written. The
   top's sign-off has not given a verdict, and the top's setup after
   routing, about 60 ps worse than in `release-13` on the same partitions,
-  has not been traced (`runs/release-15.txt`, `runs/closure.rst`).
+  has not been traced (`runs/release-15.txt`, `runs/closure.rst`). Its
+  bucket and switch draw byte for byte as
+  `doc/layout_bucket_bucket-ir-1.png` and `doc/layout_switch.png`; the top
+  had no GDS. The run ends with this session, unfinished.
 - `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
   25 ps in `release-13`; the bucket's port buffers at its pins are the
   change made for it, not yet measured on a routed top.
