@@ -115,11 +115,27 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # (top-eco2-2). The first round keeps wire-load models on its edited nets:
 # its clock pads and pin buffers, made ahead of the repair with the
 # estimates loaded, left the resizer in a state that it refuses (EST-0104).
+#
+# Both rounds route every signal net again with the resistance-aware layer
+# assignment, which weighs the wire resistance of the nets with the worst
+# slack. In release-15 the top's rounds routed the enable net of u_count's
+# rx_total registers (wire5557, 20 loads) on M2 and M3 around the west end
+# of u_switch: setup went from +2.4 ps on the routed database to -30.6 ps
+# after the first round and -58.3 ps after the second. On the first round's
+# database with every signal wire routed again (top-grt-res), the global
+# route's estimates read -49.3 ps worst setup without it and +8.3 ps with
+# it; the wire from wire5557 and the NAND2 at its far load took 197 ps
+# without it and 85 ps with it. The other arguments are the flow's defaults.
+# The second round makes one touch-up: a second one in release-15 asked for
+# a cell name that the first had taken (eco_split_buffer_0) and stopped the
+# run.
+TOP_ECO_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
-	$(call ORFS,dobelet_a2a) ECO_TOUCH_UP=0 run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ORFS,dobelet_a2a) ECO_TOUCH_UP=0 GLOBAL_ROUTE_ARGS='$(TOP_ECO_ROUTE_ARGS)' \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco_round1.odb
 	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 ECO_ESTIMATE_EDITS=1 \
-	  ECO_LATE_SDC=1 ECO_TOUCH_TIMING=1 ECO_TOUCH_ROUNDS=2 \
+	  ECO_LATE_SDC=1 ECO_TOUCH_TIMING=1 ECO_TOUCH_ROUNDS=1 GLOBAL_ROUTE_ARGS='$(TOP_ECO_ROUTE_ARGS)' \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
