@@ -86,35 +86,32 @@ Open:
 - A release run of the current commit (about 290 minutes), to sign off the
   three changes above at every level and to compare the boundary row again.
   `release-15`, `make signoff` from a clean clone of commit 5bf7838 with
-  release-13's thread counts, started at 21:26 UTC and was still running
-  when this line was written, in the top's flow. Its bucket is SIGNOFF
-  PASS (27 checks: IR 0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF, the
-  figures of `bucket-ir-1`) and its switch SIGNOFF PASS (26 checks: setup
-  +21.7 ps at SS, hold +5.2 ps at SS, as in `release-13`). Its top
-  reached its second ECO round; after that round's routing the flow's own
-  timing read setup -58.3 ps and hold +4.4 ps, with 25 pins over the
-  320 ps slew limit (up to 421 ps). Its first touch-up left setup at -35.4 ps
-  and 3 slew violators (up to 411 ps), and the second was running when this line was written. The
-  top's sign-off has not given a verdict, and the top's setup after
-  routing, about 60 ps worse than in `release-13` on the same partitions,
-  has not been traced (`runs/release-15.txt`, `runs/closure.rst`). Its
-  bucket and switch draw byte for byte as
-  `doc/layout_bucket_bucket-ir-1.png` and `doc/layout_switch.png`; the top
-  had no GDS. The run ends with this session, unfinished.
+  release-13's thread counts, gave SIGNOFF PASS for the bucket (27 checks:
+  IR 0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF, the figures of
+  `bucket-ir-1`) and the switch (26 checks: setup +21.7 ps at SS, hold
+  +5.2 ps at SS, as in `release-13`). Its top stopped after 433 minutes in
+  the second touch-up of its second ECO round, on an error in `eco.tcl`
+  (a cell name that the first touch-up had taken), with the flow's own
+  timing at setup -35.4 ps. Its ECO rounds had taken setup from +2.4 ps on
+  the routed top to -58.3 ps, on the enable nets of the count unit's
+  `rx_total` registers, which their routes ran on M2 and M3 round the west
+  end of `u_switch`; the top's ECO routes are now resistance-aware, and the
+  second round makes one touch-up (`runs/closure.rst`, "Trace of
+  release-15's top", `runs/top-grt-res.txt`). Bucket and switch draw byte
+  for byte as `doc/layout_bucket_bucket-ir-1.png` and
+  `doc/layout_switch.png`.
 - `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
   25 ps in `release-13`; the bucket's port buffers at its pins are the
   change made for it, not yet measured on a routed top.
 - The partitions' ECO rounds read their SDC ahead of the extraction, and the
   top's first ECO round times its edited nets by wire-load models; both
   passed sign-off with their margins in `release-13`.
-- `make ci` took 30 minutes on a clean clone of commit c640425, against
-  about 20 aimed for, because the `BANKS` runs built the testbench four
-  times one after another (8 minutes each, most of it one 8.2 MB generated
-  file on one thread). They now build side by side (`tests/banks/run.sh`):
-  16 passed in 8 minutes on this machine, and `.ci/run` on a clean clone of
-  commit 76d433a with an empty HOME passed (exit 0) in 24 minutes at the
-  lowest priority beside a release run, the `BANKS` runs taking 16 of them.
-  CI on an otherwise idle machine has not been timed since.
+- `eco.tcl` numbers the cells and nets that a session adds from 0, so a
+  second touch-up in one session, or pin buffers in the top's second
+  round, would ask for a name already taken; the top now runs one
+  touch-up in its second round, and the second round added no pin
+  buffers in `release-13` and `release-15`. The script is left as it is
+  until a release run can rebuild the partitions' ECO stages with it.
 
 Closed since release 1.1: the count unit's lost layer (RTL, test and
 specification; top sign-off still open, above), the bucket's IR drop with
@@ -197,7 +194,9 @@ two-cycle paths and checks that proof against broken copies (`make handshake`,
 runs (`make verdicts-selftest`), runs `signoff run --only lock,design,bench`,
 `--only mutants` and `--only coverage` at every level, places `a2a_bucket` and
 holds it to the floorplan and scan targets (`flow/scripts/check_floorplan.tcl`),
-and runs `signoff run --early` on every level. `.ci/run` calls it.
+and runs `signoff run --early` on every level. `.ci/run` calls it. CI's own
+run of `.ci/run` on commit 7514392, from a clean checkout, passed in 961 s
+(16 minutes); the `BANKS` runs build their four testbenches side by side.
 
 `make signoff` rebuilds every level to GDS, with the ECO round as the last
 routing stage, runs the sign-off command with `--record` on the partitions and
