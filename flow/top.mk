@@ -35,39 +35,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_STAMPS)/synth.sha256
 # Partition views
 # ----------------------------------------------------------------------------
 
-# Each Liberty view is written in a session with one corner loaded, slow,
-# then fast, then typical. With several loaded, every view gets the slow
-# clock-to-output, which hides hold misses at the top. The partition configs
-# name no typical libraries, so the session names them.
-# Every input pin of a view gets a slew limit (ps), so that the top drives
-# the partitions with about the edge they were signed off with. The clock
-# arcs are measured through the buffer that the top's ECO places at each
-# partition clock pin (partition_model.tcl).
-TYP_VIEW_LIBS          = $$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)
-PARTITION_PIN_SLEW     = 200
-PARTITION_CLOCK_DRIVER = $(shell sed -n 's/^export CTS_BUF_LIST *= *//p' $(FLOW_DIR)/dobelet_a2a/config.mk)
-VIEW_SCRIPTS           = $(addprefix $(FLOW_DIR)/scripts/,top_abstract.tcl partition_model.tcl partition_drive.tcl)
-view_session           = $(call ORFS,$(1)) run WORK_HOME=$(BUILD_DIR)/dobelet_a2a \
-                         RUN_SCRIPT=$(FLOW_DIR)/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=views_$(3) \
-                         ABSTRACT_DATABASE=$(2) VIEWS_DIR=$(TOP_VIEWS) CORNERS=$(3) \
-                         PARTITION_PIN_SLEW=$(PARTITION_PIN_SLEW) PARTITION_CLOCK_DRIVER=$(PARTITION_CLOCK_DRIVER)
-
-define views
-$$(TOP_STAMPS)/views_$(1).sha256: $$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb FORCE
-	$$(call stamp,$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb $(FLOW_DIR)/$(1)/config.mk \
-	  $(FLOW_DIR)/constraints/$(1).sdc $(VIEW_SCRIPTS) $(FLOW_DIR)/top.mk $(FLOW_DIR)/dobelet_a2a/config.mk)
-
-$$(TOP_VIEWS)/$(1).lef: $$(TOP_STAMPS)/views_$(1).sha256
-	@mkdir -p $$(TOP_VIEWS)
-	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,slow)
-	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,fast)
-	$$(call view_session,$(1),$$($(2)_RESULTS)/$$(ABSTRACT_SOURCE).odb,typ) TYP_LIB_FILES='$$(TYP_VIEW_LIBS)'
-endef
-
-$(eval $(call views,a2a_bucket,bucket))
-$(eval $(call views,a2a_switch,switch))
-
-TOP_VIEW_FILES := $(TOP_VIEWS)/a2a_bucket.lef $(TOP_VIEWS)/a2a_switch.lef
+include $(FLOW_DIR)/top_views.mk
 
 # ----------------------------------------------------------------------------
 # Floorplan and placement
@@ -96,7 +64,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call ORFS,dobelet_a2a) do-grt
 
 $(TOP_STAMPS)/eco.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/top.mk $(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl))
+	$(call stamp,$(FLOW_DIR)/top.mk $(FLOW_DIR)/dobelet_a2a/config.mk $(addprefix $(FLOW_DIR)/scripts/,eco.tcl clock_balance.tcl wire_repeaters.tcl))
 
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call ORFS,dobelet_a2a) do-5_2_route do-5_3_fillcell
@@ -129,6 +97,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # The second round makes one touch-up: a second one in release-15 asked for
 # a cell name that the first had taken (eco_split_buffer_0) and stopped the
 # run.
+# After the second round, wire_repeaters.tcl buffers each routed net whose
+# one load is over the slew margin on its route: in release-16 the touch-up
+# left four such nets of u_count routed round the west end of u_switch, and
+# sign-off failed the top on two of them (392.8 and 342.7 ps at SS).
 TOP_ECO_ROUTE_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -resistance_aware
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sha256 $(TOP_VIEW_FILES)
 	$(call ORFS,dobelet_a2a) ECO_TOUCH_UP=0 GLOBAL_ROUTE_ARGS='$(TOP_ECO_ROUTE_ARGS)' \
@@ -137,8 +109,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_STAMPS)/eco.sh
 	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco_round1.odb ECO_CLOCK_BALANCE=0 ECO_ESTIMATE_EDITS=1 \
 	  ECO_LATE_SDC=1 ECO_TOUCH_TIMING=1 ECO_TOUCH_ROUNDS=1 GLOBAL_ROUTE_ARGS='$(TOP_ECO_ROUTE_ARGS)' \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_round2
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
-	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	$(call ORFS,dobelet_a2a) ECO_INPUT=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/wire_repeaters.tcl RUN_LOG_NAME_STEM=5_4_repeaters
+	cp $(TOP_RESULTS)/5_4_repeaters.sdc $(TOP_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/5_4_repeaters.odb $@
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call ORFS,dobelet_a2a) do-finish

@@ -55,9 +55,9 @@ export SIGNOFF_MODE       = merged
 # Partition views
 # ----------------------------------------------------------------------------
 
-# top.mk writes one Liberty view per corner and session. The views stay out
-# of ADDITIONAL_LIBS, which Yosys reads, so synthesis needs no placed
-# partition.
+# top_views.mk writes one Liberty view per corner and session. The views
+# stay out of ADDITIONAL_LIBS, which Yosys reads, so synthesis needs no
+# placed partition.
 export PARTITION_VIEWS    = $(WORK_HOME)/views
 PARTITIONS                = a2a_bucket a2a_switch
 export ADDITIONAL_LEFS    = $(foreach p,$(PARTITIONS),$(PARTITION_VIEWS)/$(p).lef)
