@@ -524,9 +524,14 @@ SS), where flat timing sees that wire behind 1.4 kOhm, an effective
 behind weaker drivers. The bucket's input port buffers now stand at their
 pins (specification 12). In the view that ``release-14`` wrote (commit
 94e678b) ``drain_done`` has 0.52 to 3.63 fF of late capacitance, and the
-largest of any input but ``clk`` is 6.2 fF. The row has not been compared
-with flat timing again, because ``release-14`` was stopped before the top's
-layout. Elsewhere the
+largest of any input but ``clk`` is 6.2 fF. ``release-14`` was stopped
+before the top's layout. In ``release-16`` (commit bb05c54, made in
+release-15's build folder, not a clean run) the row reads 0.8 ps
+pessimistic at SS, and ``make boundary-models`` passed: the partitions'
+rows lie between 0.5 ps optimistic (hold, partition to top register, SS)
+and 17.1 ps pessimistic (hold between partitions, SS), and the block's
+views between +0.0 and -2.2 ps (``runs/release-16.txt``). Elsewhere in
+``release-13`` the
 partitions' views were at most 0.4 ps optimistic (hold, port to
 partition, FF) and 17.5 ps pessimistic (hold between partitions, SS). The
 table gives ``release-13``'s figures in ``func``; ``bist`` gave the same,
@@ -568,7 +573,9 @@ Boundary models     ``release-13``: the block's views pass; the partitions'
                     25.1 ps pessimistic at SS against 25 ps (section 9.1),
                     and are at most 0.4 ps optimistic elsewhere. The bucket's
                     port buffers at its pins remove the lumped wire from
-                    its view; not yet compared on a routed top
+                    its view: ``release-16`` (not a clean run) reads that
+                    row at 0.8 ps pessimistic, and the check passes there;
+                    no clean release run has measured it yet
 Top hold            closed: ``release-13`` reads +14.3 ps at FF and +19.4 ps
                     at SS (``release-12``: -10.2 ps at SS)
 Reset X             closed: its RTL view builds and passes in ``release-12``

@@ -89,6 +89,16 @@ is drawn in ``doc/layout_bucket_release-14.png``.
 with the clock buffer spacing of ``flow/scripts/cts_repair.tcl`` to GDS and
 sign-off (``bucket-ir-1.txt``); its layout is
 ``doc/layout_bucket_bucket-ir-1.png``. ``bench-5`` ran no layout.
+``release-16`` is ``make signoff`` of commit bb05c54 in release-15's clone
+and build folder (the views, the top and the sign-off runs redone, the
+partitions' flow stages reused); excerpts are in ``release-16.txt``. Its
+DRC column is the router's count; its top's sign-off failed on slew alone,
+and no picture of it was drawn. ``repeaters-1`` and ``repeaters-2`` ran the
+top's repeater stage on release-16's routed top in a scratch build folder;
+the first was stopped in its route (its DRC column gives the router's count
+then), and the second's top, finished in a copy of release-16's build, was
+signed off without ``--record`` (``repeaters-2.txt``); no picture of it was
+drawn.
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -187,6 +197,11 @@ bucket-ir-1            bucket     6_final   +55.4    0      0         0      1,6
 release-15 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``closure.rst``, picture
 release-15 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``closure.rst``, picture
 release-15 top         top        5_4_eco   -58.3    --     --        --     --           ``closure.rst``
+release-16 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-16.txt``
+release-16 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-16.txt``
+release-16 top         top        6_final   +14.0    0      0         0      2,715 um2    ``release-16.txt``
+repeaters-1            top        5_4_eco   --       --     --        49     --           ``closure.rst``
+repeaters-2            top        6_final   +14.3    0      --        0      2,715 um2    ``repeaters-2.txt``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -30,8 +30,8 @@ empty. The table below gives release-13's figures (`runs/release-13.txt`,
 `runs/signoff.csv`), and the pictures, the IR map and the hand-off tables
 are drawn from its build.
 
-**The current commit is not a release.** Three changes since release 1.1
-have not yet passed a release run:
+**The current commit is not a release.** Four changes since release 1.1
+have not yet passed a clean release run:
 
 - The count unit (`rtl/a2a_count.sv`, top level) holds the bucket
   partitions after a drain while it holds a reported layer that it has not
@@ -40,26 +40,45 @@ have not yet passed a release run:
   layers ahead of the exchange lost a layer, sent another layer's totals and
   set `ERROR.RING`. `test=ring` checks it with neighbours that withhold
   layer 0 and with short layers back to back on sixteen prompt clusters; it
-  fails on the earlier count unit and passes now (`runs/bench-5.txt`). The
-  top's bench, mutants (27/30, 17/20) and coverage pass on the new RTL.
+  fails on the earlier count unit and passes now (`runs/bench-5.txt`).
 - The bucket's input port buffers stand at their pins
-  (`flow/scripts/port_buffers.tcl`), for the failing boundary row. In the
-  view that `release-14` wrote, `drain_done` has 3.63 fF of late capacitance
-  where release-13's had 23.34 fF.
+  (`flow/scripts/port_buffers.tcl`), for the boundary row that failed in
+  release-13. In `release-16` that row (setup from `u_switch`'s
+  `u_sched.layer_done` to `u_bucket3`'s `drain_done_q`) reads 0.8 ps
+  pessimistic, where release-13 read 25.1 ps.
 - The bucket's clock buffers are kept 3 um apart after the clock tree
-  (`flow/scripts/cts_repair.tcl`). `release-14` (commit 94e678b) judged its
-  bucket SIGNOFF FAIL on `ir` alone, 1.051% against 1%, where three BUFx12
-  clock buffers stood in adjacent rows at a collar channel's end.
-  `bucket-ir-1`, release-14's placed bucket through the clock tree again
-  with the spacing of commit e6982a2, is SIGNOFF PASS with 29 checks: IR
-  0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF (`runs/bucket-ir-1.txt`,
-  `doc/layout_bucket_bucket-ir-1.png`; release-14's bucket is
-  `doc/layout_bucket_release-14.png`).
+  (`flow/scripts/cts_repair.tcl`), for the bucket's IR drop, which failed
+  at 1.051% against 1% in `release-14` and reads 0.73% since (`bucket-ir-1`,
+  `release-15`).
+- The top gets repeaters on long routed wires with one load after its
+  second ECO round (`flow/scripts/wire_repeaters.tcl`, commit 8b14b8d), for
+  the slew that failed the top in `release-16`; the partitions' views are
+  now built by `flow/top_views.mk`, whose stamps no longer hash `top.mk`.
 
-`release-14` was stopped after 201 minutes, during the switch's ECO route,
-because its top could not finish in the time left. So the top with the new
-count unit, the switch on this commit, flat timing, the clock tree check and
-`make boundary-models` have not run on the current commit.
+`release-16` was `make signoff` of commit bb05c54 in release-15's clone and
+build folder, not a clean run: make redid the partition views, the top from
+synthesis on and every sign-off run, and left the partitions' flow stages as
+`release-15` (a clean run of commit 5bf7838) had built them. The bucket
+(27 checks) and the switch (26) are SIGNOFF PASS. The top, with the new
+count unit, is SIGNOFF FAIL on `electrical` alone, 28 checks passed: two
+pins over the 320 ps slew limit, `_24547_/B` at 392.8 ps and `_26821_/B` at
+342.7 ps at SS, at the ends of two `u_count` nets that run about 195 um
+round the west end of `u_switch`. Its setup slack is +14.0 ps at SS and its
+hold slack +11.1 ps. Every project check after the levels passed: flat
+timing (setup +17.1 ps at SS, hold +7.0 ps at FF), the clock tree (`clk`
+skew 69.7 ps, insertion 435.6 ps at SS) and `make boundary-models` among
+them (`runs/release-16.txt`, `runs/closure.rst`, "Release run 16").
+
+`repeaters-2` ran the new repeater stage on release-16's routed top in a
+scratch build folder, and its database, finished in a copy of release-16's
+build at commit 8b14b8d, passed every sign-off check (29, DRC and LVS
+included): worst slew 312.5 ps at SS against 320 ps, setup +14.3 ps at SS,
+hold +11.1 ps at FF. Its verdict is SIGNOFF FAIL on `record` alone: run
+without `--record`, it compares its figures with `runs/signoff.csv`, whose
+rows are release-13's, and the top's cell area (2,715.3 um2) is 3.2% over
+them, with 2% allowed (`runs/repeaters-2.txt`, `runs/closure.rst`,
+"Repeaters on the long wires"). It is a probe, not a release: its top was
+not built by `make` from the commit.
 
 In `release-13` the partitions came out as in `release-11` and
 `release-12` (mutants 27 and 28 of 30), and the top passed 29 checks: setup
@@ -79,45 +98,49 @@ optimistic), over `func`, `bist` and `shift` at SS and FF in `release-13`:
 The pessimistic row is the buckets' `drain_done` input: release-13's view
 lumped the long wire inside the bucket into the pin's late capacitance, and
 the two top buffers on the path read 12.7 and 13.1 ps slower than in flat
-timing (`runs/boundary-6.txt`, integration notes 9.1).
+timing (`runs/boundary-6.txt`, integration notes 9.1). In `release-16`,
+with the bucket's input buffers at its pins, `make boundary-models` passed:
+the partitions' rows range from +0.5 to -17.1 ps (hold from `u_bucket0`'s
+read data to `u_switch`'s capture registers at SS), that row reads -0.8 ps,
+and the block's view ranges from +0.0 to -2.2 ps.
 
 Open:
 
-- A release run of the current commit (about 290 minutes), to sign off the
-  three changes above at every level and to compare the boundary row again.
-  `release-15`, `make signoff` from a clean clone of commit 5bf7838 with
-  release-13's thread counts, gave SIGNOFF PASS for the bucket (27 checks:
-  IR 0.73%, setup +55.4 ps at SS, hold +9.5 ps at FF, the figures of
-  `bucket-ir-1`) and the switch (26 checks: setup +21.7 ps at SS, hold
-  +5.2 ps at SS, as in `release-13`). Its top stopped after 433 minutes in
-  the second touch-up of its second ECO round, on an error in `eco.tcl`
-  (a cell name that the first touch-up had taken), with the flow's own
-  timing at setup -35.4 ps. Its ECO rounds had taken setup from +2.4 ps on
-  the routed top to -58.3 ps, on the enable nets of the count unit's
-  `rx_total` registers, which their routes ran on M2 and M3 round the west
-  end of `u_switch`; the top's ECO routes are now resistance-aware, and the
-  second round makes one touch-up (`runs/closure.rst`, "Trace of
-  release-15's top", `runs/top-grt-res.txt`). Bucket and switch draw byte
-  for byte as `doc/layout_bucket_bucket-ir-1.png` and
-  `doc/layout_switch.png`.
-- `make boundary-models`: the row above, 25.1 ps pessimistic at SS against
-  25 ps in `release-13`; the bucket's port buffers at its pins are the
-  change made for it, not yet measured on a routed top.
+- A release run of the current commit. `release-17`, `make signoff` of
+  commit 8b14b8d in the same clone and build folder, was running when these
+  figures were written. It rebuilt the views, the top's netlist, floorplan,
+  placement and clock tree byte for byte as `release-16`; from the global
+  route on, its databases differ from release-16's in the order of some
+  objects (364 bytes of the routed top), with the same wire length and via
+  count, and its first ECO round read the same slacks.
+- A clean release run of the current commit, since `release-16` and
+  `release-17` reuse release-15's partitions (`release-13` took 287
+  minutes; release-15's switch ECO round alone took about 2 hours 40
+  minutes).
+- `wire_repeaters.tcl` keeps every net's guides, and its comment gives
+  `repeaters-1`, whose route was stopped at 49 violations with only the cut
+  nets' guides, as the reason; one run of each does not show that the
+  guides decide it.
 - The partitions' ECO rounds read their SDC ahead of the extraction, and the
   top's first ECO round times its edited nets by wire-load models; both
-  passed sign-off with their margins in `release-13`.
+  passed sign-off with their margins in `release-13` and `release-16`.
 - `eco.tcl` numbers the cells and nets that a session adds from 0, so a
   second touch-up in one session, or pin buffers in the top's second
-  round, would ask for a name already taken; the top now runs one
-  touch-up in its second round, and the second round added no pin
-  buffers in `release-13` and `release-15`. The script is left as it is
+  round, would ask for a name already taken; the top runs one touch-up in
+  its second round, and the second round added no pin buffers in
+  `release-13`, `release-15` and `release-16`. The script is left as it is
   until a release run can rebuild the partitions' ECO stages with it.
+- The count unit spreads over the west column and both channels beside
+  `u_switch` (x = 2 to 118 um, y = 38 to 303 um), so some of its nets run
+  round the switch's west end; the repeaters treat the slew, not the
+  placement.
 
 Closed since release 1.1: the count unit's lost layer (RTL, test and
-specification; top sign-off still open, above), the bucket's IR drop with
-the port buffers at its pins (`bucket-ir-1`, bucket level only), and the
-document corrections of specification 2 to 5, interface 1 to 3 and
-integration notes 3 and 5 (register latencies measured on the current RTL).
+specification; every top check but the two slew pins passed on it in
+`release-16`), the bucket's IR drop (`bucket-ir-1`, `release-15`), the
+failing boundary row (`release-16`, not a clean run), and the document
+corrections of specification 2 to 5, interface 1 to 3 and integration notes
+3 and 5 (register latencies measured on the current RTL).
 
 The table gives release-13's figures (release 1.1, commit 0ab2623).
 
@@ -148,8 +171,9 @@ floorplan figure (`make floorplan-figure`) and the hand-off tables in
 earlier release runs, `release-1` (c05d001), `release-2` (bf7ecdc),
 `release-6` (4924df3), `release-9` (00e0f2a), `release-10` (be711a7) and
 `release-12` (32dec76), are recorded beside it; `release-5`, `release-7`,
-`release-8`, `release-11` and `release-14` were stopped
-(`runs/closure.rst`).
+`release-8`, `release-11` and `release-14` were stopped, `release-15`
+stopped on an error in its top, and `release-16` (bb05c54, not a clean
+run) failed the top on slew (`runs/closure.rst`).
 
 The RTL is frozen (specification 13): a later change needs a reason from a
 report, a review or a failing test. Three such changes were made: each
@@ -167,7 +191,8 @@ the switch's assertions check in every bench run; the sufficiency of those
 rules is argued, not proved; the partitions' Liberty views are 25.1 ps
 pessimistic on one boundary row in `release-13` (setup from the switch's
 `u_sched.layer_done` to `u_bucket3`'s `drain_done_q` at SS, bound 25 ps),
-where the block's views passed (integration notes 9.1 and 10); and
+where the block's views passed (integration notes 9.1 and 10), and
+0.8 ps in `release-16`, which is not a clean run; and
 `test=ring` cannot see when a message enters the ring unit's output buffer,
 so its bound on the tiles' release may be up to three `ring_out` messages
 early (`runs/bench-5.txt`).
