@@ -99,6 +99,11 @@ the first was stopped in its route (its DRC column gives the router's count
 then), and the second's top, finished in a copy of release-16's build, was
 signed off without ``--record`` (``repeaters-2.txt``); no picture of it was
 drawn.
+``release-17`` is ``make signoff`` of commit 8b14b8d in the same clone and
+build folder; excerpts are in ``release-17.txt``, and its routed top, with
+the partitions merged, is drawn in ``doc/layout_block_release-17.png`` by
+``flow/scripts/layout_picture.py`` (layers BOUNDARY and M2 to M7, 1,000
+pixels wide).
 
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 Run                    Level      Stage     WNS ps   TNS    Overflow  DRC    Cell area    Record
@@ -202,6 +207,9 @@ release-16 switch      switch     6_final   +21.7    0      0         0      4,5
 release-16 top         top        6_final   +14.0    0      0         0      2,715 um2    ``release-16.txt``
 repeaters-1            top        5_4_eco   --       --     --        49     --           ``closure.rst``
 repeaters-2            top        6_final   +14.3    0      --        0      2,715 um2    ``repeaters-2.txt``
+release-17 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-17.txt``
+release-17 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-17.txt``
+release-17 top         top        6_final   +14.3    0      0         0      2,715 um2    ``release-17.txt``, picture
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in

@@ -80,6 +80,21 @@ them, with 2% allowed (`runs/repeaters-2.txt`, `runs/closure.rst`,
 "Repeaters on the long wires"). It is a probe, not a release: its top was
 not built by `make` from the commit.
 
+`release-17` is `make signoff` of commit 8b14b8d in the same clone and
+build folder as `release-16` (views, top and sign-off runs redone,
+release-15's partition stages reused), so it is not a clean run either. It
+rebuilt the views and the top's netlist, floorplan, placement and clock tree
+byte for byte as `release-16`; from the global route on its databases
+differ in the order of some objects, with the same wire length, via count
+and ECO slacks. Its repeater stage made the four buffers of `repeaters-2`,
+and **every level is SIGNOFF PASS**: `a2a_bucket` (27 checks),
+`a2a_switch` (26) and `dobelet_a2a` (29), the top with setup +14.3 ps at
+SS, hold +11.1 ps at FF, worst slew 312.5 ps at SS, IR drop 1.74% and
+2,715.3 um2 of cells. Flat timing passed (setup +17.3 ps at SS, hold
++7.0 ps at FF), and the clock tree check too (`clk` skew 69.9 ps, insertion
+435.7 ps at SS). The routed block is `doc/layout_block_release-17.png`
+(`runs/release-17.txt`, written while the run went on).
+
 In `release-13` the partitions came out as in `release-11` and
 `release-12` (mutants 27 and 28 of 30), and the top passed 29 checks: setup
 +14.4 ps at SS, hold +14.3 ps at FF (+17.2 ps in `shift` at SS), worst slew
@@ -106,13 +121,8 @@ and the block's view ranges from +0.0 to -2.2 ps.
 
 Open:
 
-- A release run of the current commit. `release-17`, `make signoff` of
-  commit 8b14b8d in the same clone and build folder, was running when these
-  figures were written. It rebuilt the views, the top's netlist, floorplan,
-  placement and clock tree byte for byte as `release-16`; from the global
-  route on, its databases differ from release-16's in the order of some
-  objects (364 bytes of the routed top), with the same wire length and via
-  count, and its first ECO round read the same slacks.
+- The end of `release-17` (below): when these lines were written, its
+  `make boundary-models`, hand-off and verdict line were still running.
 - A clean release run of the current commit, since `release-16` and
   `release-17` reuse release-15's partitions (`release-13` took 287
   minutes; release-15's switch ECO round alone took about 2 hours 40
@@ -220,8 +230,8 @@ runs (`make verdicts-selftest`), runs `signoff run --only lock,design,bench`,
 `--only mutants` and `--only coverage` at every level, places `a2a_bucket` and
 holds it to the floorplan and scan targets (`flow/scripts/check_floorplan.tcl`),
 and runs `signoff run --early` on every level. `.ci/run` calls it. CI's own
-run of `.ci/run` on commit 7514392, from a clean checkout, passed in 961 s
-(16 minutes); the `BANKS` runs build their four testbenches side by side.
+run of `.ci/run` on commit 6d41508, from a clean checkout, passed in 1006 s
+(17 minutes); the `BANKS` runs build their four testbenches side by side.
 
 `make signoff` rebuilds every level to GDS, with the ECO round as the last
 routing stage, runs the sign-off command with `--record` on the partitions and
