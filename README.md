@@ -30,8 +30,10 @@ empty. The table below gives release-13's figures (`runs/release-13.txt`,
 `runs/signoff.csv`), and the pictures, the IR map and the hand-off tables
 are drawn from its build.
 
-**The current commit is not a release.** Four changes since release 1.1
-have not yet passed a clean release run:
+**The current commit is not a release, but its design is signed off in an
+incremental run**: `release-17` (below) gave SIGNOFF PASS at every level
+and passed every project check. Four changes since release 1.1 have not yet
+passed a clean release run:
 
 - The count unit (`rtl/a2a_count.sv`, top level) holds the bucket
   partitions after a drain while it holds a reported layer that it has not
@@ -92,8 +94,13 @@ and **every level is SIGNOFF PASS**: `a2a_bucket` (27 checks),
 SS, hold +11.1 ps at FF, worst slew 312.5 ps at SS, IR drop 1.74% and
 2,715.3 um2 of cells. Flat timing passed (setup +17.3 ps at SS, hold
 +7.0 ps at FF), and the clock tree check too (`clk` skew 69.9 ps, insertion
-435.7 ps at SS). The routed block is `doc/layout_block_release-17.png`
-(`runs/release-17.txt`, written while the run went on).
+435.7 ps at SS), and so did every other project check: `make
+boundary-models` with the partitions' rows between +0.5 and -17.1 ps and
+the release-13 row at -0.8 ps. Its verdict line reads "the block is signed
+off, every level SIGNOFF PASS and every own check passed" (290 minutes,
+`rc=0`). The routed block is `doc/layout_block_release-17.png`
+(`runs/release-17.txt`). Until a clean release run repeats it, release 1.1
+stays the release.
 
 In `release-13` the partitions came out as in `release-11` and
 `release-12` (mutants 27 and 28 of 30), and the top passed 29 checks: setup
@@ -121,8 +128,6 @@ and the block's view ranges from +0.0 to -2.2 ps.
 
 Open:
 
-- The end of `release-17` (below): when these lines were written, its
-  `make boundary-models`, hand-off and verdict line were still running.
 - A clean release run of the current commit, since `release-16` and
   `release-17` reuse release-15's partitions (`release-13` took 287
   minutes; release-15's switch ECO round alone took about 2 hours 40
@@ -145,9 +150,9 @@ Open:
   round the switch's west end; the repeaters treat the slew, not the
   placement.
 
-Closed since release 1.1: the count unit's lost layer (RTL, test and
-specification; every top check but the two slew pins passed on it in
-`release-16`), the bucket's IR drop (`bucket-ir-1`, `release-15`), the
+Closed since release 1.1: the count unit's lost layer (RTL, test,
+specification, and sign-off of every level in `release-17`), the top's
+slew (`release-17`), the bucket's IR drop (`bucket-ir-1`, `release-15`), the
 failing boundary row (`release-16`, not a clean run), and the document
 corrections of specification 2 to 5, interface 1 to 3 and integration notes
 3 and 5 (register latencies measured on the current RTL).
