@@ -92,13 +92,14 @@ sign-off (``bucket-ir-1.txt``); its layout is
 ``release-16`` is ``make signoff`` of commit bb05c54 in release-15's clone
 and build folder (the views, the top and the sign-off runs redone, the
 partitions' flow stages reused); excerpts are in ``release-16.txt``. Its
-DRC column is the router's count; its top's sign-off failed on slew alone,
-and no picture of it was drawn. ``repeaters-1`` and ``repeaters-2`` ran the
+DRC column is the router's count; its top's sign-off failed on slew alone. ``repeaters-1`` and ``repeaters-2`` ran the
 top's repeater stage on release-16's routed top in a scratch build folder;
 the first was stopped in its route (its DRC column gives the router's count
 then), and the second's top, finished in a copy of release-16's build, was
-signed off without ``--record`` (``repeaters-2.txt``); no picture of it was
-drawn.
+signed off without ``--record`` (``repeaters-2.txt``). Its routed GDS,
+drawn as ``doc/layout_block_release-17.png`` is, gives a file byte for byte
+equal to that picture, so it stands for both. Release-16's GDS was
+overwritten by release-17's in the same build folder before it was drawn.
 ``release-17`` is ``make signoff`` of commit 8b14b8d in the same clone and
 build folder; excerpts are in ``release-17.txt``, and its routed top, with
 the partitions merged, is drawn in ``doc/layout_block_release-17.png`` by
@@ -206,7 +207,7 @@ release-16 bucket      bucket     6_final   +55.4    0      0         0      1,6
 release-16 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-16.txt``
 release-16 top         top        6_final   +14.0    0      0         0      2,715 um2    ``release-16.txt``
 repeaters-1            top        5_4_eco   --       --     --        49     --           ``closure.rst``
-repeaters-2            top        6_final   +14.3    0      --        0      2,715 um2    ``repeaters-2.txt``
+repeaters-2            top        6_final   +14.3    0      --        0      2,715 um2    ``repeaters-2.txt``, picture
 release-17 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-17.txt``
 release-17 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-17.txt``
 release-17 top         top        6_final   +14.3    0      0         0      2,715 um2    ``release-17.txt``, picture
