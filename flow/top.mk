@@ -94,9 +94,7 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 # route's estimates read -49.3 ps worst setup without it and +8.3 ps with
 # it; the wire from wire5557 and the NAND2 at its far load took 197 ps
 # without it and 85 ps with it. The other arguments are the flow's defaults.
-# The second round makes one touch-up: a second one in release-15 asked for
-# a cell name that the first had taken (eco_split_buffer_0) and stopped the
-# run.
+# The second round makes one touch-up.
 # After the second round, wire_repeaters.tcl buffers each routed net whose
 # one load is over the slew margin on its route: in release-16 the touch-up
 # left four such nets of u_count routed round the west end of u_switch, and

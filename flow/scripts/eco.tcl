@@ -162,15 +162,28 @@ proc branch_figures {block} {
   return $figures
 }
 
+# A round or touch-up may follow another that made cells and nets of the
+# same kind, in this session or an earlier one: each new cell and net takes
+# the first index at which both names are free.
+proc free_index {block inst_format net_format} {
+  set index 0
+  while {[$block findInst [format $inst_format $index]] ne "NULL"
+         || [$block findNet [format $net_format $index]] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
 set ::pad_index 0
 proc pad_ahead {block master iterm} {
   # One buffer between iterm and its net, beside the pin; returns its input
   set net    [$iterm getNet]
   set box    [$iterm getBBox]
-  set buffer [odb::dbInst_create $block $master "clock_pad_$::pad_index"]
+  set index  [free_index $block clock_pad_%d clock_pad_%d_net]
+  set buffer [odb::dbInst_create $block $master "clock_pad_$index"]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "clock_pad_$::pad_index\_net"]
+  set output [odb::dbNet_create $block "clock_pad_$index\_net"]
   $output setSigType CLOCK
   $iterm disconnect
   [$buffer findITerm A] connect $net
@@ -393,10 +406,11 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set box    [$bterm getBBox]
-  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$added"]
+  set index  [free_index $block eco_port_buffer_%d eco_port_net_%d]
+  set buffer [odb::dbInst_create $block $port_buffer "eco_port_buffer_$index"]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "eco_port_net_$added"]
+  set output [odb::dbNet_create $block "eco_port_net_$index"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -465,10 +479,11 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
           && ![dict exists $slow_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
         continue
       }
-      set buffer [odb::dbInst_create $block $pin_master "eco_pin_buffer_$added"]
+      set index  [free_index $block eco_pin_buffer_%d eco_pin_net_%d]
+      set buffer [odb::dbInst_create $block $pin_master "eco_pin_buffer_$index"]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block "eco_pin_net_$added"]
+      set output [odb::dbNet_create $block "eco_pin_net_$index"]
       $iterm disconnect
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
@@ -520,10 +535,11 @@ if {[env_var_exists_and_non_empty ECO_PIN_DISTANCE]} {
       if {!$far} {
         continue
       }
-      set buffer [odb::dbInst_create $block $pin_master "eco_out_buffer_$added"]
+      set index  [free_index $block eco_out_buffer_%d eco_out_net_%d]
+      set buffer [odb::dbInst_create $block $pin_master "eco_out_buffer_$index"]
       $buffer setLocation [$box xMin] [$box yMin]
       $buffer setPlacementStatus PLACED
-      set input [odb::dbNet_create $block "eco_out_net_$added"]
+      set input [odb::dbNet_create $block "eco_out_net_$index"]
       $iterm disconnect
       $iterm connect $input
       [$buffer findITerm A] connect $input
@@ -839,10 +855,11 @@ proc split_slow_nets {block} {
       puts "eco: $name left as it is, no cell drives it"
       continue
     }
-    set buffer [odb::dbInst_create $block $master "eco_split_buffer_$added"]
+    set index  [free_index $block eco_split_buffer_%d eco_split_net_%d]
+    set buffer [odb::dbInst_create $block $master "eco_split_buffer_$index"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "eco_split_net_$added"]
+    set output [odb::dbNet_create $block "eco_split_net_$index"]
     foreach iterm $taken {
       $iterm disconnect
       $iterm connect $output
@@ -850,7 +867,7 @@ proc split_slow_nets {block} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     puts [format "eco: %s split, %d of %d loads behind eco_split_buffer_%d at (%.2f, %.2f) um" \
-      $name [llength $taken] [llength $loads] $added [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      $name [llength $taken] [llength $loads] $index [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr added
   }
   if {[llength $test_mode]} {
