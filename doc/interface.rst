@@ -139,7 +139,10 @@ BIST start during a fill or a drain         Ignored, ``ERROR.BIST``. The start i
                                             handshake. A start whose W handshake comes 5 or more
                                             cycles before a drain's last egress flit is ignored; one
                                             that comes 4 or fewer cycles before it runs once the drain
-                                            has ended, with every flit intact.
+                                            has ended, with every flit intact, unless the count unit
+                                            then holds the bucket partitions (specification 2.2):
+                                            until it releases them a start is ignored, with
+                                            ``ERROR.BIST``.
 BIST start while a test runs                Ignored, without ``ERROR.BIST``.
 Header after a closed fill, before the      The header waits unaccepted at the ingress until the drain
 drain has ended                             has ended and the count unit has released the bucket
@@ -216,6 +219,10 @@ Field                                    Event                                  
 ``COUNT``, header total 0                the second header flit's handshake              42
 ``STATUS.DRAIN`` falling                 the drain's last egress flit                    2
 ``STATUS.LAYERS``, ``EVENT.LAYER_DONE``  the drain's last egress flit                    3
+``STATUS.DRAIN`` falling                 the last tile's second header flit, in a        48
+                                         layer whose counts are all 0
+``STATUS.LAYERS``, ``EVENT.LAYER_DONE``  the last tile's second header flit, in a        49
+                                         layer whose counts are all 0
 ``RX0``, ``RX1``, ``ERROR.RING``         the ring arrival                                2
 ``STATUS.SET0_DONE``, ``SET1_DONE``      the ring arrival that completes the set         2
 ``EVENT.SET_DONE``                       the ring arrival that completes the set         3

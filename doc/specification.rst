@@ -98,7 +98,9 @@ A fill closes in one of two ways:
   ``ingN_ready`` stays low, until the drain of the closed layer has ended. It
   is then taken as the first flit of the next layer's header.
 
-A header whose total is 0 closes the fill at once.
+The bases take 20 cycles: the first token flit is taken 20 cycles after the
+header's second flit at the earliest, and a header whose total is 0 closes the
+fill then.
 
 After a fill closes, and once its last write has reached the macro, the bucket
 partition reports its sixteen written counts and bases to the switch (section
@@ -176,6 +178,11 @@ and the last granted flit has left the egress register. The switch then tells
 the bucket partitions, through the count unit (section 2.2), which return to
 their idle state and accept the next header, and the count of drained layers
 (``STATUS.LAYERS``) increments.
+``ingN_ready`` rises for the next header 4 cycles after the drain's last
+egress flit, or 2 cycles after the count unit releases the bucket partitions
+(section 2.2). For a layer whose counts are all 0, which sends no egress
+flit, the first of these is 50 cycles after the last tile's second header
+flit.
 
 2.4 Throughput
 --------------
@@ -213,8 +220,10 @@ Unexpected ring message           ``RING``      A message for this cluster whose
                                                 that has parity 1 before this cluster has started to send
                                                 its layer 0, or whose source has already been received in
                                                 its set, is consumed and dropped.
-BIST start while busy             ``BIST``      A BIST start while any tile has a fill open or closed, or a
-                                                drain runs, is ignored (section 9.2).
+BIST start while busy             ``BIST``      A BIST start while any tile has a fill open or closed (a
+                                                closed fill lasts until the count unit releases the bucket
+                                                partitions after its drain), or a drain runs, is ignored
+                                                (section 9.2).
 ================================  ============  ===========================================================
 
 3 Units
