@@ -139,12 +139,11 @@ Open:
 - The partitions' ECO rounds read their SDC ahead of the extraction, and the
   top's first ECO round times its edited nets by wire-load models; both
   passed sign-off with their margins in `release-13` and `release-16`.
-- `eco.tcl` numbers the cells and nets that a session adds from 0, so a
+- `eco.tcl` numbered the cells and nets that a session adds from 0, so a
   second touch-up in one session, or pin buffers in the top's second
-  round, would ask for a name already taken; the top runs one touch-up in
-  its second round, and the second round added no pin buffers in
-  `release-13`, `release-15` and `release-16`. The script is left as it is
-  until a release run can rebuild the partitions' ECO stages with it.
+  round, would have asked for a name already taken. Since commit 680dae2
+  each new cell and net takes the first free index; the partitions' ECO
+  stages have not yet been rebuilt with it in a finished run.
 - The count unit spreads over the west column and both channels beside
   `u_switch` (x = 2 to 118 um, y = 38 to 303 um), so some of its nets run
   round the switch's west end; the repeaters treat the slew, not the
@@ -155,7 +154,9 @@ specification, and sign-off of every level in `release-17`), the top's
 slew (`release-17`), the bucket's IR drop (`bucket-ir-1`, `release-15`), the
 failing boundary row (`release-16`, not a clean run), and the document
 corrections of specification 2 to 5, interface 1 to 3 and integration notes
-3 and 5 (register latencies measured on the current RTL).
+3 and 5 (register latencies measured on the current RTL), and the fill and
+drain timing of specification 2.1 and 2.3 and interface 3, with the BIST
+start at the end of a held drain (interface 2, specification 2.5).
 
 The table gives release-13's figures (release 1.1, commit 0ab2623).
 
