@@ -102,6 +102,15 @@ off, every level SIGNOFF PASS and every own check passed" (290 minutes,
 (`runs/release-17.txt`). Until a clean release run repeats it, release 1.1
 stays the release.
 
+`release-18` is `make signoff` from a clean clone of commit 680dae2 (the
+ECO naming fix below) with an empty `build/`. It had not ended at 08:25
+UTC, with its top in the second ECO round: the bucket (27 checks) and the
+switch (26) are SIGNOFF PASS with release-15's figures, their final
+databases byte for byte release-15's and the top's placement, clock tree and
+global route byte for byte release-16's. The switch's flow alone took five
+and a half hours, and the top starts after it, so the run takes longer than
+eight hours (`runs/release-18.txt`, `runs/closure.rst`, "Release run 18").
+
 In `release-13` the partitions came out as in `release-11` and
 `release-12` (mutants 27 and 28 of 30), and the top passed 29 checks: setup
 +14.4 ps at SS, hold +14.3 ps at FF (+17.2 ps in `shift` at SS), worst slew
@@ -128,10 +137,10 @@ and the block's view ranges from +0.0 to -2.2 ps.
 
 Open:
 
-- A clean release run of the current commit, since `release-16` and
-  `release-17` reuse release-15's partitions (`release-13` took 287
-  minutes; release-15's switch ECO round alone took about 2 hours 40
-  minutes).
+- A finished clean release run of the current design: `release-16` and
+  `release-17` reuse release-15's partitions, and `release-18` (clean,
+  commit 680dae2) had its top's sign-off, the project checks and the verdict
+  still to come when it was stopped; make can resume it in its build folder.
 - `wire_repeaters.tcl` keeps every net's guides, and its comment gives
   `repeaters-1`, whose route was stopped at 49 violations with only the cut
   nets' guides, as the reason; one run of each does not show that the
@@ -142,8 +151,9 @@ Open:
 - `eco.tcl` numbered the cells and nets that a session adds from 0, so a
   second touch-up in one session, or pin buffers in the top's second
   round, would have asked for a name already taken. Since commit 680dae2
-  each new cell and net takes the first free index; the partitions' ECO
-  stages have not yet been rebuilt with it in a finished run.
+  each new cell and net takes the first free index; in `release-18` both
+  partitions were rebuilt with it, byte for byte as before, and the top's
+  rounds had not finished.
 - The count unit spreads over the west column and both channels beside
   `u_switch` (x = 2 to 118 um, y = 38 to 303 um), so some of its nets run
   round the switch's west end; the repeaters treat the slew, not the
