@@ -100,6 +100,12 @@ signed off without ``--record`` (``repeaters-2.txt``). Its routed GDS,
 drawn as ``doc/layout_block_release-17.png`` is, gives a file byte for byte
 equal to that picture, so it stands for both. Release-16's GDS was
 overwritten by release-17's in the same build folder before it was drawn.
+``release-18`` is ``make signoff`` from a clean clone of commit 680dae2,
+stopped with its top in the second ECO round (``release-18.txt``); its top
+wrote no GDS and has no picture. Drawn with the layers and widths of ``make
+pictures``, its routed switch gives a file byte for byte equal to
+``doc/layout_switch.png`` and its bucket one equal to
+``doc/layout_bucket_bucket-ir-1.png``, so those pictures stand for it.
 ``release-17`` is ``make signoff`` of commit 8b14b8d in the same clone and
 build folder; excerpts are in ``release-17.txt``, and its routed top, with
 the partitions merged, is drawn in ``doc/layout_block_release-17.png`` by
@@ -211,6 +217,9 @@ repeaters-2            top        6_final   +14.3    0      --        0      2,7
 release-17 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-17.txt``
 release-17 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-17.txt``
 release-17 top         top        6_final   +14.3    0      0         0      2,715 um2    ``release-17.txt``, picture
+release-18 bucket      bucket     6_final   +55.4    0      0         0      1,633 um2    ``release-18.txt``
+release-18 switch      switch     6_final   +21.7    0      0         0      4,578 um2    ``release-18.txt``
+release-18 top         top        5_4_eco   --       --     --        --     --           ``release-18.txt``
 =====================  =========  ========  =======  =====  ========  =====  ===========  ===========================
 
 The synthesis runs at ``BANKS`` = 3 to 6 that chose ``BANKS`` are in
